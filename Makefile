@@ -1,0 +1,136 @@
+# PFL partition build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+PYTHON ?= python3
+PYTEST ?= /usr/bin/python3 -m pytest
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+THREADS ?= 8
+NUM_TRACKS ?= 12
+export THREADS NUM_TRACKS
+
+# RTL files that a design's JSON names, in order
+design_files = $(shell $(PYTHON) -c 'import glob, json, sys; names = [match for pattern in json.load(open(sys.argv[1]))["files"] for match in sorted(glob.glob(pattern)) or [pattern]]; print(" ".join(dict.fromkeys(names)))' $(1))
+
+TILE_RTL := $(call design_files,designs/pfl_tile.json)
+TOP_RTL := $(call design_files,designs/pfl_top.json)
+
+# Hardened tile views, once the flow has written them
+TILE_LIB ?= $(wildcard build/pfl_tile/views/pfl_tile_SS.lib)
+
+# Placed layouts
+TILE_PLACED ?= build/pfl_tile/3_place.def
+TOP_PLACED ?= build/pfl_top/3_place.def
+
+include flow/flow.mk
+
+.PHONY: help synth-tile synth-top vectors vectors-check bench bench-sizes early-tile early-top early-synth \
+        check-floorplan bumps test ci ci-signoff ci-layout signoff
+
+help:
+	@echo "synthesis:   make synth-tile synth-top"
+	@echo "layout:      make place-tile place-top check-floorplan"
+	@echo "vectors:     make vectors vectors-check"
+	@echo "benches:     make bench bench-sizes"
+	@echo "sign-off:    make early-tile early-top signoff"
+	@echo "all checks:  make ci"
+
+# Synthesis
+synth-tile: build/pfl_tile/synth/1_synth.v
+synth-top: build/pfl_top/synth/1_synth.v
+
+build/pfl_tile/synth/1_synth.v: designs/pfl_tile.json constraints/pfl_tile.sdc tools/synth.tcl tools/tools.mk $(TILE_RTL)
+	$(call synth_level,pfl_tile,$(TILE_RTL))
+
+build/pfl_top/synth/1_synth.v: designs/pfl_top.json constraints/pfl_top.sdc tools/synth.tcl tools/tools.mk $(TOP_RTL) $(TILE_LIB)
+	$(call synth_level,pfl_top,$(TOP_RTL),$(TILE_LIB))
+
+# Test vectors
+vectors:
+	$(PYTHON) model/gen_tile_vectors.py
+	$(PYTHON) model/gen_top_vectors.py
+
+# Regenerate the vectors in a scratch copy and compare them with the committed ones
+vectors-check:
+	rm -rf build/vectors
+	mkdir -p build/vectors/tests/cases
+	cp -r model build/vectors/model
+	$(PYTHON) build/vectors/model/gen_tile_vectors.py
+	$(PYTHON) build/vectors/model/gen_top_vectors.py
+	diff -r build/vectors/tests/cases/tile tests/cases/tile
+	diff -r build/vectors/tests/cases/top tests/cases/top
+	@echo "vectors-check: committed vectors match their generators"
+
+# Benches
+BENCH_CHECKS ?= design,bench
+
+bench:
+	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out build/signoff/pfl_tile.bench
+	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out build/signoff/pfl_top.bench
+
+bench-sizes:
+	bash tb/run_sizes.sh
+
+# Constraints on placed layouts
+early-tile: $(TILE_PLACED)
+	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --early $(TILE_PLACED)
+
+early-top: $(TOP_PLACED)
+	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_CORES) --early $(TOP_PLACED)
+
+# Constraints on the synthesized netlists, where no layout is run
+early-synth: build/pfl_tile/synth/1_synth.v build/pfl_top/synth/1_synth.v
+	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --early build/pfl_tile/synth/1_synth.v
+	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_CORES) --early build/pfl_top/synth/1_synth.v
+
+check-floorplan: $(TILE_PLACED) $(TOP_PLACED)
+	$(PYTHON) scripts/check_floorplan.py pfl_tile
+	$(PYTHON) scripts/check_floorplan.py pfl_top
+
+# Bump feed points of the top for the sign-off's drop analysis
+bumps: build/pfl_top/2_pdn.odb
+	cp build/pfl_top/bumps.toml signoff/pfl_top.bumps.toml
+
+# Unit tests
+test:
+	$(PYTEST) -q tests
+
+# Everything that CI runs
+# Every step runs even after one fails, so that a CI log shows all that is broken.
+CI_LAYOUT ?= 1
+
+ci:
+	@failed=""; \
+	for step in ci-signoff bench-sizes vectors-check test ci-layout; do \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: all checks passed"
+
+ci-signoff:
+	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench
+
+# Placement of both levels, then their constraints, or the constraints on the netlists alone
+ifeq ($(CI_LAYOUT),1)
+ci-layout:
+	$(MAKE) --no-print-directory place-tile
+	$(MAKE) --no-print-directory early-tile
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory early-top
+	$(MAKE) --no-print-directory check-floorplan
+else
+ci-layout: early-synth
+endif
+
+# Full sign-off, one level at a time
+signoff:
+	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_CORES)

@@ -1,0 +1,82 @@
+# PFL partition top level: implementation
+include = ["signoff/pfl_top.limits.toml", "signoff/pfl_top.bumps.toml"]
+design = "designs/pfl_top.json"
+
+[files]
+synth = "build/pfl_top/synth/1_synth.v"
+def = "build/pfl_top/6_final.def"
+gds = "build/pfl_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfl_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfl_top.sdc"]
+
+# SRAM power for the drop, as the specification counts it
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
+# Bump feed points, copied from the power grid stage by make bumps
+[[rebuilt]]
+committed = "signoff/pfl_top.bumps.toml"
+built = "build/pfl_top/bumps.toml"
+
+# Element and output buffers
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/sim/fakeregfile_128x64.v"]
+
+# Hardened tile, with the views that its own run writes
+[[macro]]
+name = "pfl_tile"
+lef = "build/pfl_tile/views/pfl_tile.lef"
+gds = "build/pfl_tile/6_final.gds"
+lib = { slow = "build/pfl_tile/views/pfl_tile_SS.lib", typical = "build/pfl_tile/views/pfl_tile_TT.lib", fast = "build/pfl_tile/views/pfl_tile_FF.lib" }
+
+# Scan is inserted by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's flops for scan flops, stitches its own segments behind the tiles' chains and adds a flop ahead of each scan_out, while the RTL ties scan_out[16] low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are outside pins without timing, each taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the pins drive the resets directly, and the tester holds them steady through shift"
+
+# Handshakes between the APB block and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apply_req", "u_apb.snapshot_req", "u_apb.inject_req"]
+reason = "four-phase request levels from the APB block, each taken into the core through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.apply_ack", "u_core_counters.snapshot_ack", "u_core_inject.inject_ack",
+        "u_core_config.reset_values", "u_core_config.generation", "u_core_reset_sync.stage2_reg"]
+reason = "acknowledge levels and the core's status flags (reset configuration, generation, core in reset), each taken into the APB block through a two-stage synchronizer"
+
+# Data held across the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.applied_thr_em", "u_apb.applied_thr_had", "u_apb.applied_thr_mu", "u_apb.applied_thr_neutral"]
+reason = "the applied copy stays unchanged while apply_req is up, and the core loads it only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_counters.snapshot"]
+reason = "the snapshot registers change only on a snapshot request, and the APB block returns them only while its synchronized snapshot, core reset and reset configuration flags are clear"
