@@ -1,0 +1,457 @@
+# Scan insertion by database edits
+
+# Scan twin of a plain flop master, or "" for a cell that is no flop
+proc scan_master_name {master_name} {
+  if {[regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive flavor]} {
+    return SDF${edge}${drive}_ASAP7_75t_$flavor
+  }
+  if {[regexp {^(DFF|DHL|DLL|SDF)} $master_name]} {
+    if {[regexp {^SDF[HL]x[0-9]+_} $master_name]} {
+      return $master_name
+    }
+    error "scan: $master_name has no scan twin with the same output; keep it out of synthesis"
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  return [regexp {^SDF[HL]x[0-9]+_} [[$inst getMaster] getName]]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Replace every plain flop by its scan twin, keeping name, place and nets
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [[$block findBTerm $::scan_enable_port] getNet]
+  set swapped 0
+  set kept 0
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set old_master [$inst getMaster]
+    set new_name [scan_master_name [$old_master getName]]
+    if {$new_name eq "" || $new_name eq [$old_master getName]} {
+      continue
+    }
+    if {[matches_any $name $::scan_exclude]} {
+      incr kept
+      continue
+    }
+    set new_master [$db findMaster $new_name]
+    if {$new_master eq "NULL"} {
+      error "scan: master $new_name is not loaded"
+    }
+
+    # Note the connections, then rebuild the instance under its own name
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $new_master $name]
+    dict for {pin net} $nets {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    if {$status ne "NONE"} {
+      $scan_inst setLocation {*}$location
+      $scan_inst setOrient $orient
+      $scan_inst setPlacementStatus $status
+    }
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to scan flops, $kept kept out by name"
+}
+
+# Port or instance pin that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+# Input pin through which a buffer, inverter or clock gate passes its signal
+proc pass_through_pin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|INV|HB)} $master]} {
+    return [$inst findITerm A]
+  }
+  if {[regexp {^ICG} $master]} {
+    return [$inst findITerm CLK]
+  }
+  return ""
+}
+
+# Port name at the root of a flop's clock, through gates and buffers
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [$driver getName]
+    }
+    set through [pass_through_pin [$driver getInst]]
+    if {$through eq ""} {
+      return ""
+    }
+    set net [$through getNet]
+  }
+  return ""
+}
+
+# Flop or port behind a D pin, through buffers and inverters only
+proc data_source {flop} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [list port [$driver getName]]
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst]} {
+      return [list flop $inst]
+    }
+    set through [pass_through_pin $inst]
+    if {$through eq "" || [regexp {^ICG} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [$through getNet]
+  }
+  return ""
+}
+
+# First stages of synchronizers: by name, or fed straight from another clock or an asynchronous port
+proc sync_first_stages {flops domains} {
+  set first {}
+  foreach flop $flops {
+    if {[matches_any [$flop getName] $::scan_sync_first_patterns]} {
+      lappend first $flop
+      continue
+    }
+    set source [data_source $flop]
+    if {$source eq ""} {
+      continue
+    }
+    lassign $source kind object
+    if {$kind eq "port" && $object in $::async_inputs} {
+      lappend first $flop
+    } elseif {$kind eq "flop" && [dict get $domains $object] ne [dict get $domains $flop]} {
+      lappend first $flop
+    }
+  }
+  return $first
+}
+
+# The one flop that a first stage feeds through at most two gates, or ""
+proc next_stage {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  set found {}
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set following {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $flop || ![$iterm isInputSignal]} {
+          continue
+        }
+        if {[is_scan_flop $inst]} {
+          if {[[$iterm getMTerm] getName] eq "D" && $inst ni $found} {
+            lappend found $inst
+          }
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend following [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $following
+  }
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+}
+
+proc flop_center {flop} {
+  set box [$flop getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Visit flops up one half of a strip and down the other, in serpentine bands
+proc strip_order {flops band_height} {
+  set centers {}
+  foreach flop $flops {
+    lappend centers [list $flop {*}[flop_center $flop]]
+  }
+  set by_x [lsort -real -index 1 $centers]
+  set half [expr {([llength $by_x] + 1) / 2}]
+  set sides [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]]
+
+  set order {}
+  foreach side $sides direction {up down} {
+    set bands {}
+    foreach item $side {
+      dict lappend bands [expr {int([lindex $item 2] / $band_height)}] $item
+    }
+    set band_keys [lsort -integer [dict keys $bands]]
+    if {$direction eq "down"} {
+      set band_keys [lreverse $band_keys]
+    }
+    set flip 0
+    foreach key $band_keys {
+      set band [lsort -real -index 1 [dict get $bands $key]]
+      if {$flip} {
+        set band [lreverse $band]
+      }
+      foreach item $band {
+        lappend order [lindex $item 0]
+      }
+      set flip [expr {!$flip}]
+    }
+  }
+  return $order
+}
+
+# Split flops into strips of equal count from west to east
+proc split_strips {flops count} {
+  set centers {}
+  foreach flop $flops {
+    lappend centers [list $flop [lindex [flop_center $flop] 0]]
+  }
+  set by_x [lsort -real -index 1 $centers]
+  set strips {}
+  set total [llength $by_x]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * $total / $count}]
+    set last [expr {($i + 1) * $total / $count - 1}]
+    set strip {}
+    foreach item [lrange $by_x $first $last] {
+      lappend strip [lindex $item 0]
+    }
+    lappend strips $strip
+  }
+  return $strips
+}
+
+# Put each synchronizer first stage just ahead of the flop it feeds, and never last
+proc order_sync_stages {order followers} {
+  dict for {flop follower} $followers {
+    set at [lsearch -exact $order $flop]
+    if {$at < 0} {
+      continue
+    }
+    if {$follower ne "" && [lsearch -exact $order $follower] >= 0} {
+      set order [lsearch -all -inline -not -exact $order $follower]
+      set at [lsearch -exact $order $flop]
+      set order [linsert $order [expr {$at + 1}] $follower]
+    } elseif {$at == [llength $order] - 1} {
+      set order [linsert [lrange $order 0 end-1] 0 $flop]
+    }
+  }
+  return $order
+}
+
+# Keep each synchronizer's stages in one strip: move the second stage to the first
+# stage's strip, and the first stage's strip member nearest to it the other way
+proc join_sync_stages {strips followers} {
+  dict for {flop follower} $followers {
+    set home -1
+    set away -1
+    for {set i 0} {$i < [llength $strips]} {incr i} {
+      set strip [lindex $strips $i]
+      if {[lsearch -exact $strip $flop] >= 0} {
+        set home $i
+      }
+      if {$follower ne "" && [lsearch -exact $strip $follower] >= 0} {
+        set away $i
+      }
+    }
+    if {$home < 0 || $away < 0 || $home == $away} {
+      continue
+    }
+    lassign [flop_center $follower] x y
+    set nearest ""
+    set best ""
+    foreach other [lindex $strips $home] {
+      if {$other eq $flop || [dict exists $followers $other] || $other in [dict values $followers]} {
+        continue
+      }
+      lassign [flop_center $other] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $other
+      }
+    }
+    set home_strip [lsearch -all -inline -not -exact [lindex $strips $home] $nearest]
+    set away_strip [lsearch -all -inline -not -exact [lindex $strips $away] $follower]
+    lset strips $home [linsert $home_strip end $follower]
+    lset strips $away [linsert $away_strip end $nearest]
+  }
+  return $strips
+}
+
+# Remove buffers and ties that drive nothing, following their inputs back
+proc prune_unloaded {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [pass_through_pin $driver]
+    set next [expr {$input eq "" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Wire one chain: head net, flops in order, then the scan-out port.
+# The kit's scan flops have only QN, so each flop inverts the data shifted through it;
+# a pattern or flush test counts the flops ahead of each bit.
+proc wire_chain {head_net flops tail_port} {
+  set block [ord::get_db_block]
+  set net $head_net
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  set bterm [$block findBTerm $tail_port]
+  set old_net [$bterm getNet]
+  if {$old_net ne $net} {
+    $bterm connect $net
+
+    # Rename the net that the port leaves, so that no inner net takes a port's name
+    if {[$old_net getName] eq $tail_port} {
+      $old_net rename "[regsub -all {\W+} $tail_port _]head"
+    }
+    prune_unloaded $old_net
+  }
+}
+
+proc term_center {term} {
+  set box [$term getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Stitch the chains of this level by location
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set flops {}
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      lappend flops $inst
+      dict set domains $inst [clock_root $inst]
+    }
+  }
+  set first_stages [sync_first_stages $flops $domains]
+  set followers {}
+  foreach flop $first_stages {
+    dict set followers $flop ""
+  }
+  foreach flop $first_stages {
+    dict set followers $flop [next_stage $flop]
+  }
+  puts "scan: [llength $flops] scan flops, [llength $first_stages] synchronizer first stages"
+
+  set report [open [file join $::report_dir scan_chains.txt] w]
+  foreach {domain chains} $::scan_chains {
+    set members {}
+    foreach flop $flops {
+      if {[dict get $domains $flop] eq $domain} {
+        lappend members $flop
+      }
+    }
+
+    # Chains that continue a block's chain start where the block's scan-out lands
+    set starts {}
+    foreach chain $chains {
+      lassign $chain tail_port head_port
+      set head_term [$block findBTerm $head_port]
+      if {$head_port eq $tail_port} {
+        set head_net [$head_term getNet]
+        set driver [net_driver $head_net]
+        set location [term_center [expr {$driver eq "" ? $head_term : $driver}]]
+      } else {
+        set head_net [$head_term getNet]
+        set location [term_center $head_term]
+      }
+      lappend starts [list $tail_port $head_net {*}$location]
+    }
+
+    # Strips from west to east go to chains in the order of their starts
+    set starts [lsort -real -index 2 $starts]
+    set strips [join_sync_stages [split_strips $members [llength $starts]] $followers]
+    foreach start $starts strip $strips {
+      lassign $start tail_port head_net
+      set order [order_sync_stages [strip_order $strip $::scan_band_height] $followers]
+      wire_chain $head_net $order $tail_port
+      puts $report "chain $tail_port domain $domain flops [llength $order]"
+      foreach flop $order {
+        puts $report "  [$flop getName]"
+      }
+      puts "scan: $tail_port on $domain, [llength $order] flops"
+    }
+  }
+  close $report
+
+  set unstitched 0
+  foreach flop $flops {
+    if {[[$flop findITerm SI] getNet] eq "NULL"} {
+      incr unstitched
+    }
+  }
+  if {$unstitched > 0} {
+    error "scan: $unstitched scan flops are on no chain (clock domains not listed in the settings)"
+  }
+}

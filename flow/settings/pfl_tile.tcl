@@ -1,0 +1,68 @@
+# pfl_tile settings
+
+# Libraries
+set cell_flavors {L R SL}
+set macro_lefs {}
+set macro_libs {}
+
+# Floorplan
+set core_utilization 0.64
+set die_aspect 1.5
+set core_margin 1.08
+set site_name asap7sc7p5t
+set tap_distance 25
+set macro_halo 0
+
+# Port edge, west to east, each group centred at a share of the width
+set pin_edge south
+set pin_layer M5
+set pin_pitch 0.192
+set pin_groups {
+  region  0.06 {region_valid region_slot region_tag region_trk_words region_calo_words
+                region_truncated region_release region_release_slot}
+  track   0.1667 {trk_rd_en trk_rd_addr trk_rd_data}
+  calo    0.40 {calo_rd_en calo_rd_addr calo_rd_data}
+  control 0.50 {clk rst_n scan_en test_mode scan_in scan_out}
+  config  0.62 {cfg_generation cfg_reset_values cfg_thr_em cfg_thr_had cfg_thr_mu cfg_thr_neutral}
+  output  0.8333 {out_wr_en out_wr_addr out_wr_data record_valid record_slot record_words
+                record_release event_parity_error}
+}
+
+# Scan
+set scan_enable_port scan_en
+set scan_exclude {}
+set scan_sync_first_patterns {}
+set async_inputs {}
+set scan_band_height 4.32
+set scan_chains {
+  clk {{scan_out[0] scan_in[0]} {scan_out[1] scan_in[1]} {scan_out[2] scan_in[2]} {scan_out[3] scan_in[3]}}
+}
+
+# Power grid
+set grid_pin_layer M6
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+set signal_layers M2-M6
+set clock_layers M4-M6
+set density_margin 0.08
+
+# Start places by unit, as shares of the core: loader and record writer along the
+# port edge, link lanes above them, the label network in the middle. Synthesis keeps
+# only the registers' unit names, so these guide the registers, and the gates start
+# beside them.
+set placement_guides {
+  u_loader[./]*        {0.0 0.55 0.0 0.3}
+  u_region_ctrl[./]*   {0.0 0.55 0.0 0.3}
+  u_record_writer[./]* {0.55 1.0 0.0 0.3}
+  u_link_array[./]*    {0.0 1.0 0.3 1.0}
+  u_sort[./]*          {0.0 1.0 0.3 1.0}
+  u_label_net[./]*     {0.3 0.7 0.4 0.7}
+  u_subtract[./]*      {0.3 0.7 0.4 0.7}
+}
+
+# Abstract
+set abstract_port_band 1.0

@@ -1,0 +1,87 @@
+# pfl_top settings
+
+# Libraries
+set cell_flavors {L R SL}
+set tile_abstract_dir $::env(PFL_TILE_ABSTRACT)
+set macro_lefs [list \
+  [file join $::env(FLOW_HOME) platforms asap7 lef fakeregfile_128x64.lef] \
+  [file join $tile_abstract_dir pfl_tile.lef]]
+set macro_libs [list \
+  [file join $::env(FLOW_HOME) platforms asap7 lib NLDM fakeregfile_128x64.lib] \
+  [file join $tile_abstract_dir pfl_tile_$::corner.lib]]
+
+# Floorplan
+set site_name asap7sc7p5t
+set tap_distance 25
+set tile_master pfl_tile
+set sram_master fakeregfile_128x64
+set edge_margin 5.0
+set core_margin 1.08
+set tile_channel_min 4.0
+set tile_channel_max 10.0
+set channel_pin_clearance 0.5
+set sram_channel 18.0
+set sram_pair_gap 1.08
+set spine_gap_min 10.8
+set spine_density 0.60
+set macro_halo 1.0
+
+# Macros snap to whole sites and M5 tracks across (0.432 um), whole rows and M4 tracks up (2.16 um)
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# Tile t stands in column t/2, above the spine for even t and below it for odd t
+set tile_columns 4
+proc tile_place {index} {
+  return [list [expr {$index / 2}] [expr {$index % 2 == 0 ? "upper" : "lower"}]]
+}
+
+# SRAM pairs under each column, west to east, each facing a group of tile ports
+set sram_classes {
+  track trk_rd_*
+  calo  calo_rd_*
+  output out_wr_*
+}
+
+# Ports by edge
+set pin_pitch 0.096
+set west_layers {M4 M6}
+set east_layers {M4 M6}
+set north_layers {M5 M7}
+set south_layers {M5 M7}
+set west_pins {clk rst_n trk_valid trk_first trk_last trk_tag trk_data
+               calo_valid calo_first calo_last calo_tag calo_data}
+set east_pins {cand_valid cand_first cand_last cand_error cand_region cand_data}
+set north_pins {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr}
+set south_middle_pins {scan_en test_mode {scan_in[16]} {scan_out[16]}}
+
+# Scan
+set scan_enable_port scan_en
+set scan_exclude {}
+set scan_sync_first_patterns {*stage1_reg*}
+set async_inputs {rst_n presetn}
+set scan_band_height 4.32
+set scan_chains [list clk {} pclk {{scan_out[16] scan_in[16]}}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  dict lappend scan_chains clk [list "scan_out\[$chain\]" "scan_out\[$chain\]"]
+}
+
+# Power grid
+set grid_pin_layer {}
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set bump_pitch 40.0
+set bump_pad 16.0
+set m9_width 4.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set density_margin 0.10
+set placement_guides {}
