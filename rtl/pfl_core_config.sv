@@ -5,6 +5,7 @@ module pfl_core_config
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        apb_rst,
   input  logic        scan_en,
 
   input  logic        apply_req,
@@ -28,7 +29,7 @@ module pfl_core_config
 
   pfl_sync u_req_sync (
     .clk(clk),
-    .rst(1'b0),
+    .rst(apb_rst),
     .d  (apply_req),
     .q  (req_sync)
   );

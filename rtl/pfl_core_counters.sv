@@ -5,6 +5,7 @@ module pfl_core_counters
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 apb_rst,
   input  logic                 scan_en,
 
   input  logic                 event_region,
@@ -120,7 +121,7 @@ module pfl_core_counters
 
   pfl_sync u_req_sync (
     .clk(clk),
-    .rst(1'b0),
+    .rst(apb_rst),
     .d  (snapshot_req),
     .q  (req_sync)
   );

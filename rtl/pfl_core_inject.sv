@@ -5,6 +5,7 @@ module pfl_core_inject
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 apb_rst,
 
   input  logic [2:0]           inject_req,
   output logic [2:0]           inject_ack,
@@ -39,7 +40,7 @@ module pfl_core_inject
   for (genvar class_index = 0; class_index < 3; class_index++) begin : gen_class
     pfl_sync u_req_sync (
       .clk(clk),
-      .rst(1'b0),
+      .rst(apb_rst),
       .d  (inject_req[class_index]),
       .q  (req_sync[class_index])
     );

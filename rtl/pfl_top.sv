@@ -50,6 +50,8 @@ module pfl_top
   logic                   core_rst;
   logic                   core_in_reset;
   logic                   apb_rst;
+  logic                   apb_rst_n_core;
+  logic                   apb_rst_core;
   logic [NUM_COLUMNS-1:0] column_rst_n;
 
   pfl_reset_sync u_core_reset_sync (
@@ -66,13 +68,23 @@ module pfl_top
     .rst_n_out(apb_rst_n)
   );
 
+  // Hold the core's request synchronizers clear while the APB block is in reset, because its request flops are
+  // unknown until its own reset has acted and the core may leave reset first
+  pfl_reset_sync u_apb_reset_core_sync (
+    .clk      (clk),
+    .rst_n_in (presetn),
+    .test_mode(test_mode),
+    .rst_n_out(apb_rst_n_core)
+  );
+
   // First stage of the core reset towards the columns; the top's own core logic takes it from here
   always_ff @(posedge clk)
     core_rst_n_pipe <= core_rst_n;
 
   assign core_rst = ~core_rst_n_pipe;
-  assign core_in_reset = ~core_rst_n;
+  assign core_in_reset = ~core_rst_n_pipe;
   assign apb_rst = ~apb_rst_n;
+  assign apb_rst_core = ~apb_rst_n_core;
 
   // Input registers
   logic         trk_valid_q;
@@ -217,6 +229,7 @@ module pfl_top
   pfl_core_config u_core_config (
     .clk                (clk),
     .rst                (core_rst),
+    .apb_rst            (apb_rst_core),
     .scan_en            (scan_en),
     .apply_req          (apply_req),
     .applied_thr_em     (applied_thr_em),
@@ -236,6 +249,7 @@ module pfl_top
   pfl_core_counters u_core_counters (
     .clk                 (clk),
     .rst                 (core_rst),
+    .apb_rst             (apb_rst_core),
     .scan_en             (scan_en),
     .event_region        (event_region),
     .event_record        (event_record),
@@ -252,6 +266,7 @@ module pfl_top
   pfl_core_inject u_core_inject (
     .clk       (clk),
     .rst       (core_rst),
+    .apb_rst   (apb_rst_core),
     .inject_req(inject_req),
     .inject_ack(inject_ack),
     .arm_trk   (arm_trk),

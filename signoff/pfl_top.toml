@@ -63,11 +63,12 @@ reason = "in test mode the pins drive the resets directly, and the tester holds 
 scheme = "synchroniser"
 from = ["u_apb.apply_req", "u_apb.snapshot_req", "u_apb.inject_req"]
 reason = "four-phase request levels from the APB block, each taken into the core through a two-stage synchronizer"
+gated_by = ["u_apb_reset_core_sync.stage2_reg"]
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_config.apply_ack", "u_core_counters.snapshot_ack", "u_core_inject.inject_ack",
-        "u_core_config.reset_values", "u_core_config.generation", "u_core_reset_sync.stage2_reg"]
+        "u_core_config.reset_values", "u_core_config.generation", "core_rst_n_pipe"]
 reason = "acknowledge levels and the core's status flags (reset configuration, generation, core in reset), each taken into the APB block through a two-stage synchronizer"
 
 # Data held across the handshakes
