@@ -1,0 +1,705 @@
+#!/usr/bin/env python3
+"""Top testbench vector generator"""
+
+import argparse
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import pfl_model as pm  # noqa: E402
+import pfl_stream_model as sm  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+OUTPUT = ROOT / "tests" / "cases" / "top"
+SIZES = (14, 6, 13)
+SMALL_SIZE_TESTS = {6: ("workload", "short_regions"), 13: ("workload", "framing")}
+TESTS = ("workload", "short_regions", "core_reset", "short_core_reset", "apb_reset",
+         "apply", "framing", "parity", "registers")
+
+# Stream timing, in lines (clk cycles of the stream)
+REGION_PERIOD = 8
+FIRST_TRAFFIC_LINE = 24
+CORE_RESET_LINES = 60
+MAX_MARKERS = 32
+MIN_IDLE_RUN = 4
+
+# Idle time that lets every record out before a quiet marker
+CUT_MARGIN = 400
+QUIET_LINES = 350
+
+# A region that ends this close before a core reset may lose its record to the reset
+RESET_CUT_LINES = 250
+
+# An apply started at a marker without a hold completes within this many lines at any clk
+# period down to 0.35 ns, so regions this close to it may carry either configuration
+CONFIG_WINDOW = 1000
+
+# Regions that start this close before a held apply can still be queued when it lands
+HOLD_LEAD = 100
+
+# Control field of a stream entry
+CTRL_CORE_RESET = 1 << 0
+CTRL_HOLD = 1 << 1
+CTRL_IDLE_RUN = 1 << 2
+
+# Region classes
+MUST = 1
+MAY = 2
+
+# Counter checks in the info file
+UNCHECKED = 0xFFFFFFFF
+BURST_DROPS = 0xFFFFFFFE
+COUNTER_NAMES = ("regions_in", "records_out", "framing_errors", "slot_drops", "truncations",
+                 "parity_element", "parity_output", "quiet")
+
+# Configurations the bench applies
+CONFIG_A = pm.Config(1600, 300, 2500, 40)
+CONFIG_B = pm.Config(100, 3000, 60, 200)
+CONFIG_HALF = pm.Config(2_000_000, CONFIG_A.thr_had, CONFIG_A.thr_mu, CONFIG_A.thr_neutral)
+
+
+def subfolder(num_tracks):
+    return OUTPUT if num_tracks == 14 else OUTPUT / f"n{num_tracks}"
+
+
+# Stream timeline
+
+class Timeline:
+    def __init__(self):
+        self.ctrl = []
+        self.marker = []
+        self.beats = {sm.TRACK_CLASS: [], sm.CALO_CLASS: []}
+        self.core_resets = []
+        self.model_resets = []
+        self.injections = []
+        self.overdrive = []
+        self.markers = {}
+
+    def __len__(self):
+        return len(self.ctrl)
+
+    def extend(self, length):
+        while len(self.ctrl) < length:
+            self.ctrl.append(0)
+            self.marker.append(0)
+            self.beats[sm.TRACK_CLASS].append(sm.IDLE)
+            self.beats[sm.CALO_CLASS].append(sm.IDLE)
+
+    def put(self, line, stream, beat):
+        self.extend(line + 1)
+        if self.beats[stream][line].valid:
+            raise ValueError(f"line {line} already has a {stream} beat")
+        self.beats[stream][line] = beat
+
+    def mark(self, line, marker, hold=False):
+        if not 0 < marker < MAX_MARKERS or marker in self.markers:
+            raise ValueError(f"bad marker {marker}")
+        self.extend(line + 1)
+        self.marker[line] = marker
+        self.markers[marker] = line
+        if hold:
+            self.ctrl[line] |= CTRL_HOLD
+
+    def core_reset(self, fall, rise):
+        self.extend(rise + 1)
+        for line in range(fall, rise):
+            self.ctrl[line] |= CTRL_CORE_RESET
+        self.core_resets.append((fall, rise))
+
+    def busy(self, line):
+        return line < len(self) and any(self.beats[s][line].valid for s in self.beats)
+
+
+def place_stream(timeline, line, stream, tag, words, first=True, last=True):
+    """Send words two a beat from line on; return the line after the last beat."""
+    if len(words) % 2:
+        words = list(words) + [0]
+    beats = len(words) // 2
+    for index in range(beats):
+        timeline.put(line + index, stream, sm.Beat(valid=True, first=first and index == 0,
+                                                   last=last and index == beats - 1, tag=tag,
+                                                   words=(words[2 * index], words[2 * index + 1])))
+    return line + beats
+
+
+def place_region(timeline, line, tag, track_words, calo_words):
+    end_track = place_stream(timeline, line, sm.TRACK_CLASS, tag, track_words)
+    end_calo = place_stream(timeline, line, sm.CALO_CLASS, tag, calo_words)
+    return max(end_track, end_calo)
+
+
+# Element words
+
+def clamp(value):
+    return max(-512, min(511, value))
+
+
+class Elements:
+    def __init__(self, rng):
+        self.rng = rng
+
+    def word(self, pt, eta, phi, etype, quality=None, junk=True):
+        rng = self.rng
+        quality = rng.randint(0, 15) if quality is None else quality
+        reserved = rng.getrandbits(22) if junk else 0
+        word = pm.element_word(pt, clamp(eta), clamp(phi), etype, quality, reserved)
+        # Bit 63 is ignored at the input, so send it random
+        return word ^ (rng.getrandbits(1) << 63) if junk else word
+
+    def null(self):
+        rng = self.rng
+        if rng.random() < 0.5:
+            return 0
+        return self.word(rng.randint(0, 16383), rng.randint(-512, 511), rng.randint(-512, 511), 0)
+
+    def pt(self, low=1, high=16383):
+        rng = self.rng
+        scale = rng.choice((200, 2000, high))
+        return rng.randint(low, max(low, min(high, scale)))
+
+    def region(self, num_tracks, tracks=None, calo_words=10, wrong_types=0.03):
+        """Return (track_words, calo_words) of a random region, padded to whole beats."""
+        rng = self.rng
+        centers = [(rng.randint(-480, 480), rng.randint(-480, 480)) for _ in range(rng.randint(1, 4))]
+
+        def position():
+            if rng.random() < 0.1:
+                return rng.choice((-512, 511, 0)), rng.choice((-512, 511, 0))
+            if rng.random() < 0.15:
+                return rng.randint(-512, 511), rng.randint(-512, 511)
+            eta, phi = rng.choice(centers)
+            spread = rng.choice((6, 15, 30, 45))
+            return eta + rng.randint(-spread, spread), phi + rng.randint(-spread, spread)
+
+        if tracks is None:
+            tracks = rng.randint(0, num_tracks)
+        track_list = []
+        shared_pt = self.pt()
+        for _ in range(tracks):
+            etype = pm.TYPE_TRACK
+            if rng.random() < wrong_types:
+                etype = rng.choice((0, 2, 3, 4, 5, 6, 7))
+            pt = shared_pt if rng.random() < 0.1 else self.pt()
+            track_list.append(self.word(pt, *position(), etype))
+        if len(track_list) % 2 or not track_list:
+            track_list.append(self.null())
+        if len(track_list) % 2:
+            track_list.append(self.null())
+
+        calo_list = []
+        for index in range(calo_words):
+            if index < pm.NUM_CLUSTERS:
+                if rng.random() < 0.25:
+                    calo_list.append(self.null())
+                    continue
+                etype = rng.choice((pm.TYPE_EM, pm.TYPE_HADRON))
+                if rng.random() < wrong_types:
+                    etype = rng.choice((1, 4, 5, 7))
+            else:
+                if rng.random() < 0.5:
+                    calo_list.append(self.null())
+                    continue
+                etype = pm.TYPE_MUON
+                if rng.random() < wrong_types:
+                    etype = rng.choice((1, 2, 3, 6))
+            pt = rng.choice((0, self.pt(high=6000), self.pt(high=300)))
+            calo_list.append(self.word(pt, *position(), etype))
+        if len(calo_list) % 2:
+            calo_list.append(self.null())
+        return track_list, calo_list
+
+
+# Test streams
+
+class Test:
+    def __init__(self, name, num_tracks, seed):
+        self.name = name
+        self.num_tracks = num_tracks
+        self.rng = random.Random(f"{name}-{num_tracks}-{seed}")
+        self.elements = Elements(self.rng)
+        self.timeline = Timeline()
+        self.configs = [pm.RESET_CONFIG]
+        self.expect_configs = None
+        self.applies = []
+        self.regions_per_event = 0
+        self.next_tag = 0
+        self.timeline.core_reset(0, 16)
+        self.timeline.mark(16, 1, hold=True)
+        self.line = FIRST_TRAFFIC_LINE
+
+    def tag(self):
+        tag = self.next_tag
+        self.next_tag = (self.next_tag + 1) % 256
+        return tag
+
+    def region(self, tag=None, tracks=None, calo_words=10, period=REGION_PERIOD, words=None):
+        tag = self.tag() if tag is None else tag
+        track_words, calo_list = words or self.elements.region(self.num_tracks, tracks, calo_words)
+        place_region(self.timeline, self.line, tag, track_words, calo_list)
+        self.line += period
+        return tag
+
+    def traffic(self, count, **options):
+        for _ in range(count):
+            self.region(**options)
+
+    def idle(self, lines):
+        self.line += lines
+
+    def hold(self, marker, quiet=False):
+        self.idle(CUT_MARGIN if quiet else 4)
+        self.timeline.mark(self.line, marker, hold=True)
+        self.idle(4)
+
+    def apply(self, config, hold):
+        self.applies.append((self.line, config, hold))
+
+    def finish(self, marker):
+        self.idle(CUT_MARGIN + 400)
+        self.timeline.mark(self.line, marker, hold=True)
+        self.idle(8)
+        self.timeline.extend(self.line)
+
+
+def build_workload(test):
+    events = 5
+    test.regions_per_event = 72
+    for _ in range(events):
+        for tag in range(72):
+            test.region(tag=tag)
+    test.finish(2)
+
+
+def build_short_regions(test):
+    rng = test.rng
+    for index in range(144):
+        test.region(tracks=rng.choice((0, 1, 2, 3, 4)) if index % 3 == 0 else rng.choice((0, 1, 2)))
+    test.finish(2)
+
+
+def build_core_reset(test):
+    test.configs += [CONFIG_A, CONFIG_HALF]
+    test.expect_configs = 2
+    test.line = 16
+    test.apply(1, hold=True)
+    test.line = FIRST_TRAFFIC_LINE
+    test.traffic(20)
+    test.hold(2)
+    marker = 3
+    for offset in range(8):
+        test.hold(marker)
+        marker += 1
+        test.traffic(12)
+
+        # Release so that the next region starts `offset` lines after the reset ends
+        grid = test.line + REGION_PERIOD * 8
+        rise = grid - 2 - offset
+        fall = rise - CORE_RESET_LINES
+        test.timeline.core_reset(fall, rise)
+        test.timeline.mark(rise, marker)
+        marker += 1
+        test.traffic(8 + 40)
+    test.finish(marker)
+
+
+def build_short_core_reset(test):
+    test.configs += [CONFIG_A]
+    test.line = 16
+    test.apply(1, hold=True)
+    test.line = FIRST_TRAFFIC_LINE
+    test.traffic(40)
+    test.idle(CUT_MARGIN)
+
+    # Short regions right after the pulse load before the re-apply can finish
+    test.timeline.mark(test.line, 2, hold=True)
+    test.timeline.model_resets.append(test.line)
+    test.idle(1)
+    test.traffic(6, tracks=1, calo_words=2)
+    test.traffic(60)
+    test.finish(3)
+
+
+def build_apb_reset(test):
+    test.configs += [CONFIG_A, CONFIG_B]
+    test.line = 16
+    test.apply(1, hold=True)
+    test.line = FIRST_TRAFFIC_LINE
+    test.traffic(10)
+    test.hold(2)
+    test.traffic(30)
+    test.timeline.mark(test.line, 3)
+    test.traffic(120)
+    test.hold(4)
+    test.apply(2, hold=True)
+    test.traffic(80)
+    test.finish(5)
+
+
+def build_apply(test):
+    test.configs += [CONFIG_A, CONFIG_B]
+    rng = test.rng
+
+    def mixed(count):
+        for _ in range(count):
+            test.region(tracks=rng.randint(0, test.num_tracks), calo_words=2 * rng.randint(1, 5))
+
+    mixed(60)
+    test.timeline.mark(test.line, 2)
+    test.apply(1, hold=False)
+    mixed(110)
+    test.timeline.mark(test.line, 3)
+    test.apply(2, hold=False)
+    mixed(110)
+    test.finish(4)
+
+
+def build_framing(test):
+    n = test.num_tracks
+    el = test.elements
+    tl = test.timeline
+
+    def words(tracks=None, calo_words=10):
+        return el.region(n, tracks, calo_words, wrong_types=0.0)
+
+    def normal():
+        test.region(words=words())
+
+    def at():
+        line = test.line
+        test.line += 12
+        return line
+
+    normal()
+
+    # Lone first on either stream
+    track_words, calo_words = words(tracks=5)
+    place_stream(tl, at(), sm.TRACK_CLASS, test.tag(), track_words)
+    normal()
+    place_stream(tl, at(), sm.CALO_CLASS, test.tag(), calo_words)
+    normal()
+
+    # Calo first one cycle late
+    tag = test.tag()
+    line = at()
+    place_stream(tl, line, sm.TRACK_CLASS, tag, track_words)
+    place_stream(tl, line + 1, sm.CALO_CLASS, tag, calo_words)
+    normal()
+
+    # Unequal tags on an aligned start
+    line = at()
+    place_stream(tl, line, sm.TRACK_CLASS, test.tag(), track_words)
+    place_stream(tl, line, sm.CALO_CLASS, test.tag(), calo_words)
+    normal()
+
+    # Lost last on either stream: the next aligned start drops only that region
+    for lost, kept in ((sm.TRACK_CLASS, sm.CALO_CLASS), (sm.CALO_CLASS, sm.TRACK_CLASS)):
+        tag = test.tag()
+        line = at()
+        place_stream(tl, line, lost, tag, track_words if lost == sm.TRACK_CLASS else calo_words, last=False)
+        place_stream(tl, line, kept, tag, track_words if kept == sm.TRACK_CLASS else calo_words)
+        test.line = line + 6
+        normal()
+        normal()
+
+    # Lost last followed by a lone first
+    tag = test.tag()
+    line = at()
+    place_stream(tl, line, sm.TRACK_CLASS, tag, track_words, last=False)
+    place_stream(tl, line, sm.CALO_CLASS, tag, calo_words)
+    place_stream(tl, line + 6, sm.TRACK_CLASS, test.tag(), track_words)
+    test.line = line + 12
+    normal()
+
+    # Stray beats on each stream, one and two cycles long
+    for stream, count in ((sm.TRACK_CLASS, 1), (sm.CALO_CLASS, 1), (sm.TRACK_CLASS, 2)):
+        place_stream(tl, at(), stream, test.tag(), calo_words[:2 * count], first=False, last=False)
+        normal()
+
+    test.hold(2, quiet=True)
+
+    # Non-null track beyond the limit is truncated
+    spare = [el.word(el.pt(), 0, 0, pm.TYPE_TRACK), el.null()]
+    full, calo_words = words(tracks=n)
+    full = full[:n]
+    test.region(words=(full + spare, calo_words))
+    test.region(words=(full + spare[::-1], calo_words))
+
+    # Null or wrong-type words beyond the limit are not
+    test.region(words=(full + [el.null(), el.null()], calo_words))
+    test.region(words=(full + [el.word(el.pt(), 0, 0, pm.TYPE_HADRON), 0], calo_words))
+
+    # Odd-size region with its pad word
+    odd, calo_words = words(tracks=n - 1)
+    test.region(words=(odd, calo_words))
+
+    # Calo words beyond position 9
+    test.region(words=(full, calo_words + [el.word(el.pt(high=600), 0, 0, pm.TYPE_EM), 0]))
+    test.region(words=(full, calo_words + [el.null(), el.null()]))
+
+    # Both streams truncated count once
+    test.region(words=(full + spare, calo_words + [0, el.word(50, 0, 0, pm.TYPE_HADRON)]))
+    test.traffic(4)
+    test.hold(3, quiet=True)
+
+    # Burst of one region a cycle, tile 0 first, overruns the slots of tile 0
+    test.traffic((-regions_started(test)) % sm.NUM_TILES)
+    test.idle(CUT_MARGIN)
+    start = test.line
+    for _ in range(41):
+        test.region(words=words(tracks=1, calo_words=2), period=1)
+    tl.overdrive.append((start, test.line))
+    test.idle(CUT_MARGIN)
+    test.traffic(24)
+    test.finish(4)
+
+
+def regions_started(test):
+    model = sm.StreamModel(test.num_tracks)
+    run_model(model, test.timeline, 0, 1)
+    return model.seq
+
+
+def build_parity(test):
+    test.traffic(12)
+    for marker, word_classes in ((2, (sm.TRACK_CLASS,)), (3, (sm.CALO_CLASS,)), (4, ()),
+                                 (5, (sm.TRACK_CLASS, sm.CALO_CLASS))):
+        test.idle(CUT_MARGIN)
+        test.timeline.mark(test.line, marker, hold=True)
+        test.timeline.injections += [(test.line, c) for c in word_classes]
+        test.idle(40)
+        test.region(tracks=test.num_tracks)
+    test.hold(6, quiet=True)
+    test.traffic(30)
+    test.timeline.mark(test.line, 7)
+    test.traffic(40)
+    test.finish(8)
+
+
+def build_registers(test):
+    test.configs += [CONFIG_A]
+    test.line = 16
+    test.apply(1, hold=True)
+    test.line = FIRST_TRAFFIC_LINE
+    test.idle(40)
+    test.timeline.mark(test.line, 2, hold=True)
+    test.timeline.injections.append((test.line, sm.TRACK_CLASS))
+    test.idle(40)
+    test.region(tracks=test.num_tracks)
+    test.hold(3, quiet=True)
+    test.traffic(40)
+    test.timeline.mark(test.line, 4)
+    test.traffic(40)
+    test.idle(200)
+    test.hold(5, quiet=True)
+
+    # Long core reset with accesses inside it
+    fall = test.line
+    test.timeline.core_reset(fall, fall + 400)
+    test.timeline.mark(fall + 60, 6)
+    test.line = fall + 400
+    test.timeline.mark(test.line + 2, 7)
+    test.idle(16)
+    test.traffic(10)
+    test.finish(8)
+
+
+BUILDERS = {name: globals()[f"build_{name}"] for name in TESTS}
+
+
+# Model runs
+
+def run_model(model, timeline, fall_delay, rise_delay):
+    """Step the model over the timeline with one reading of the reset latencies."""
+    in_reset = [False] * len(timeline)
+    for fall, rise in timeline.core_resets:
+        for line in range(fall + fall_delay, min(rise + rise_delay, len(timeline))):
+            in_reset[line] = True
+    for line in timeline.model_resets:
+        in_reset[line] = True
+    injections = {}
+    for line, word_class in timeline.injections:
+        injections.setdefault(line, []).append(word_class)
+
+    counters = {}
+    for line in range(len(timeline)):
+        if timeline.marker[line]:
+            counters[timeline.marker[line]] = dict(model.counters)
+        for word_class in injections.get(line, ()):
+            model.inject(word_class)
+        model.step(line, timeline.beats[sm.TRACK_CLASS][line], timeline.beats[sm.CALO_CLASS][line],
+                   in_reset[line])
+    return counters
+
+
+def possible_configs(test, line):
+    """Configurations a region that starts at line can be processed with."""
+    timeline = test.timeline
+    possible = set()
+    current = 0
+    for apply_line, config, hold in sorted(test.applies):
+        lead, lag = (HOLD_LEAD, 0) if hold else (CONFIG_WINDOW, CONFIG_WINDOW)
+        if line >= apply_line - lead:
+            if line < apply_line + lag:
+                possible.add(current)
+            current = config
+    possible.add(current)
+    rises = [rise for _, rise in timeline.core_resets] + timeline.model_resets
+    if any(rise <= line < rise + CONFIG_WINDOW for rise in rises):
+        possible.add(0)
+    return sorted(possible)
+
+
+def classify(test):
+    """Run every reading of the reset latencies and merge the accepted regions."""
+    timeline = test.timeline
+    runs = []
+    for fall_delay in (0, 3):
+        for rise_delay in (1, 2):
+            model = sm.StreamModel(test.num_tracks)
+            counters = run_model(model, timeline, fall_delay, rise_delay)
+            runs.append((model, counters))
+
+    seen = {}
+    for model, _ in runs:
+        for region in model.regions:
+            seen.setdefault(region.start_line, []).append(region)
+
+    resets = [fall for fall, _ in timeline.core_resets[1:]] + timeline.model_resets
+    regions = []
+    for start in sorted(seen):
+        region = seen[start][0]
+        cls = MUST if len(seen[start]) == len(runs) else MAY
+        if any(region.end_line > fall - RESET_CUT_LINES and region.start_line < fall for fall in resets):
+            cls = MAY
+        if any(low <= start < high for low, high in timeline.overdrive):
+            cls = MAY
+        regions.append((region, cls))
+
+    # Counters at each marker, where every reading agrees
+    markers = {}
+    for marker, line in timeline.markers.items():
+        values = [counters.get(marker) for _, counters in runs]
+        merged = {}
+        for name in ("regions_in", "framing_errors", "slot_drops", "truncations"):
+            options = {v[name] for v in values}
+            merged[name] = options.pop() if len(options) == 1 else UNCHECKED
+        last_reset = max([f for f in resets if f < line] + [0])
+        overdriven = any(low < line for low, _ in timeline.overdrive)
+        if any(cls == MAY and last_reset <= r.start_line < line and not overdriven for r, cls in regions):
+            merged["regions_in"] = UNCHECKED
+        if overdriven:
+            merged["slot_drops"] = BURST_DROPS
+        merged["records_out"] = UNCHECKED
+        merged["parity_element"] = sum(1 for r, _ in regions
+                                       if r.flipped and last_reset <= r.start_line and r.end_line < line)
+        merged["parity_output"] = UNCHECKED
+        merged["quiet"] = int(not any(timeline.busy(x) for x in range(max(0, line - QUIET_LINES), line)))
+        markers[marker] = merged
+    return runs[0][0], regions, markers
+
+
+# Files
+
+def header(num_tracks, what):
+    return (f"// {what}, generated by model/gen_top_vectors.py for NUM_TRACKS={num_tracks}; "
+            f"regenerate with: python3 model/gen_top_vectors.py\n")
+
+
+def stream_entry(timeline, line):
+    value = (timeline.marker[line] << 8 | timeline.ctrl[line]) << 280
+    shift = 140
+    for stream in (sm.TRACK_CLASS, sm.CALO_CLASS):
+        beat = timeline.beats[stream][line]
+        if beat.valid:
+            flags = 1 << 3 | beat.first << 2 | beat.last << 1
+            data = (beat.words[1] & sm.WORD_MASK) << 64 | (beat.words[0] & sm.WORD_MASK)
+            value |= (flags << 136 | beat.tag << 128 | data) << shift
+        shift -= 140
+    return value
+
+
+def stream_entries(timeline):
+    """One entry a line, with runs of plain idle lines folded into one entry."""
+    entries = []
+    line = 0
+    while line < len(timeline):
+        run = 0
+        while (line + run < len(timeline) and not timeline.busy(line + run)
+               and not timeline.ctrl[line + run] and not timeline.marker[line + run]):
+            run += 1
+        if run >= MIN_IDLE_RUN:
+            entries.append(CTRL_IDLE_RUN << 280 | min(run, 0xFFFF))
+            line += min(run, 0xFFFF)
+            continue
+        entries.append(stream_entry(timeline, line))
+        line += 1
+    return [f"{value:074x}" for value in entries]
+
+
+def write_test(test, folder):
+    model, regions, markers = classify(test)
+    timeline = test.timeline
+    n = test.num_tracks
+    record_words = pm.record_words(n)
+    expect_configs = test.expect_configs or len(test.configs)
+
+    for marker, line in timeline.markers.items():
+        if timeline.ctrl[line] & CTRL_HOLD and timeline.busy(line):
+            raise ValueError(f"{test.name}: hold marker {marker} on a busy line")
+
+    region_lines = []
+    expect_lines = []
+    for region, cls in regions:
+        configs = [c for c in possible_configs(test, region.start_line) if c < expect_configs]
+        mask = sum(1 << c for c in configs)
+        region_lines += [f"{region.start_line:08x}", f"{cls << 24 | mask << 16 | region.tag:08x}",
+                         f"{len(expect_lines):08x}", "00000000"]
+        for config in configs:
+            record = model.expected_record(region, test.configs[config])
+            expect_lines += [f"{word:016x}" for word in record]
+
+    entries = stream_entries(timeline)
+    info = [0] * (64 + MAX_MARKERS * 8)
+    info[0:6] = [n, record_words, len(regions), len(test.configs), len(entries), test.regions_per_event]
+    for index, cfg in enumerate(test.configs):
+        info[8 + 4 * index:12 + 4 * index] = [cfg.thr_em, cfg.thr_had, cfg.thr_mu, cfg.thr_neutral]
+    for marker, values in markers.items():
+        info[64 + 8 * marker:72 + 8 * marker] = [values[name] for name in COUNTER_NAMES]
+
+    files = {
+        "info": (f"{test.name} sizes, configurations and counters", [f"{v:08x}" for v in info]),
+        "stream": (f"{test.name} input stream, one entry a cycle or a run of idle cycles", entries),
+        "regions": (f"{test.name} accepted regions", region_lines),
+        "expect": (f"{test.name} expected records", expect_lines),
+    }
+    for kind, (what, lines) in files.items():
+        path = folder / f"{test.name}_{kind}.hex"
+        path.write_text(header(n, what) + "\n".join(lines) + "\n")
+
+    must = sum(1 for _, cls in regions if cls == MUST)
+    truncated = sum(1 for r, _ in regions if r.truncated)
+    print(f"  {test.name}: {len(timeline)} lines in {len(entries)} entries, {len(regions)} regions "
+          f"({must} must, {truncated} truncated), {len(expect_lines)} expected words")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--num-tracks", type=int, action="append",
+                        help=f"sizes to generate (default: {', '.join(map(str, SIZES))})")
+    parser.add_argument("--test", action="append", choices=TESTS)
+    args = parser.parse_args()
+
+    for num_tracks in args.num_tracks or SIZES:
+        folder = subfolder(num_tracks)
+        folder.mkdir(parents=True, exist_ok=True)
+        print(f"Writing {folder.relative_to(ROOT)} for NUM_TRACKS={num_tracks}")
+        for name in args.test or (TESTS if num_tracks == 14 else SMALL_SIZE_TESTS[num_tracks]):
+            test = Test(name, num_tracks, seed=1)
+            BUILDERS[name](test)
+            write_test(test, folder)
+
+
+if __name__ == "__main__":
+    main()
