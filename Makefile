@@ -12,7 +12,7 @@ PYTEST ?= /usr/bin/python3 -m pytest
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 THREADS ?= 8
-NUM_TRACKS ?= 12
+NUM_TRACKS ?= 14
 export THREADS NUM_TRACKS
 
 # RTL files that a design's JSON names, in order
@@ -126,6 +126,9 @@ ci-layout:
 	$(MAKE) --no-print-directory place-top
 	$(MAKE) --no-print-directory early-top
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory route-tile
+	$(MAKE) --no-print-directory route-top
+	$(MAKE) --no-print-directory check-route
 else
 ci-layout: early-synth
 endif

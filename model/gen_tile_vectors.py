@@ -13,7 +13,7 @@ import pfl_model as pm  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 OUTPUT = ROOT / "tests" / "cases" / "tile"
-SIZES = (12, 6, 13, 14)
+SIZES = (14, 6, 12, 13)
 RANDOM_SEEDS = (1, 2)
 MAGIC = 0x50464C54
 
@@ -43,7 +43,7 @@ class Case:
 
 
 def subfolder(num_tracks):
-    return OUTPUT if num_tracks == 12 else OUTPUT / f"n{num_tracks}"
+    return OUTPUT if num_tracks == 14 else OUTPUT / f"n{num_tracks}"
 
 
 # Element helpers

@@ -1,7 +1,7 @@
 // PFL shared sizes and formats
 
 `ifndef PFL_NUM_TRACKS
-`define PFL_NUM_TRACKS 12
+`define PFL_NUM_TRACKS 14
 `endif
 
 package pfl_pkg;
