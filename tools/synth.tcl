@@ -59,7 +59,7 @@ flow_source $platform/setRC.tcl
 set in [open $filelist]
 set files [split [string trim [read $in]] "\n"]
 close $in
-set options [list -top $level -ignore_assertions -define PFL_NUM_TRACKS=[setting NUM_TRACKS 12]]
+set options [list -top $level -ignore_assertions -define PFL_NUM_TRACKS=[setting NUM_TRACKS 14]]
 if {$level eq "pfl_top"} {
   lappend options -blackbox pfl_tile
 }
