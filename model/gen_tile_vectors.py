@@ -2,6 +2,7 @@
 """Tile testbench vector generator"""
 
 import argparse
+import itertools
 import math
 import pathlib
 import random
@@ -363,6 +364,132 @@ def label_structures(rng, num_tracks):
     return tracks, calo
 
 
+# Label network hubs: each places chosen labels side by side at chosen positions of one
+# element's minimum tree in a known round
+
+HUB_CONFIG = pm.Config(400, 400, 400, 8)
+
+# A track's tree takes its own label and the ten calo positions in groups of four
+TRACK_TREE_GROUPS = ((None, 0, 1, 2), (3, 4, 5, 6), (7, 8, 9))
+
+
+def on_ring(centre, radius, step, count):
+    angle = 2 * math.pi * step / count
+    return (clamp(centre[0] + round(radius * math.cos(angle))),
+            clamp(centre[1] + round(radius * math.sin(angle))))
+
+
+def hub_calo(rng, position, eta, phi):
+    if position >= pm.NUM_CLUSTERS:
+        return muon(rng.randint(0, 300), eta, phi)
+    return rng.choice([em, hadron])(rng.randint(0, 300), eta, phi)
+
+
+def check_links(tracks, calo, wanted, num_tracks):
+    region = pm.solve_region(tracks, calo, HUB_CONFIG, num_tracks)
+    return set(region.links) == wanted
+
+
+def track_hub(rng, num_tracks, hub, spokes):
+    """Hub track with calo spokes on a ring round it.
+
+    spokes maps a calo position to the label that the spoke carries in the second round:
+    the hub's own, or that of an outer source track linked to the spoke alone.
+    """
+    while True:
+        centre = (rng.randint(-440, 440), rng.randint(-440, 440))
+        tracks = [NULL] * (max([hub, *spokes.values()]) + 1)
+        calo = [NULL] * (max(spokes) + 1)
+        tracks[hub] = track(rng.randint(0, 300), *centre)
+        wanted = set()
+        for step, (position, label) in enumerate(sorted(spokes.items())):
+            calo[position] = hub_calo(rng, position, *on_ring(centre, 15, step, len(spokes)))
+            wanted.add((hub, position))
+            if label != hub:
+                tracks[label] = track(rng.randint(0, 300), *on_ring(centre, 32, step, len(spokes)))
+                wanted.add((label, position))
+        if check_links(tracks, calo, wanted, num_tracks):
+            return tracks, calo
+
+
+def calo_hub(rng, num_tracks):
+    """Calo hub with track spokes on a ring; some spokes link an outer calo element that also
+    links a lower outer track, so from the third round that spoke carries the lower label."""
+    while True:
+        hub = rng.randrange(pm.NUM_CALO)
+        outer_calo = [c for c in range(pm.NUM_CALO) if c != hub]
+        rng.shuffle(outer_calo)
+
+        # Spoke labels close together: steps of 1, 2, 4, 8 or 16 from a random first one
+        count = rng.randint(2, min(num_tracks, 9))
+        spokes = {rng.randrange(num_tracks)}
+        while len(spokes) < count:
+            spoke = rng.choice(sorted(spokes)) + rng.choice((1, 1, 2, 4, 8, 16)) * rng.choice((1, -1))
+            if 0 <= spoke < num_tracks:
+                spokes.add(spoke)
+        free = [t for t in range(num_tracks) if t not in spokes]
+
+        centre = (rng.randint(-430, 430), rng.randint(-430, 430))
+        tracks = [NULL] * num_tracks
+        calo = [NULL] * pm.NUM_CALO
+        calo[hub] = hub_calo(rng, hub, *centre)
+        wanted = set()
+        for step, spoke in enumerate(sorted(spokes)):
+            tracks[spoke] = track(rng.randint(0, 300), *on_ring(centre, 15, step, count))
+            wanted.add((spoke, hub))
+            lower = [t for t in free if t < spoke]
+            if outer_calo and lower and rng.random() < 0.6:
+                outer = outer_calo.pop()
+                source = max(lower) if rng.random() < 0.5 else rng.choice(lower)
+                free.remove(source)
+                calo[outer] = hub_calo(rng, outer, *on_ring(centre, 32, step, count))
+                tracks[source] = track(rng.randint(0, 300), *on_ring(centre, 49, step, count))
+                wanted |= {(spoke, outer), (source, outer)}
+        if check_links(tracks, calo, wanted, num_tracks):
+            return tracks, calo
+
+
+def labels(num_tracks):
+    rng = random.Random(f"labels-{num_tracks}")
+    cases = []
+
+    def add(tracks, calo, note):
+        cases.append(Case(tracks, calo, HUB_CONFIG, tag=len(cases) & 0xFF, note=note))
+
+    # Labels one and two apart at every ordered pair of positions in one group of a track's tree
+    for hub in range(1, num_tracks):
+        for group in TRACK_TREE_GROUPS:
+            for low_at, high_at in itertools.permutations(group, 2):
+                if low_at is None:
+                    continue
+                for gap in (1, 2):
+                    if gap > hub:
+                        continue
+                    spokes = {low_at: hub - gap}
+                    if high_at is not None:
+                        spokes[high_at] = hub
+                    add(*track_hub(rng, num_tracks, hub, spokes),
+                        f"track {hub} sees {hub - gap} at calo {low_at} beside {hub}")
+
+    # The lower label in one group and the higher in another, for the last stage of the tree
+    for hub in range(1, num_tracks):
+        for low_group, high_group in itertools.permutations(range(len(TRACK_TREE_GROUPS)), 2):
+            for gap in (1, 2, 4, 8):
+                if gap > hub:
+                    continue
+                low_at = rng.choice([c for c in TRACK_TREE_GROUPS[low_group] if c is not None])
+                high_at = rng.choice(TRACK_TREE_GROUPS[high_group])
+                spokes = {low_at: hub - gap}
+                if high_at is not None:
+                    spokes[high_at] = hub
+                add(*track_hub(rng, num_tracks, hub, spokes),
+                    f"track {hub} sees {hub - gap} in group {low_group} and {hub} in group {high_group}")
+
+    for _ in range(300):
+        add(*calo_hub(rng, num_tracks), "calo hub")
+    return cases
+
+
 def parity(num_tracks, rng):
     n = num_tracks
     cases = []
@@ -628,6 +755,7 @@ def build_all():
         }
         for seed in RANDOM_SEEDS:
             sets[f"random_seed{seed}"] = random_test(num_tracks, seed)
+        sets["labels"] = labels(num_tracks)
         for name, cases in sets.items():
             files[folder / f"{name}.hex"] = render(name, cases, num_tracks)
     return files

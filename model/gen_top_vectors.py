@@ -2,6 +2,7 @@
 """Top testbench vector generator"""
 
 import argparse
+import math
 import pathlib
 import random
 import sys
@@ -16,7 +17,7 @@ OUTPUT = ROOT / "tests" / "cases" / "top"
 SIZES = (14, 6, 13)
 SMALL_SIZE_TESTS = {6: ("workload", "short_regions"), 13: ("workload", "framing")}
 TESTS = ("workload", "short_regions", "core_reset", "short_core_reset", "apb_reset",
-         "apply", "framing", "parity", "registers")
+         "apply", "framing", "parity", "registers", "link", "drain")
 
 # Stream timing, in lines (clk cycles of the stream)
 REGION_PERIOD = 8
@@ -39,6 +40,9 @@ CONFIG_WINDOW = 1000
 # Regions that start this close before a held apply can still be queued when it lands
 HOLD_LEAD = 100
 
+# Readings of the delay from a beat to its words in the tile's store
+STORE_LAGS = (1, 2, 3)
+
 # Control field of a stream entry
 CTRL_CORE_RESET = 1 << 0
 CTRL_HOLD = 1 << 1
@@ -47,6 +51,15 @@ CTRL_IDLE_RUN = 1 << 2
 # Region classes
 MUST = 1
 MAY = 2
+
+# Region flags in the regions file: an output-buffer parity error expected in the record,
+# and the two regions of a pair whose records complete in one cycle
+FLAG_OUTPUT_FLIP = 1 << 0
+FLAG_TIE_FIRST = 1 << 1
+FLAG_TIE_SECOND = 1 << 2
+
+# Lines between isolated regions, enough for a record to be written and sent
+ISOLATION_LINES = 200
 
 # Counter checks in the info file
 UNCHECKED = 0xFFFFFFFF
@@ -58,6 +71,9 @@ COUNTER_NAMES = ("regions_in", "records_out", "framing_errors", "slot_drops", "t
 CONFIG_A = pm.Config(1600, 300, 2500, 40)
 CONFIG_B = pm.Config(100, 3000, 60, 200)
 CONFIG_HALF = pm.Config(2_000_000, CONFIG_A.thr_had, CONFIG_A.thr_mu, CONFIG_A.thr_neutral)
+
+# Link thresholds far apart, so that distances near them set every bit of the squares
+CONFIG_LINK = pm.Config(1_900_000, 250_000, 7_000, 30)
 
 
 def subfolder(num_tracks):
@@ -74,6 +90,8 @@ class Timeline:
         self.core_resets = []
         self.model_resets = []
         self.injections = []
+        self.output_flips = []
+        self.ties = []
         self.overdrive = []
         self.markers = {}
 
@@ -224,6 +242,7 @@ class Test:
         self.expect_configs = None
         self.applies = []
         self.regions_per_event = 0
+        self.uniform = False
         self.next_tag = 0
         self.timeline.core_reset(0, 16)
         self.timeline.mark(16, 1, hold=True)
@@ -443,6 +462,16 @@ def build_framing(test):
     test.traffic(4)
     test.hold(3, quiet=True)
 
+    # A full track region, seven one-beat regions, then the full region's tile again while its
+    # track store still holds words: that start is a slot drop. Each round moves on one tile.
+    full_beats = (n + 1) // 2
+    for _ in range(sm.NUM_TILES):
+        test.region(words=words(tracks=n), period=full_beats)
+        for _ in range(sm.NUM_TILES):
+            test.region(words=words(tracks=1, calo_words=2), period=1)
+        test.idle(CUT_MARGIN)
+    test.hold(4, quiet=True)
+
     # Burst of one region a cycle, tile 0 first, overruns the slots of tile 0
     test.traffic((-regions_started(test)) % sm.NUM_TILES)
     test.idle(CUT_MARGIN)
@@ -452,7 +481,7 @@ def build_framing(test):
     tl.overdrive.append((start, test.line))
     test.idle(CUT_MARGIN)
     test.traffic(24)
-    test.finish(4)
+    test.finish(5)
 
 
 def regions_started(test):
@@ -474,7 +503,17 @@ def build_parity(test):
     test.traffic(30)
     test.timeline.mark(test.line, 7)
     test.traffic(40)
-    test.finish(8)
+    test.hold(8, quiet=True)
+
+    # Output buffers with one region in flight, so that the flip must land in that region;
+    # sixteen regions take the injection twice round the ring of tiles
+    for index in range(2 * sm.NUM_TILES):
+        test.timeline.mark(test.line, 9 + index, hold=True)
+        test.timeline.output_flips.append(test.line)
+        test.idle(40)
+        test.region(tracks=test.rng.randint(1, test.num_tracks))
+        test.idle(ISOLATION_LINES)
+    test.finish(9 + 2 * sm.NUM_TILES)
 
 
 def build_registers(test):
@@ -503,6 +542,145 @@ def build_registers(test):
     test.idle(16)
     test.traffic(10)
     test.finish(8)
+
+
+# Link lanes: distances just inside and outside the thresholds, every lane of every tile
+
+LANE_REGISTERS = ("eta_abs", "phi_abs", "eta_high", "eta_cross", "eta_low",
+                  "phi_high", "phi_cross", "phi_low")
+LANE_FAULTS = [(register, bit, value) for register in LANE_REGISTERS for bit in range(10)
+               for value in (0, 1)]
+LANE_WEIGHTS = {"high": 1024, "cross": 64, "low": 1}
+
+
+def lane_faults_seen(eta_abs, phi_abs, threshold):
+    """Mask of lane register bits stuck at 0 or 1 that would change the link decision.
+
+    A lane squares each absolute difference in halves, (32h + l)^2 = 1024 h^2 + 64 hl + l^2,
+    and registers the three partial products.
+    """
+    values = {"eta_abs": eta_abs, "phi_abs": phi_abs}
+    for axis, diff in (("eta", eta_abs), ("phi", phi_abs)):
+        high, low = diff >> 5, diff & 31
+        values.update({f"{axis}_high": high * high, f"{axis}_cross": high * low,
+                       f"{axis}_low": low * low})
+    distance = eta_abs ** 2 + phi_abs ** 2
+    linked = distance <= threshold
+    mask = 0
+    for index, (register, bit, value) in enumerate(LANE_FAULTS):
+        old = values[register]
+        new = old | 1 << bit if value else old & ~(1 << bit)
+        if new == old:
+            continue
+        if register == "eta_abs":
+            faulty = new ** 2 + phi_abs ** 2
+        elif register == "phi_abs":
+            faulty = eta_abs ** 2 + new ** 2
+        else:
+            faulty = distance + (new - old) * LANE_WEIGHTS[register.split("_")[1]]
+        if (faulty <= threshold) != linked:
+            mask |= 1 << index
+    return mask
+
+
+def lane_cover(thresholds):
+    """Few difference pairs that together show every lane fault that any pair can show."""
+    pairs = set()
+    for threshold in thresholds:
+        for eta_abs in range(1024):
+            rest = threshold - eta_abs ** 2
+            middle = math.isqrt(rest) if rest >= 0 else 0
+            pairs |= {(eta_abs, phi_abs) for phi_abs in range(middle - 2, middle + 3)
+                      if 0 <= phi_abs <= 1023}
+    masks = {}
+    for pair in sorted(pairs):
+        mask = 0
+        for threshold in thresholds:
+            mask |= lane_faults_seen(*pair, threshold)
+        if mask:
+            masks[pair] = mask
+    left = 0
+    for mask in masks.values():
+        left |= mask
+    chosen = []
+    while left:
+        best = max(masks, key=lambda pair: bin(masks[pair] & left).count("1"))
+        chosen.append(best)
+        left &= ~masks[best]
+    return chosen
+
+
+def build_link(test):
+    test.configs += [CONFIG_LINK]
+    test.line = 16
+    test.apply(1, hold=True)
+    test.line = FIRST_TRAFFIC_LINE
+    rng = test.rng
+    n = test.num_tracks
+    el = test.elements
+    cfg = CONFIG_LINK
+    cover = lane_cover((cfg.thr_em, cfg.thr_had, cfg.thr_mu))
+    test.uniform = True
+
+    # All calo elements of a region sit at one corner, so each lane's track sets its
+    # differences to all ten; lane t of tile k takes pair t + k + round of the cover
+    for sweep in range(2):
+        for step in range(len(cover)):
+            for tile in range(sm.NUM_TILES):
+                eta_sign = rng.choice((1, -1))
+                phi_sign = rng.choice((1, -1))
+                corner_eta = -512 if eta_sign > 0 else 511
+                corner_phi = -512 if phi_sign > 0 else 511
+                tracks = []
+                for lane in range(n):
+                    eta_abs, phi_abs = cover[(lane + tile + step) % len(cover)]
+                    if sweep:
+                        eta_abs, phi_abs = phi_abs, eta_abs
+                    tracks.append(el.word(el.pt(), corner_eta + eta_sign * eta_abs,
+                                          corner_phi + phi_sign * phi_abs, pm.TYPE_TRACK))
+                calo = [el.word(el.pt(high=6000), corner_eta, corner_phi,
+                                pm.TYPE_EM if c % 2 == 0 else pm.TYPE_HADRON)
+                        for c in range(pm.NUM_CLUSTERS)]
+                calo += [el.word(el.pt(high=300), corner_eta, corner_phi, pm.TYPE_MUON)
+                         for _ in range(pm.NUM_MUONS)]
+                if len(tracks) % 2:
+                    tracks.append(el.null())
+                test.region(words=(tracks, calo))
+    test.finish(2)
+
+
+# Drain order: two tiles of one column complete their records in the same cycle
+
+def build_drain(test):
+    n = test.num_tracks
+    el = test.elements
+    tl = test.timeline
+    full_beats = (n + 1) // 2
+
+    # The upper tile's region has a full track half, the lower tile's starts right after it
+    # with one beat and sends its last track beat so that both track stores write their last
+    # word in the same cycle; the calo halves finish earlier
+    for _ in range(3):
+        for column in range(sm.NUM_TILES // 2):
+            test.traffic((2 * column - regions_started(test)) % sm.NUM_TILES)
+            test.idle(ISOLATION_LINES)
+            upper_tracks, upper_calo = el.region(n, n, 10, wrong_types=0.0)
+            lower_tracks, lower_calo = el.region(n, 3, 2, wrong_types=0.0)
+            start = test.line
+            upper = test.tag()
+            lower = test.tag()
+            place_region(tl, start, upper, upper_tracks, upper_calo)
+            second = start + full_beats
+            place_stream(tl, second, sm.CALO_CLASS, lower, lower_calo)
+            place_stream(tl, second, sm.TRACK_CLASS, lower, lower_tracks[:2], last=False)
+            last_write = len(upper_tracks[:n]) - 2
+            place_stream(tl, start + last_write, sm.TRACK_CLASS, lower, lower_tracks[2:4],
+                         first=False)
+            tl.ties.append((start, second))
+            test.line = start + last_write + 1
+            test.idle(ISOLATION_LINES)
+    test.traffic(16)
+    test.finish(2)
 
 
 BUILDERS = {name: globals()[f"build_{name}"] for name in TESTS}
@@ -557,9 +735,10 @@ def classify(test):
     runs = []
     for fall_delay in (0, 3):
         for rise_delay in (1, 2):
-            model = sm.StreamModel(test.num_tracks)
-            counters = run_model(model, timeline, fall_delay, rise_delay)
-            runs.append((model, counters))
+            for store_lag in STORE_LAGS:
+                model = sm.StreamModel(test.num_tracks, store_lag=store_lag)
+                counters = run_model(model, timeline, fall_delay, rise_delay)
+                runs.append((model, counters))
 
     seen = {}
     for model, _ in runs:
@@ -590,6 +769,9 @@ def classify(test):
         if any(cls == MAY and last_reset <= r.start_line < line and not overdriven for r, cls in regions):
             merged["regions_in"] = UNCHECKED
         if overdriven:
+            # Compare the hardware's accepted regions and drops with the aligned starts
+            starts = {v["regions_in"] + v["slot_drops"] for v in values}
+            merged["regions_in"] = starts.pop() if len(starts) == 1 else UNCHECKED
             merged["slot_drops"] = BURST_DROPS
         merged["records_out"] = UNCHECKED
         merged["parity_element"] = sum(1 for r, _ in regions
@@ -649,20 +831,35 @@ def write_test(test, folder):
         if timeline.ctrl[line] & CTRL_HOLD and timeline.busy(line):
             raise ValueError(f"{test.name}: hold marker {marker} on a busy line")
 
+    # The first region after an isolated output injection must carry the flip
+    flags = {}
+    starts = sorted(region.start_line for region, cls in regions if cls == MUST)
+    for line in timeline.output_flips:
+        following = [start for start in starts if start > line]
+        if not following:
+            raise ValueError(f"{test.name}: no region after the injection at line {line}")
+        flags[following[0]] = flags.get(following[0], 0) | FLAG_OUTPUT_FLIP
+    for first, second in timeline.ties:
+        if first not in starts or second not in starts:
+            raise ValueError(f"{test.name}: tie at lines {first} and {second} lost a region")
+        flags[first] = flags.get(first, 0) | FLAG_TIE_FIRST
+        flags[second] = flags.get(second, 0) | FLAG_TIE_SECOND
+
     region_lines = []
     expect_lines = []
     for region, cls in regions:
         configs = [c for c in possible_configs(test, region.start_line) if c < expect_configs]
         mask = sum(1 << c for c in configs)
         region_lines += [f"{region.start_line:08x}", f"{cls << 24 | mask << 16 | region.tag:08x}",
-                         f"{len(expect_lines):08x}", "00000000"]
+                         f"{len(expect_lines):08x}", f"{flags.get(region.start_line, 0):08x}"]
         for config in configs:
             record = model.expected_record(region, test.configs[config])
             expect_lines += [f"{word:016x}" for word in record]
 
     entries = stream_entries(timeline)
     info = [0] * (64 + MAX_MARKERS * 8)
-    info[0:6] = [n, record_words, len(regions), len(test.configs), len(entries), test.regions_per_event]
+    info[0:7] = [n, record_words, len(regions), len(test.configs), len(entries), test.regions_per_event,
+                 int(test.uniform)]
     for index, cfg in enumerate(test.configs):
         info[8 + 4 * index:12 + 4 * index] = [cfg.thr_em, cfg.thr_had, cfg.thr_mu, cfg.thr_neutral]
     for marker, values in markers.items():

@@ -84,11 +84,16 @@ class StreamModel:
     aligned start when its slot is free, so a region that a later first drops is counted
     there and in framing_errors. A first on a stream that is still discarding ends the
     discard without a further count.
+
+    The rate-matching store of each tile and stream is modelled: the words of a beat taken
+    at line L join it at line L + store_lag, and it writes one word a line while it holds
+    any. A start whose tile still holds words in either store is a slot drop.
     """
 
-    def __init__(self, num_tracks, slot_free=None):
+    def __init__(self, num_tracks, slot_free=None, store_lag=2):
         self.num_tracks = num_tracks
         self.slot_free = slot_free or (lambda tile, slot, line: True)
+        self.store_lag = store_lag
         self.regions = []
         self.dropped = []
         self.reset_state()
@@ -102,6 +107,24 @@ class StreamModel:
         self.calo_discard = False
         self.pending_flip = set()
         self.counters = {"regions_in": 0, "framing_errors": 0, "slot_drops": 0, "truncations": 0}
+        self.store = {TRACK_CLASS: [0] * NUM_TILES, CALO_CLASS: [0] * NUM_TILES}
+        self.arriving = {TRACK_CLASS: {}, CALO_CLASS: {}}
+
+    def _advance_stores(self, line):
+        for word_class, counts in self.store.items():
+            arriving = self.arriving[word_class].pop(line, {})
+            for tile in range(NUM_TILES):
+                counts[tile] = counts[tile] - (counts[tile] > 0) + arriving.get(tile, 0)
+
+    def _store_words(self, line, word_class, tile, first_position, count):
+        limit = self.num_tracks if word_class == TRACK_CLASS else pfl_model.NUM_CALO
+        kept = max(0, min(count, limit - first_position))
+        if kept:
+            arriving = self.arriving[word_class].setdefault(line + self.store_lag, {})
+            arriving[tile] = arriving.get(tile, 0) + kept
+
+    def store_busy(self, tile):
+        return any(self.store[word_class][tile] for word_class in self.store)
 
     def inject(self, word_class):
         self.pending_flip.add(word_class)
@@ -112,6 +135,7 @@ class StreamModel:
                 self.dropped.append(self.open)
             self.reset_state()
             return
+        self._advance_stores(line)
 
         track_first = track.valid and track.first
         calo_first = calo.valid and calo.first
@@ -153,7 +177,7 @@ class StreamModel:
     def _start(self, line, track, calo):
         region = Region(seq=self.seq, tag=track.tag, start_line=line)
         self.seq = (self.seq + 1) % SEQ_MODULO
-        if not self.slot_free(region.tile, region.slot, line):
+        if self.store_busy(region.tile) or not self.slot_free(region.tile, region.slot, line):
             self.counters["slot_drops"] += 1
             self.track_discard = not track.last
             self.calo_discard = not calo.last
@@ -161,6 +185,8 @@ class StreamModel:
         self.counters["regions_in"] += 1
         region.flipped = set(self.pending_flip)
         self.pending_flip = set()
+        self._store_words(line, TRACK_CLASS, region.tile, 0, len(track.words))
+        self._store_words(line, CALO_CLASS, region.tile, 0, len(calo.words))
         region.track_words += track.words
         region.calo_words += calo.words
         self.open = region
@@ -174,6 +200,8 @@ class StreamModel:
                 self.track_discard = not beat.last
                 return False
             if self.track_open:
+                self._store_words(line, TRACK_CLASS, self.open.tile, len(self.open.track_words),
+                                  len(beat.words))
                 self.open.track_words += beat.words
                 self.track_open = not beat.last
                 return False
@@ -182,6 +210,8 @@ class StreamModel:
             self.calo_discard = not beat.last
             return False
         if self.calo_open:
+            self._store_words(line, CALO_CLASS, self.open.tile, len(self.open.calo_words),
+                              len(beat.words))
             self.open.calo_words += beat.words
             self.calo_open = not beat.last
             return False

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 sizes=${SIZES:-"6 12 13"}
 jobs=${JOBS:-4}
-tests="workload slot_reuse chain parity edges record_stall reset random"
+tests="workload slot_reuse chain parity edges record_stall reset random labels"
 build=build/tile_bench/sizes
 
 # Collect the tile sources from its design description
