@@ -29,6 +29,7 @@ TILE_PLACED ?= build/pfl_tile/3_place.def
 TOP_PLACED ?= build/pfl_top/3_place.def
 
 include flow/flow.mk
+include flow/checks.mk
 
 .PHONY: help synth-tile synth-top vectors vectors-check bench bench-sizes early-tile early-top early-synth \
         check-floorplan bumps test ci ci-signoff ci-layout signoff

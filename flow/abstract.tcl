@@ -10,10 +10,23 @@ file mkdir $views_dir
 # written in a session of its own, so that no corner's delays leak into another's.
 open_stage $::env(PFL_ABSTRACT_STAGE)
 
-# Timing view at this session's corner
-estimate_parasitics -placement
+# Timing view at this session's corner, from the extracted wires once the block is routed
+set spef [stage_file $::env(PFL_ABSTRACT_STAGE) spef]
+if {[file exists $spef]} {
+  read_spef $spef
+  read_constraints
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner [file join $views_dir ${level}_$corner.lib]
 if {$corner ne "SS"} {
+  report_run abstract_$corner
+  exit
+}
+
+# A level without abstract settings gets the plain abstract of its layout
+if {![info exists abstract_port_band]} {
+  write_abstract_lef [file join $views_dir $level.lef]
   report_run abstract_$corner
   exit
 }

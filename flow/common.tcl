@@ -10,12 +10,24 @@ file mkdir $report_dir
 
 source [file join flow settings $level.tcl]
 
+# Options that only the team's router takes stand with the tools, and are added where they are named
+if {[info exists ::env(PFL_TOOL_HOOKS)] && $::env(PFL_TOOL_HOOKS) ne ""} {
+  source $::env(PFL_TOOL_HOOKS)
+}
+proc tool_options {command} {
+  if {[llength [info commands ::tool_options_$command]] == 0} {
+    return {}
+  }
+  return [::tool_options_$command]
+}
+
 proc platform_file {args} {
   return [file join $::platform_dir {*}$args]
 }
 
-# Read the technology, every cell flavour at the corner, and the macros of this level
-proc read_libraries {} {
+# Read the technology, every cell flavour at each corner, and the macros of this level.
+# With several corners each gets its own libraries, so that repair sees setup and hold together.
+proc read_libraries {{corners {}}} {
   read_lef [platform_file lef asap7_tech_1x_201209.lef]
   foreach flavor $::cell_flavors {
     read_lef [platform_file lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
@@ -24,34 +36,105 @@ proc read_libraries {} {
     read_lef $lef
   }
 
-  foreach flavor $::cell_flavors {
-    set vt [dict get {L LVT R RVT SL SLVT} $flavor]
-    foreach lib [glob [platform_file lib NLDM asap7sc7p5t_*_${vt}_${::corner}_nldm_2*.lib*]] {
-      read_liberty $lib
+  if {[llength $corners] == 0} {
+    set corners [list $::corner]
+  }
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    foreach flavor $::cell_flavors {
+      set vt [dict get {L LVT R RVT SL SLVT} $flavor]
+      foreach lib [glob [platform_file lib NLDM asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+        read_liberty {*}$corner_option $lib
+      }
+    }
+    foreach lib [macro_libs $corner] {
+      read_liberty {*}$corner_option $lib
     }
   }
-  foreach lib $::macro_libs {
-    read_liberty $lib
+  set ::loaded_corners $corners
+}
+
+# Read the constraints, in the functional mode unless another is named. Behind the tree the clocks
+# are propagated, and the port delays count from the mean clock arrival, so read them again once
+# wires are estimated.
+proc read_constraints {{mode func}} {
+  set ::env(SIGNOFF_MODE) $mode
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::env(PFL_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source [platform_file setRC.tcl]
+
+  # Estimate clock wires on the layer that the tree is routed on, not at the platform's mean
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
   }
 }
 
-# Read the constraints in the functional mode
-proc read_constraints {} {
-  set ::env(SIGNOFF_MODE) func
-  set ::SIGNOFF_MODE func
-  read_sdc $::env(PFL_SDC)
-  source [platform_file setRC.tcl]
+# Repair slew and load with the scan enable free. The functional constraints hold it constant, and
+# the repair would else leave its net with all its loads.
+proc repair_design_with_scan {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  repair_design
+  read_constraints
 }
+
+# Put a buffer back on each input port whose net reaches logic directly. Setup repair can take out
+# the buffers that placement put on the ports, and the sign-off wants one at every switching port.
+proc buffer_bare_inputs {} {
+  set buffered {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set load_master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [$load_master getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $::port_buffer -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net
+    lappend buffered [$bterm getName]
+  }
+  if {[llength $buffered] > 0} {
+    puts "ports: buffers put back on [llength $buffered] inputs: [lrange $buffered 0 9]"
+  }
+}
+
+# Repair hold. The platform bars the delay cells for their weak drive, but for hold one of them
+# takes the place of several buffers.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
+
+# Stages saved with a clock tree
+set tree_stages {4_cts 5_1_grt 5_2_route 5_3_eco 6_final}
 
 proc stage_file {stage ext} {
   return [file join $::build_dir $stage.$ext]
 }
 
-# Open a saved stage with its constraints
-proc open_stage {stage} {
-  read_libraries
+# Open a saved stage with its constraints, at this session's corner or at those given
+proc open_stage {stage {corners {}} {mode func}} {
+  if {[lsearch -exact $::tree_stages $stage] >= 0} {
+    set ::clock_tree_built 1
+  }
+  read_libraries $corners
   read_db [stage_file $stage odb]
-  read_constraints
+  read_constraints $mode
 }
 
 # Save the stage for the next one, and as DEF for the open tools
@@ -235,7 +318,8 @@ proc report_cells {stage} {
   set all 0
   set physical 0
   set area 0.0
-  set physical_area 0.0
+  set tap_area 0.0
+  set fill_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     incr all
@@ -245,7 +329,11 @@ proc report_cells {stage} {
       set macro_area [expr {$macro_area + $inst_area}]
     } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       incr physical
-      set physical_area [expr {$physical_area + $inst_area}]
+      if {[regexp {^TAPCELL} [$master getName]]} {
+        set tap_area [expr {$tap_area + $inst_area}]
+      } else {
+        set fill_area [expr {$fill_area + $inst_area}]
+      }
     } else {
       set area [expr {$area + $inst_area}]
     }
@@ -254,9 +342,10 @@ proc report_cells {stage} {
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set lines [list \
     "cells: $all in all, [expr {$all - $physical}] without taps and fill" \
-    [format "cell area: %.1f um2 logic, %.1f um2 taps and fill, %.1f um2 macros" $area $physical_area $macro_area] \
+    [format "cell area: %.1f um2 logic, %.1f um2 taps, %.1f um2 fill and decap, %.1f um2 macros" \
+      $area $tap_area $fill_area $macro_area] \
     [format "core: %.1f um2, utilization %.1f%% (logic, taps and macros over the core)" \
-      $core_area [expr {100.0 * ($area + $physical_area + $macro_area) / $core_area}]]]
+      $core_area [expr {100.0 * ($area + $tap_area + $macro_area) / $core_area}]]]
   set out [open [file join $::report_dir $stage.cells.txt] w]
   foreach line $lines {
     puts $line
@@ -265,20 +354,85 @@ proc report_cells {stage} {
   close $out
 }
 
-# Setup timing: totals, the worst paths as text and as JSON
+# Setup timing: totals at each loaded corner, the worst paths as text and as JSON
 proc report_timing {stage count} {
   set prefix [file join $::report_dir $stage]
   set out [open $prefix.timing.txt w]
   puts $out "wns [format %.1f [sta::worst_slack -max]] ps"
   puts $out "tns [format %.1f [sta::total_negative_slack -max]] ps"
   puts $out "hold wns [format %.1f [sta::worst_slack -min]] ps"
+  if {[llength $::loaded_corners] > 1} {
+    foreach corner $::loaded_corners {
+      set line [format "%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+      puts $out $line
+      puts "timing: $line"
+    }
+  }
   close $out
   report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 \
+    -fields {input_pins slew cap fanout} -digits 1 >> $prefix.timing.txt
+  report_checks -path_delay min -group_path_count $count -endpoint_path_count 1 \
     -fields {input_pins slew cap fanout} -digits 1 >> $prefix.timing.txt
   report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 \
     -format json > $prefix.paths.json
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
   puts "timing: wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps"
+}
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}
+
+# Violations in a router report, counted by type
+proc count_violations {path} {
+  set counts {}
+  if {![file exists $path]} {
+    return $counts
+  }
+  set in [open $path]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      dict incr counts $type
+    }
+  }
+  close $in
+  return $counts
+}
+
+# Router violations and unrouted nets of a routed stage, for the finishing stage's figures
+proc report_route {stage drc_file} {
+  set violations [count_violations $drc_file]
+  set violation_count 0
+  dict for {type count} $violations {
+    incr violation_count $count
+  }
+  set unrouted [unrouted_nets]
+  set out [open [file join $::report_dir $stage.route.txt] w]
+  puts $out "router_violations $violation_count"
+  puts $out "unrouted_nets [llength $unrouted]"
+  dict for {type count} $violations {
+    puts $out "# $count $type"
+  }
+  foreach name [lrange $unrouted 0 99] {
+    puts $out "# unrouted $name"
+  }
+  close $out
+  puts "route: $violation_count router violations, [llength $unrouted] unrouted nets"
 }
 
 # Bumps on the M9 straps: VDD on rows of the bump pitch, VSS on rows halfway between.

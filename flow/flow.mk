@@ -5,25 +5,46 @@ THREADS ?= 8
 FLOW_THREADS ?= $(THREADS)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_VIEWS := build/pfl_tile/views
-ABSTRACT_STAGE ?= 3_place
+TOP_VIEWS := build/pfl_top/views
+HANDOFF := build/handoff
+ABSTRACT_STAGE ?= 6_final
+ROUTED_STAGE ?= 5_2_route
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+PNR_HOOKS ?= $(wildcard tools/pnr_hooks.tcl)
 FLOW_SCRIPTS := flow/common.tcl flow/scan.tcl flow/guides.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 LEVEL_LEFS_pfl_tile := $(CELL_LEFS)
 LEVEL_LEFS_pfl_top := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/pfl_tile.lef
 
-.PHONY: place-tile place-top tile-views
+# Layouts of the cells and blocks that each level places; the SRAMs have none and stay black boxes
+CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+LEVEL_GDS_pfl_tile := $(CELL_GDS)
+LEVEL_GDS_pfl_top := $(CELL_GDS) build/pfl_tile/6_final.gds
+LEVEL_EMPTY_pfl_top := fakeregfile_*
+
+.PHONY: place-tile place-top tile-views grt-tile grt-top route-tile route-top eco-tile eco-top \
+        gds-tile gds-top views check-route
 
 place-tile: build/pfl_tile/3_place.odb build/pfl_tile/3_place.png
 place-top: build/pfl_top/3_place.odb build/pfl_top/3_place.png
 tile-views: $(TILE_VIEWS)/pfl_tile.lef
+grt-tile: build/pfl_tile/5_1_grt.odb
+grt-top: build/pfl_top/5_1_grt.odb
+route-tile: build/pfl_tile/6_final.odb build/pfl_tile/6_final.png
+route-top: build/pfl_top/6_final.odb build/pfl_top/6_final.png
+eco-tile: build/pfl_tile/5_3_eco.odb
+eco-top: build/pfl_top/5_3_eco.odb
+gds-tile: build/pfl_tile/6_final.gds
+gds-top: build/pfl_top/6_final.gds
 
 # Run flow script $(2) on level $(1) with settings $(3), its log under build/$(1)/logs
 define flow_stage
 mkdir -p build/$(1)/logs
 LEVEL=$(1) PFL_BUILD=build/$(1) PFL_NETLIST=build/$(1)/synth/1_synth.v PFL_SDC=constraints/$(1).sdc \
-  PFL_TILE_ABSTRACT=$(TILE_VIEWS) PFL_ABSTRACT_STAGE=$(ABSTRACT_STAGE) SIGNOFF_MODE=func $(3) \
+  PFL_TILE_ABSTRACT=$(TILE_VIEWS) PFL_ABSTRACT_STAGE=$(ABSTRACT_STAGE) PFL_TOOL_HOOKS=$(PNR_HOOKS) SIGNOFF_MODE=func $(3) \
   $(PNR) -threads $(FLOW_THREADS) -exit flow/$(2).tcl 2>&1 | tee build/$(1)/logs/$(2)$(4).log
 endef
 
@@ -39,11 +60,41 @@ build/%/3_place.odb: build/%/2_pdn.odb flow/3_place.tcl flow/path_summary.py
 	$(call flow_stage,$*,3_place)
 	$(PYTHON) flow/path_summary.py build/$*/reports/3_place.paths.json --output build/$*/reports/3_place.paths.txt
 
-.NOTINTERMEDIATE: build/%/1_floorplan.odb build/%/2_pdn.odb build/%/3_place.odb
+# Clock tree, then hold of the scan chains in a session of their own
+build/%/4_cts.odb: build/%/3_place.odb flow/4_cts.tcl flow/scan_hold.tcl $(PNR_HOOKS)
+	$(call flow_stage,$*,4_cts)
+	$(PYTHON) flow/path_summary.py build/$*/reports/4_cts.paths.json --output build/$*/reports/4_cts.paths.txt
+	$(call flow_stage,$*,scan_hold,PFL_STAGE=4_cts,_4_cts)
+
+# Global routing, with the scan chains' hold after it, then detailed routing
+build/%/5_1_grt.odb: build/%/4_cts.odb flow/5_route.tcl flow/scan_hold.tcl
+	$(call flow_stage,$*,5_route,PFL_ROUTE_STEP=global,_1_grt)
+	$(PYTHON) flow/path_summary.py build/$*/reports/5_1_grt.paths.json --output build/$*/reports/5_1_grt.paths.txt
+	$(call flow_stage,$*,scan_hold,PFL_STAGE=5_1_grt,_5_1_grt)
+
+build/%/5_2_route.odb: build/%/5_1_grt.odb
+	$(call flow_stage,$*,5_route,PFL_ROUTE_STEP=detailed,_2_route)
+
+# Repairs on the routed layout, with incremental routing (make ROUTED_STAGE=5_3_eco)
+build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl
+	$(call flow_stage,$*,eco)
+
+# Fill, final database, parasitics and reports
+build/%/6_final.odb: build/%/$(ROUTED_STAGE).odb flow/6_finish.tcl
+	$(call flow_stage,$*,6_finish,PFL_ROUTED_STAGE=$(ROUTED_STAGE))
+	$(PYTHON) flow/path_summary.py build/$*/reports/6_final.paths.json --output build/$*/reports/6_final.paths.txt
+
+.NOTINTERMEDIATE: build/%/1_floorplan.odb build/%/2_pdn.odb build/%/3_place.odb build/%/4_cts.odb \
+  build/%/5_1_grt.odb build/%/5_2_route.odb build/%/5_3_eco.odb build/%/6_final.odb
 
 build/%/1_floorplan.def: build/%/1_floorplan.odb ;
 build/%/2_pdn.def: build/%/2_pdn.odb ;
 build/%/3_place.def: build/%/3_place.odb ;
+build/%/4_cts.def: build/%/4_cts.odb ;
+build/%/5_1_grt.def: build/%/5_1_grt.odb ;
+build/%/5_2_route.def: build/%/5_2_route.odb ;
+build/%/5_3_eco.def: build/%/5_3_eco.odb ;
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final.sdc: build/%/6_final.odb ;
 
 # The top places the tile as a block, from its abstract and slow timing view
 build/pfl_top/1_floorplan.odb: $(TILE_VIEWS)/pfl_tile.lef
@@ -53,6 +104,35 @@ $(TILE_VIEWS)/pfl_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/pfl_tile_$(co
 	$(call flow_stage,pfl_tile,abstract,PFL_VIEWS=1 PFL_CORNER=FF,_FF)
 	$(call flow_stage,pfl_tile,abstract,PFL_VIEWS=1 PFL_CORNER=TT,_TT)
 	$(call flow_stage,pfl_tile,abstract,PFL_VIEWS=1 PFL_CORNER=SS,_SS)
+
+# The top's own views, for the level above, from its finished layout. Its constraints keep the
+# driving cell on the clock ports, which these timing views then count into every arc.
+$(TOP_VIEWS)/pfl_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/pfl_top_$(corner).lib) &: \
+    build/pfl_top/6_final.odb flow/abstract.tcl
+	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=FF PFL_ABSTRACT_STAGE=6_final,_FF)
+	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=TT PFL_ABSTRACT_STAGE=6_final,_TT)
+	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=SS PFL_ABSTRACT_STAGE=6_final,_SS)
+
+# GDS, streamed from the final DEF with each cell and block from its own GDS
+build/%/6_final.gds: build/%/6_final.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --technology $(KLAYOUT_TECH) --prefix $*_ \
+	  $(addprefix --lef ,$(LEVEL_LEFS_$*)) $(addprefix --gds ,$(LEVEL_GDS_$*)) \
+	  $(addprefix --allow-empty ,$(LEVEL_EMPTY_$*)) --output $@
+
+build/pfl_top/6_final.gds: build/pfl_tile/6_final.gds
+
+# Hand-off views of both levels
+views: build/pfl_tile/6_final.gds build/pfl_top/6_final.gds $(TILE_VIEWS)/pfl_tile.lef $(TOP_VIEWS)/pfl_top.lef
+	for level in pfl_tile pfl_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for ext in gds v spef sdc; do cp build/$$level/6_final.$$ext $(HANDOFF)/$$level/$$level.$$ext; done; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*
+
+# Routing results against the open items
+check-route: build/pfl_tile/6_final.odb build/pfl_top/6_final.odb scripts/check_route.py
+	$(PYTHON) scripts/check_route.py pfl_tile pfl_top
 
 # Pictures
 build/%.png: build/%.def scripts/layout_image.tcl

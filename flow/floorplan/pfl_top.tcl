@@ -191,9 +191,9 @@ foreach item $blocks {
   }
 }
 
-# Keep the pairs inside the core
-set low_limit [expr {$margin_x + $pair_width / 2}]
-set high_limit [expr {$die_width - $margin_x - $pair_width / 2}]
+# Keep the pairs inside the core, half a grid step in so that snapping cannot push them out
+set low_limit [expr {$margin_x + $pair_width / 2 + $macro_grid_x / 2}]
+set high_limit [expr {$die_width - $margin_x - $pair_width / 2 - $macro_grid_x / 2}]
 set shift [expr {max(0.0, $low_limit - [lindex $centers 0]) - max(0.0, [lindex $centers end] - $high_limit)}]
 set placed_centers {}
 foreach center $centers {

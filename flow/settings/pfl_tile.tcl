@@ -3,7 +3,9 @@
 # Libraries
 set cell_flavors {L R SL}
 set macro_lefs {}
-set macro_libs {}
+proc macro_libs {corner} {
+  return {}
+}
 
 # Floorplan
 set core_utilization 0.64
@@ -63,6 +65,43 @@ set placement_guides {
   u_label_net[./]*     {0.3 0.7 0.4 0.7}
   u_subtract[./]*      {0.3 0.7 0.4 0.7}
 }
+
+# Clock tree
+# SLVT buffers keep the tree short, which limits what the 5% derates take from every path.
+# The skew bound leaves the registers at the ports within the sign-off's 30 ps of their mean.
+set repair_corners {SS FF}
+set clock_wire_layer M5
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_max_skew 25
+set cts_max_sink_slew 50
+set cts_hung_pins {}
+set test_mode_port test_mode
+set hold_cells {HB*xp67_ASAP7_75t_*}
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Timing repair, in ps
+# Flat timing reads hold inside a block a few ps worse than the block alone, so the tile keeps 10 ps.
+set setup_margin 5
+set hold_margin 10
+# In the shift session the scan chains and resets are repaired to just under zero. At the shift period
+# every path has setup slack to spare, and a margin there padded functional paths that then missed setup.
+set scan_hold_margin -0.001
+
+# Routing
+# Signals stay on M2 to M6, whose M6 carries the supply pins; M1 serves pin access alone.
+# Global routing holds back 20% of the tracks, which leaves it without overflow.
+set global_route_adjustments {M2-M6 0.20}
+set antenna_diode ""
+set macro_access_blocks {}
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+                FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_iterations 64
+set route_seed 1
+
+# Repair on the routed layout, in ps
+set eco_setup_margin 0
+set eco_hold_margin 5
 
 # Abstract
 set abstract_port_band 1.0

@@ -6,9 +6,11 @@ set tile_abstract_dir $::env(PFL_TILE_ABSTRACT)
 set macro_lefs [list \
   [file join $::env(FLOW_HOME) platforms asap7 lef fakeregfile_128x64.lef] \
   [file join $tile_abstract_dir pfl_tile.lef]]
-set macro_libs [list \
-  [file join $::env(FLOW_HOME) platforms asap7 lib NLDM fakeregfile_128x64.lib] \
-  [file join $tile_abstract_dir pfl_tile_$::corner.lib]]
+proc macro_libs {corner} {
+  return [list \
+    [file join $::env(FLOW_HOME) platforms asap7 lib NLDM fakeregfile_128x64.lib] \
+    [file join $::tile_abstract_dir pfl_tile_$corner.lib]]
+}
 
 # Floorplan
 set site_name asap7sc7p5t
@@ -23,7 +25,9 @@ set channel_pin_clearance 0.5
 set sram_channel 18.0
 set sram_pair_gap 1.08
 set spine_gap_min 10.8
-set spine_density 0.60
+# The spine is sized for 45% logic density. At 60% its rows were 80% full after placement, hold repair
+# found no room beside the flops, and setup fell from -83 to -149 ps between the tree and global routing.
+set spine_density 0.45
 set macro_halo 1.0
 
 # Macros snap to whole sites and M5 tracks across (0.432 um), whole rows and M4 tracks up (2.16 um)
@@ -85,3 +89,41 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set density_margin 0.10
 set placement_guides {}
+
+# Clock tree
+# The tree builder balances the tile clock pins by the insertion delay of the tile's timing view.
+# The SRAM clock pins are taken off it and hung on the nearest leaf of the register tree, since the
+# builder would else clock them early from a macro tree of their own.
+set repair_corners {SS FF}
+set clock_wire_layer M5
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_max_skew 25
+set cts_max_sink_slew 50
+set cts_hung_pins {fakeregfile_128x64 {rclk wclk}}
+set test_mode_port test_mode
+set hold_cells {HB*xp67_ASAP7_75t_*}
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Timing repair, in ps
+set setup_margin 5
+set hold_margin 5
+# In the shift session the scan chains and resets are repaired to just under zero. At the shift period
+# every path has setup slack to spare, and a margin there padded functional paths that then missed setup.
+set scan_hold_margin -0.001
+
+# Routing
+# Signals and clocks stay on M2 to M7; M8 and M9 carry the supply mesh alone. Global routing holds back
+# 15% of the tracks, against the platform's 25%, at which the spine showed overflow that detailed routing
+# did not need. The SRAM pins are reached from the side on M4, with M5 blocked over each SRAM.
+set global_route_adjustments {M2-M7 0.15}
+set antenna_diode ""
+set macro_access_blocks {fakeregfile_128x64 M5}
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+                FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_iterations 64
+set route_seed 1
+
+# Repair on the routed layout, in ps
+set eco_setup_margin 0
+set eco_hold_margin 5

@@ -1,0 +1,23 @@
+# Project checks that the sign-off command does not make
+
+CHECK_THREADS ?= 4
+CHECKS_DIR := build/checks
+
+.PHONY: scan-shift xcheck flat-timing check-targets
+
+# Shift a pattern through every chain of both levels' stitched netlists
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --out $(CHECKS_DIR)/scan --jobs $(CHECK_THREADS) $(SCAN_SHIFT_ARGS)
+
+# Four-state simulation of each reset alone, with every control output and register known after it
+xcheck:
+	SIM=$(SIM) XCHECK_OUT=$(CHECKS_DIR)/xcheck bash tools/xcheck.sh
+
+# Setup and hold of the top with its tiles flat, in both modes at SS and FF
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --out $(CHECKS_DIR)/flat_timing --threads $(CHECK_THREADS) $(FLAT_TIMING_ARGS)
+
+# Vt mix, port register skew across the levels and the tile's routing overflow
+check-targets:
+	$(PYTHON) scripts/check_targets.py --arrivals '$(CHECKS_DIR)/flat_timing/func_{corner}.arrivals.tsv' \
+	  $(CHECK_TARGETS_ARGS)
