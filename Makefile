@@ -115,8 +115,9 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: all checks passed"
 
+# Mutants take most of this step: give them every core that the layout does not need yet
 ci-signoff:
-	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench
+	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,mutants SIGNOFF_CORES=14
 
 # Placement of both levels, then their constraints, or the constraints on the netlists alone
 ifeq ($(CI_LAYOUT),1)
