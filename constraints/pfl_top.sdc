@@ -106,6 +106,11 @@ if {$SIGNOFF_MODE eq "func"} {
   set_input_delay {*}$core -min 0 [get_ports rst_n]
   set_input_delay {*}$apb -max [expr {$apb_period / 2}] [get_ports presetn]
   set_input_delay {*}$apb -min 0 [get_ports presetn]
+
+  # presetn also holds the core's request synchronizers clear, through their own reset synchronizer that test
+  # mode bypasses. The tester drives it on pclk, and both clocks run at 10 ns in shift, so one shift period bounds
+  # it into clk in place of the core-period bound on crossings below.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
 }
 
 # Crossings between clk and pclk
