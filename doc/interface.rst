@@ -508,7 +508,12 @@ APB reset during an apply                              The APB side returns to i
                                                        configuration. Apply busy stays 1 until
                                                        ``ack_sync`` falls, so an APPLY just
                                                        after the reset may fail with
-                                                       ``pslverr``.
+                                                       ``pslverr``. An APPLY that completes
+                                                       after ``presetn`` falls, before the APB
+                                                       block's own reset has acted, is ignored
+                                                       by the core: the core holds its request
+                                                       synchronizers clear from two ``clk``
+                                                       cycles after ``presetn`` falls.
 APB reset with an injection or snapshot pending        An injection whose class the core had
                                                        armed may still flip one word. A snapshot
                                                        whose ``req`` had risen has been taken.

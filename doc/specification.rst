@@ -90,7 +90,7 @@ sizes follow from it.
 ======================================  =========================  ================================
 Quantity                                Value                      Note
 ======================================  =========================  ================================
-``NUM_TRACKS``                          12 (planned)               Legal range 6 to 14
+``NUM_TRACKS``                          14 (planned 12)            Legal range 6 to 14
 Clusters per region (``NUM_CLUSTERS``)  8                          Fixed
 Muons per region (``NUM_MUONS``)        2                          Fixed
 Calorimeter elements (``NUM_CALO``)     10                         Clusters and muons
@@ -101,7 +101,7 @@ Cells of the top's own logic            about 30,000               Estimate
 ======================================  =========================  ================================
 
 ``NUM_TRACKS`` is set in the sizing package ``pfl_pkg`` from the macro
-``PFL_NUM_TRACKS``, whose default is 12. A build at another size defines the macro, and
+``PFL_NUM_TRACKS``, whose default is 14. A build at another size defines the macro, and
 no module takes a parameter override at instantiation.
 
 You choose ``NUM_TRACKS`` from the trial placement, not from the first synthesis. The
@@ -112,6 +112,12 @@ logic is added or removed to reach a size. At 6 tracks the total drops by about 
 third, and the chip still handles 72 regions an event, because upstream truncates the
 tracks. Each level must stay within about 110,000 synthesized cells, the most that one
 sign-off run fits for ASAP7 on the build machine.
+
+The trial placement gave 26,951 cells for a tile at 12 tracks, 28,406 at 13 and 30,133
+at 14, and 55,245 for the top's own logic. Eight tiles and the top then hold 270,853,
+282,493 and 296,309 placed cells, before the clock trees and hold repair, so
+``NUM_TRACKS`` is 14. The runs are recorded in the run records (*Trial placement and the
+choice of NUM_TRACKS*).
 
 .. table:: Record sizes at three track counts
 
@@ -464,8 +470,13 @@ have no asynchronous reset. Data registers that are always written before they a
 have none.
 
 Each reset pin passes a two-stage synchronizer (``pfl_reset_sync``) on its own clock,
-so that clock must run while the pin is low, and a pulse must last at least two periods
-of its clock (1.36 ns for ``rst_n``, 20 ns for ``presetn``) to be seen. The core reset
+so that clock must run while the pin is low. A ``rst_n`` pulse must last at least two
+``clk`` periods (1.36 ns) to be seen. A ``presetn`` pulse must last at least three ``pclk``
+periods (30 ns), because the core also sees ``presetn`` through a synchronizer of its own
+and holds its request synchronizers clear while it is low: the APB block's request flops
+must have taken their reset before the core sees the pulse end. This also keeps the core
+from acting on the unknown request flops of an APB block that has not yet been reset
+after power-up. The core reset
 then reaches each tile through two pipeline stages in the top and the tile's
 boundary flop. A tile must accept a region in the first cycle after its reset ends.
 
