@@ -10,90 +10,96 @@ to S5 from a second reading of the plan. Each fix is now part of *PFL Partition
 Specification* and *PFL Partition Interface*, and no target was relaxed for any of them.
 
 The tile testbench and the top testbench are named by their runs (``+test=NAME``).
-A status of "planned" means that the test or run has not been run on the design yet.
+The status gives the outcome of the last run of each test on the design as committed.
+The bench runs passed in the CI run of commit ab1200f, and the scan shift and the
+four-state reset check passed on the first routed layouts (run record *First runs of the
+project's own checks*). R7 waits for the first IR-drop run. R8 is open because the top's
+global route still overflows by 58 tracks, although the floorplan check and the early
+sign-off pass. R11 rests on the placed counts in the run record *Trial placement and the
+choice of NUM_TRACKS*.
 
 ===  ========================================  ========  ====================================  ==============================  =======
 ID   Failing case                              Severity  Fix, or reason for none               Covered by                      Status
 ===  ========================================  ========  ====================================  ==============================  =======
-R1   A slot is reused by a region with fewer   serious   The feeder passes both word counts    Tile bench slot_reuse, top      planned
+R1   A slot is reused by a region with fewer   serious   The feeder passes both word counts    Tile bench slot_reuse, top      passed
      tracks (12 tracks, then 3 in the same               with the region. The tile loads       bench workload
      slot). Words 4 to 11 still hold the old             positions beyond the counts as null
      tracks and come out as ghost candidates.            and never reads them.
      After reset, unwritten words fail parity
      at random.
-R2   With one-beat track regions the track     serious   Input contract of aligned starts at   Top bench short_regions and     planned
+R2   With one-beat track regions the track     serious   Input contract of aligned starts at   Top bench short_regions and     passed
      stream runs ahead of the five-beat calo             most once every 8 cycles. An          workload, with zero drops
      stream, the slots fill, one half of a               occupied slot drops both halves and
      region is dropped and all later regions             counts the drop.
      are mispaired.
-R3   A core reset that ends between the two    serious   The feeders start only on an aligned  Top bench core_reset, released  planned
+R3   A core reset that ends between the two    serious   The feeders start only on an aligned  Top bench core_reset, released  passed
      streams' first beats restarts the                   start. A lone first is a framing      at each of 8 offsets
      feeders on different regions, and every             error that drops both halves.
      later region is mispaired without a
      flag.
-R4   A register on scan_en at the tile         serious   scan_en, test_mode and the scan data  Scan shift simulation through   planned
+R4   A register on scan_en at the tile         serious   scan_en, test_mode and the scan data  Scan shift simulation through   passed
      boundary lags the shift by a cycle, or              are buffered straight to their pins.  every chain of both levels
      sits in a chain and drops scan_en during
      shift.
-R5   A clock-gated group never takes its       serious   Every group with reset values ORs     Four-state simulation of each   planned
+R5   A clock-gated group never takes its       serious   Every group with reset values ORs     Four-state simulation of each   passed
      synchronous reset while its enable is               its reset into its gate enable.       reset alone, top bench
      low. A threshold written before a                                                         registers and apb_reset, tile
      presetn pulse survives it, and the                                                        bench reset
      injection register stays unknown after
      power-up.
-R6   After a core reset, regions run with the  serious   The APB block re-applies by itself,   Top bench core_reset            planned
+R6   After a core reset, regions run with the  serious   The APB block re-applies by itself,   Top bench core_reset            passed
      reset thresholds and nothing marks them,            and records processed before it
      because a software re-apply takes                   completes carry header bit 26.
      hundreds of cycles.
-R7   The first IR split (1.0% tile, 2.0% top)  serious   Split of 0.5% tile and 2.5% top,      signoff run --only layout at    planned
+R7   The first IR split (1.0% tile, 2.0% top)  serious   Split of 0.5% tile and 2.5% top,      signoff run --only layout at    not run
      cannot hold the SRAM row. 72 mW in the              bumps at 40 µm pitch or less, with    both levels
      spine gives about 2.4% at a 50 µm bump              the bump pads as the sources.
      pitch, while a tile uses about 0.2%.
-R8   The SRAM's 210 signal pins are on a long  serious   Mirrored SRAM pairs (R0 and MY) face  scripts/check_floorplan.py,     planned
+R8   The SRAM's 210 signal pins are on a long  serious   Mirrored SRAM pairs (R0 and MY) face  scripts/check_floorplan.py,     open
      edge. Six SRAMs side by side in a 105 µm            a shared 18 µm channel, one pair      signoff run --early on the
      column leave 9 µm channels, too narrow              each for track, calo and output       placed top, zero
      for stores, hold buffers and tap rows.              buffers.                              global-routing overflow
-R9   The record could be written before the    serious   The record writer waits for both the  Tile bench chain, make          planned
+R9   The record could be written before the    serious   The record writer waits for both the  Tile bench chain, make          passed
      eighth label round. At 6 tracks                     labels and the subtraction. The       bench-sizes (6, 13 and 14
      subtraction ends at cycle 37 and the                schedule is given at 6, 12 and 14     tracks)
      labels at 41, so in the chain                       tracks.
      T0-C0-T1-C1-T2-C2-T3-C3 cluster C3 would
      keep label 1.
-R10  The throughput figure could not pass      serious   event_cycles is measured at the       Top bench workload (FIGURE      planned
+R10  The throughput figure could not pass      serious   event_cycles is measured at the       Top bench workload (FIGURE      passed
      honestly, because 450 ns is 661.76                  contract's rate (576 cycles an        event_cycles)
      cycles and a bench paced at the event               event) with no drops, against 661.
      rate reads 661 or 662. The drain's load             The drain is sized for 0.875 beat a
      was understated.                                    cycle.
-R11  Sizing from the synthesized count is      minor     NUM_TRACKS is chosen from the trial   Placed cell counts of both      planned
+R11  Sizing from the synthesized count is      minor     NUM_TRACKS is chosen from the trial   Placed cell counts of both      done
      biased, since the mission counts placed             placement's cell count.               levels in the runs table
      cells, and hold and SRAM-input buffers
      add about 20,000.
-R12  At an odd NUM_TRACKS a full region        minor     Only non-null words beyond            make bench-sizes at 13 tracks,  planned
+R12  At an odd NUM_TRACKS a full region        minor     Only non-null words beyond            make bench-sizes at 13 tracks,  passed
      carries one pad word, which a word-count            NUM_TRACKS are truncated.             top bench framing
      limit would flag as truncated.
-R13  An apply during traffic does not take     minor     Each apply toggles a generation bit,  Top bench apply                 planned
+R13  An apply during traffic does not take     minor     Each apply toggles a generation bit,  Top bench apply                 passed
      effect at a region boundary, because                which the tile samples with the
      tiles start regions out of order when               thresholds and writes into the
      sizes differ.                                       header.
-S1   A core reset in mid-event restarts the    serious   The upstream tag is sampled with      Top bench core_reset and        planned
+S1   A core reset in mid-event restarts the    serious   The upstream tag is sampled with      Top bench core_reset and        passed
      internal region count at 0, so every                first and sent as cand_region. The    framing
      later region carries a wrong region                 internal count only picks tiles and
      number for good. A framing error can do             slots.
      the same.
-S2   A lost last is not an error. The          serious   A new first while a region is open    Top bench framing (lost last)   planned
+S2   A lost last is not an error. The          serious   A new first while a region is open    Top bench framing (lost last)   passed
      region's slot is never released, the                drops that region, counts it and
      tile's slots fill, and from then on one             frees its slot. The tile is told the
      region in eight is dropped until a                  slot of each region.
      reset.
-S3   A core reset during a threshold update    serious   The APB block keeps an applied copy,  Top bench core_reset            planned
+S3   A core reset during a threshold update    serious   The APB block keeps an applied copy,  Top bench core_reset            passed
      applies a half-written shadow set (new              loaded only on APPLY, and a core      (half-written shadow set)
      EM, old hadronic and muon thresholds),              reset restores the core from it.
      and its records look valid.
-S4   A core reset shorter than a pclk period   serious   The core's reset-configuration flag   Top bench short_core_reset      planned
+S4   A core reset shorter than a pclk period   serious   The core's reset-configuration flag   Top bench short_core_reset      passed
      is not seen by the APB block, so the                is a level that only a completed
      thresholds are never restored.                      apply clears. It is synchronized to
                                                          pclk and starts the re-apply.
-S5   A parity error found late in a record     serious   cand_error is held from the failing   Top bench parity                planned
+S5   A parity error found late in a record     serious   cand_error is held from the failing   Top bench parity                passed
      (word 20 of 25) is flagged after the                beat through cand_last, and set on
      header and earlier beats have left                  every beat when the header has error
      clean, and a consumer that samples                  flags. The consumer judges at

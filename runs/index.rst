@@ -1,0 +1,132 @@
+Runs
+====
+
+Each row is one run of the flow or the sign-off command. WNS and TNS are setup
+at SS and hold is at FF, in ps. Overflow is global-routing overflow, DRC the
+router's markers, and cells count every placed cell with taps, fill and scan.
+Each run that decided something has its record, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - first synthesis, 12 tracks
+     - working tree before b632076
+     - pfl_tile
+     - synthesis
+     - +18 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 24,443
+     - tools/README.rst
+   * - trial placement, 12 tracks
+     - working tree before 3ee9fa5
+     - pfl_tile
+     - placement
+     - +12.8
+     - 0
+     - +19
+     - n/a
+     - n/a
+     - 26,951
+     - sizing_trial_placement.rst
+   * - trial placement, 12 tracks
+     - working tree before 3ee9fa5
+     - pfl_top
+     - placement
+     - -66.0
+     - -246.3
+     - n/a
+     - n/a
+     - n/a
+     - 55,245
+     - sizing_trial_placement.rst
+   * - sizing, 13 tracks
+     - 3ee9fa5
+     - pfl_tile
+     - placement
+     - -35.7
+     - -174.6
+     - +19.1
+     - n/a
+     - n/a
+     - 28,406
+     - sizing_trial_placement.rst
+   * - sizing, 14 tracks
+     - 3ee9fa5
+     - pfl_tile
+     - placement
+     - +0.5
+     - 0
+     - +19.0
+     - n/a
+     - n/a
+     - 30,133
+     - sizing_trial_placement.rst
+   * - first routed pass
+     - f87d1e2
+     - pfl_tile
+     - detailed route
+     - +20.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 52,200
+     - route_first_pass.rst
+   * - first routed pass
+     - f87d1e2
+     - pfl_top
+     - detailed route
+     - +7.7
+     - 0
+     - +5.7
+     - 58
+     - 0
+     - 143,490
+     - route_first_pass.rst
+   * - sign-off slack, electrical, clocks
+     - f87d1e2
+     - pfl_tile
+     - sign-off timing
+     - +27.3
+     - 0
+     - +8.9
+     - n/a
+     - n/a
+     - n/a
+     - route_first_pass.rst
+   * - sign-off slack, electrical
+     - f87d1e2
+     - pfl_top
+     - sign-off timing
+     - -4953.6 (shift)
+     - -53,380 (shift)
+     - +5.8
+     - n/a
+     - n/a
+     - n/a
+     - route_first_pass.rst
+   * - sign-off slack, electrical, clocks
+     - f87d1e2 layout, a87e3da constraints
+     - pfl_top
+     - sign-off timing
+     - +5.2
+     - 0
+     - +5.8
+     - n/a
+     - n/a
+     - n/a
+     - route_first_pass.rst
