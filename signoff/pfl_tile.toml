@@ -67,3 +67,9 @@ name = ["*"]
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Test mode reaches no logic inside the tile
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's reset comes already synchronized from the top, so the tile has no reset bypass, and its clock gates take scan_en alone; test_mode stays a tile port so that every tile sees the same test controls as the plan's port list"

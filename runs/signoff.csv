@@ -1,0 +1,15 @@
+name,figure,value
+pfl_tile,bench_region_interval_cycles,56
+pfl_tile,bench_region_latency_cycles,83
+pfl_tile,cell_area_um2,4744.9
+pfl_tile,core_area_um2,6365.04
+pfl_tile,die_area_um2,6721.85
+pfl_tile,excepted_endpoints,0
+pfl_tile,exceptions,4
+pfl_tile,hold_slack_ns,0.008944
+pfl_tile,period_ns,0.68
+pfl_tile,power_mw,4.00936
+pfl_tile,setup_slack_ns,0.027305
+pfl_tile,synth_cells,27938
+pfl_tile,timed_endpoints,22308
+pfl_tile,wire_length_um,151056
