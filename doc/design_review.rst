@@ -11,12 +11,12 @@ Specification* and *PFL Partition Interface*, and no target was relaxed for any 
 
 The tile testbench and the top testbench are named by their runs (``+test=NAME``).
 The status gives the outcome of the last run of each test on the design as committed.
-The bench runs passed in the CI run of commit ab1200f, and the scan shift and the
-four-state reset check passed on the first routed layouts (run record *First runs of the
-project's own checks*). R7 waits for the first IR-drop run. R8 is open because the top's
-global route still overflows by 58 tracks, although the floorplan check and the early
-sign-off pass. R11 rests on the placed counts in the run record *Trial placement and the
-choice of NUM_TRACKS*.
+The bench runs passed in the CI run of commit ab1200f, and the scan shift and the four-
+state reset check passed on the first routed layouts (run record *First runs of the
+project's own checks*). R7 waits for the first IR-drop run at the top (the tile read
+0.264%). R8 is open because the top's global route still overflows by 58 tracks,
+although the floorplan check and the early sign-off pass. R11 rests on the placed counts
+in the run record *Trial placement and the choice of NUM_TRACKS*.
 
 ===  ========================================  ========  ====================================  ==============================  =======
 ID   Failing case                              Severity  Fix, or reason for none               Covered by                      Status

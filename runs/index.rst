@@ -130,3 +130,69 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - route_first_pass.rst
+   * - CI run, placement
+     - ab1200f
+     - pfl_tile
+     - placement
+     - +0.5
+     - 0
+     - +19.0
+     - n/a
+     - n/a
+     - 30,133
+     - route_first_pass.rst
+   * - CI run, placement
+     - ab1200f
+     - pfl_top
+     - placement
+     - +0.1
+     - 0
+     - +25.3
+     - n/a
+     - n/a
+     - 55,452
+     - route_first_pass.rst
+   * - CI run, detailed route
+     - ab1200f
+     - pfl_tile
+     - detailed route
+     - +20.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 52,200
+     - route_first_pass.rst
+   * - CI run, detailed route
+     - ab1200f
+     - pfl_top
+     - detailed route
+     - +7.7
+     - 0
+     - +5.7
+     - 58
+     - 0
+     - 143,490
+     - route_first_pass.rst
+   * - whole sign-off
+     - 1101fb1
+     - pfl_tile
+     - sign-off
+     - +27.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 31,089
+     - tile_whole_signoff.rst
+   * - whole sign-off with --record, SIGNOFF PASS
+     - 9630b38
+     - pfl_tile
+     - sign-off
+     - +27.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 31,089
+     - tile_whole_signoff.rst

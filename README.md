@@ -10,8 +10,9 @@ stream, and an APB3 register block on its own clock. `NUM_TRACKS` is 14.
 
 ![pfl_top after routing: four tiles above the SRAM spine and four mirrored below](runs/images/pfl_top_route.png)
 
-**The design is not signed off.** No whole sign-off run has been made yet at either level; the open items
-are listed under Status below and in `signoff/pending`.
+**The partition is not signed off.** `pfl_tile` gives SIGNOFF PASS in a whole sign-off run (commit 9630b38,
+`runs/tile_whole_signoff.rst`). `pfl_top` has had no whole run yet; its open items are listed under Status
+below and in `signoff/pending`.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the
 design review table is `doc/design_review.rst`. The runs table and run records are in `runs/`.
@@ -42,10 +43,11 @@ cell for cell; it took 48 minutes, of which the top's mutants took 13.
 | Skew, tile port register to its SRAM clock pin | <= 30 ps | | 34.6 ps at SS (open) | target check, first routed pass |
 | Scan chains shifted | every chain | 4 of 4 | 17 of 17 | scan shift, first routed pass |
 | Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 27 / 16 | mutants, 15d7aa2 |
-| Line and branch coverage | >= 90% | 100% / 100% | not run | coverage, 9c18714 |
-| Static IR drop | <= 0.5% tile, 2.5% top | not run | not run | |
-| DRC, LVS | clean | not run | not run | |
-| SIGNOFF verdict | PASS | not run whole | not run whole | |
+| Line and branch coverage | >= 90% | 100% / 100% | not run | tile whole sign-off, 9630b38 |
+| Static IR drop | <= 0.5% tile, 2.5% top | 0.264% | not run | tile whole sign-off, 9630b38 |
+| DRC, LVS | clean | pass, pass | not run | tile whole sign-off, 9630b38 |
+| Power on the workload | | 4.01 mW | not run | tile whole sign-off, 9630b38 |
+| SIGNOFF verdict | PASS | PASS | not run whole | tile whole sign-off, 9630b38 |
 
 ## Building and testing
 
@@ -84,8 +86,8 @@ at both levels with no router violation and positive slack in the functional mod
 
 Open:
 
-- No whole `signoff run` at either level yet, so gate simulation, equivalence, structure, crossings,
-  layout, power, IR drop, DRC and LVS are unjudged, and the netlists have not been proved equal to the RTL.
+- No whole `signoff run` of `pfl_top` yet, so its gate simulation, equivalence, structure, crossings,
+  layout, power, IR drop, DRC and LVS are unjudged. Equivalence is not yet in CI at either level.
 - The items of `signoff/pending`: SRAM port skew at the top (34.6 ps against 30), the top's global-route
   overflow, flat timing on one consistent build, and the label-loop path record.
 - Five drain-ordering mutants and two that no input reaches survive at the top (`runs/mutants.rst`).
