@@ -10,7 +10,7 @@ from collections import defaultdict
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
-from scan_shift import CheckError, read_verilog  # noqa: E402
+from scan_shift import CheckError, latest_stage_file, read_verilog  # noqa: E402
 
 LEVELS = ("pfl_tile", "pfl_top")
 SLVT_LIMIT = 0.28
@@ -45,14 +45,6 @@ class Report:
 
 def say(text):
     print(f"check_targets: {text}", flush=True)
-
-
-def default_netlist(level):
-    for stage in ("6_final", "3_place"):
-        path = os.path.join("build", level, f"{stage}.v")
-        if os.path.exists(os.path.join(ROOT, path)):
-            return path
-    return os.path.join("build", level, "6_final.v")
 
 
 # Threshold-voltage mix of a level's own cells
@@ -183,8 +175,8 @@ def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
         epilog="Exit status: 0 every target is met, 1 a target is missed, 2 the check could not run.")
-    parser.add_argument("--tile-netlist", default=default_netlist("pfl_tile"))
-    parser.add_argument("--top-netlist", default=default_netlist("pfl_top"))
+    parser.add_argument("--tile-netlist", default=latest_stage_file("pfl_tile"))
+    parser.add_argument("--top-netlist", default=latest_stage_file("pfl_top"))
     parser.add_argument("--arrivals", default="build/checks/flat_timing/func_{corner}.arrivals.tsv",
                         help="clock arrivals that flat timing writes; {corner} becomes each corner")
     parser.add_argument("--corners", default="SS,FF")

@@ -11,26 +11,18 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+from scan_shift import CheckError, latest_stage_file  # noqa: E402
+
 SCRIPT = os.path.join("scripts", "flat_timing.tcl")
 PRE_TREE_STAGES = ("1_", "2_", "3_")
 FIELDS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "all_setup_wns_ps", "all_hold_wns_ps",
           "unannotated_nets")
 
 
-class CheckError(Exception):
-    """The check cannot run."""
-
-
 def say(text):
     print(f"flat_timing: {text}", flush=True)
-
-
-def default_stage_file(level, extension):
-    for stage in ("6_final", "3_place"):
-        path = os.path.join("build", level, f"{stage}.{extension}")
-        if os.path.exists(os.path.join(ROOT, path)):
-            return path
-    return os.path.join("build", level, f"6_final.{extension}")
 
 
 def read_summary(path):
@@ -104,8 +96,8 @@ def main():
         description=__doc__,
         epilog="Exit status: 0 no negative slack and every net annotated, 1 a violation, 2 the check could not run. "
                "A SPEF path may hold {corner}, which becomes SS or FF.")
-    parser.add_argument("--tile-netlist", default=default_stage_file("pfl_tile", "v"))
-    parser.add_argument("--top-netlist", default=default_stage_file("pfl_top", "v"))
+    parser.add_argument("--tile-netlist", default=latest_stage_file("pfl_tile", "v"))
+    parser.add_argument("--top-netlist", default=latest_stage_file("pfl_top", "v"))
     parser.add_argument("--tile-spef", default="build/pfl_tile/6_final.spef")
     parser.add_argument("--top-spef", default="build/pfl_top/6_final.spef")
     parser.add_argument("--sdc", default="constraints/pfl_top.sdc")

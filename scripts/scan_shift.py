@@ -615,12 +615,13 @@ def check_level(level, netlists, library, models, out, args, block_chains=None, 
     return passed, result
 
 
-def default_netlist(level):
+def latest_stage_file(level, extension="v"):
+    """The level's file from its last finished stage, as a path below the project's root."""
     for stage in ("6_final", "3_place"):
-        path = os.path.join(ROOT, "build", level, f"{stage}.v")
-        if os.path.exists(path):
+        path = os.path.join("build", level, f"{stage}.{extension}")
+        if os.path.exists(os.path.join(ROOT, path)):
             return path
-    return os.path.join(ROOT, "build", level, "6_final.v")
+    return os.path.join("build", level, f"6_final.{extension}")
 
 
 def main():
@@ -642,8 +643,8 @@ def main():
 
     out = os.path.join(ROOT, args.out)
     os.makedirs(out, exist_ok=True)
-    tile_netlist = os.path.abspath(args.tile or default_netlist("pfl_tile"))
-    top_netlist = os.path.abspath(args.top or default_netlist("pfl_top"))
+    tile_netlist = os.path.abspath(args.tile or os.path.join(ROOT, latest_stage_file("pfl_tile")))
+    top_netlist = os.path.abspath(args.top or os.path.join(ROOT, latest_stage_file("pfl_top")))
     failed = []
     try:
         with open(os.path.join(ROOT, args.top_design)) as handle:
