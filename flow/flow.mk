@@ -26,7 +26,7 @@ LEVEL_GDS_pfl_top := $(CELL_GDS) build/pfl_tile/6_final.gds
 LEVEL_EMPTY_pfl_top := fakeregfile_*
 
 .PHONY: place-tile place-top tile-views grt-tile grt-top route-tile route-top eco-tile eco-top \
-        gds-tile gds-top views check-route
+        gds-tile gds-top views check-route loops-tile
 
 place-tile: build/pfl_tile/3_place.odb build/pfl_tile/3_place.png
 place-top: build/pfl_top/3_place.odb build/pfl_top/3_place.png
@@ -85,7 +85,10 @@ build/%/6_final.odb: build/%/$(ROUTED_STAGE).odb flow/6_finish.tcl
 	$(PYTHON) flow/path_summary.py build/$*/reports/6_final.paths.json --output build/$*/reports/6_final.paths.txt
 
 .NOTINTERMEDIATE: build/%/1_floorplan.odb build/%/2_pdn.odb build/%/3_place.odb build/%/4_cts.odb \
-  build/%/5_1_grt.odb build/%/5_2_route.odb build/%/5_3_eco.odb build/%/6_final.odb
+  build/%/5_1_grt.odb build/%/5_2_route.odb build/%/5_3_eco.odb build/%/6_final.odb \
+  build/%/1_floorplan.def build/%/2_pdn.def build/%/3_place.def build/%/4_cts.def \
+  build/%/5_1_grt.def build/%/5_2_route.def build/%/5_3_eco.def \
+  build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final.sdc
 
 build/%/1_floorplan.def: build/%/1_floorplan.odb ;
 build/%/2_pdn.def: build/%/2_pdn.odb ;
@@ -95,6 +98,14 @@ build/%/5_1_grt.def: build/%/5_1_grt.odb ;
 build/%/5_2_route.def: build/%/5_2_route.odb ;
 build/%/5_3_eco.def: build/%/5_3_eco.odb ;
 build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final.sdc: build/%/6_final.odb ;
+
+# Worst paths of the register loops that a level's settings name, with their cell and wire delay
+loops-tile: build/pfl_tile/6_final.odb flow/loops.tcl flow/path_summary.py
+	$(call flow_stage,pfl_tile,loops)
+	for report in build/pfl_tile/reports/6_final.loop_*.json; do \
+	  $(PYTHON) flow/path_summary.py $$report --output $${report%.json}.summary.txt; \
+	  cat $${report%.json}.summary.txt; \
+	done
 
 # The top places the tile as a block, from its abstract and slow timing view
 build/pfl_top/1_floorplan.odb: $(TILE_VIEWS)/pfl_tile.lef

@@ -11,10 +11,12 @@ def path_figures(check):
     start = check["startpoint"]
 
     # Count from the launch point, with the flop's clock-to-output arc as a cell delay
+    # The clock's arrival at the flop ends the source clock path, and is not counted.
     first = next((index for index, point in enumerate(points) if point["pin"] == start), 0)
     cell_delay = 0.0
     if "/" in start:
-        launch = points[first - 1]["arrival"] if first > 0 else 0.0
+        clock_path = check.get("source_clock_path") or [{"arrival": 0.0}]
+        launch = points[first - 1]["arrival"] if first > 0 else clock_path[-1]["arrival"]
         cell_delay = points[first]["arrival"] - launch
 
     wire_delay = 0.0

@@ -105,3 +105,9 @@ set eco_hold_margin 5
 
 # Abstract
 set abstract_port_band 1.0
+
+# Loops to report on the finished layout: the label network's two half rounds
+set register_loops {
+  label_first  {u_label_net.labels*}           {u_label_net.g_*.middle_q*}
+  label_second {u_label_net.g_*.middle_q*}     {u_label_net.labels*}
+}
