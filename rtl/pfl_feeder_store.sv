@@ -82,11 +82,37 @@ module pfl_feeder_store #(
     end
   end
 
+  logic       head_valid;
+  logic [6:0] head_addr;
+
   assign empty = count == COUNT_BITS'(0);
-  assign wr_en = ~empty;
-  assign wr_addr = {head_slot, 1'b0, head_pair, second};
-  assign wr_data = second ? head_data[127:64] : head_data[63:0];
-  assign pop = wr_en & (second | ~head_both);
+  assign head_valid = ~empty;
+  assign head_addr = {head_slot, 1'b0, head_pair, second};
+  assign pop = head_valid & (second | ~head_both);
+
+  // Register the write port
+  // The head select fans out to every data bit, so the SRAM pins are driven from flops. The last
+  // word then lands on the edge that raises the tile's region_valid, two edges before its first read.
+  always_ff @(posedge clk) begin
+    if (rst)
+      wr_en <= 1'b0;
+    else
+      wr_en <= head_valid;
+  end
+
+  logic write_clk;
+
+  pfl_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (head_valid),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_addr <= head_addr;
+    wr_data <= second ? head_data[127:64] : head_data[63:0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,7 +126,7 @@ module pfl_feeder_store #(
       if (pop)
         read_ptr <= (read_ptr == LAST_ENTRY) ? '0 : read_ptr + PTR_BITS'(1);
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-      second <= wr_en & ~pop;
+      second <= head_valid & ~pop;
     end
   end
 
