@@ -297,9 +297,12 @@ Region flow
 An internal 8-bit sequence number, which is 0 after reset and wraps, is given to each
 region that opens. Region ``seq`` goes to tile ``seq mod 8`` and element slot
 ``(seq div 8) mod 4``. Each stream's beat brings two words, and an SRAM write port takes
-one word a cycle, so each tile has a rate-matching store for each stream. When both
-halves of a region are in the SRAMs, the top hands the region to its tile with its
-slot, tag, word counts and truncated flag.
+one word a cycle, so each tile has a rate-matching store for each stream. The store
+drives the SRAM's write port from registers, so a word is written one cycle after it
+leaves the store. When both halves of a region are in the SRAMs, the top hands the
+region to its tile with its slot, tag, word counts and truncated flag. The last word
+is written on the edge that raises ``region_valid``, two edges before the tile's first
+read can reach the SRAM.
 
 The tile queues up to four handed regions and loads them in the order handed. It reads
 track words 0 to count-1 and calo words 0 to count-1, one a cycle from each buffer in
@@ -517,9 +520,11 @@ mode each synchronized reset is taken straight from its pin, and all clock gates
 open while ``scan_en`` is high.
 
 The design uses full scan. The tile has four chains on ``clk``. The top has 17 chains:
-16 on ``clk`` and one on ``pclk``. Top chains 2t and 2t+1 each pass through two of
-tile t's four chains and then through a segment of the top's own flops, and chain 16
-holds the APB domain's flops. The RTL carries the scan ports with ``scan_out`` tied to
+16 on ``clk`` and one on ``pclk``. Top chains 2t and 2t+1 each start at one of the
+top's own flops, pass through two of tile t's four chains and then through the rest of
+a segment of the top's flops, and chain 16 holds the APB domain's flops. The flop at
+the start is needed because the top's scan input budget and the tile's each take half
+the cycle, which leaves nothing for a wire from a top port straight into a tile. The RTL carries the scan ports with ``scan_out`` tied to
 0, and the flow swaps in scan flops and stitches the chains by location after the first
 global placement. No chain ends on the first stage of a synchronizer. The kit's scan
 flop has only an inverting output, so a chain inverts the shifted data once per

@@ -316,9 +316,12 @@ def trace_chains(netlist, heads):
     return chains
 
 
-def check_scan(report, design, netlist, settings, heads, sync_patterns, domains=None):
+def check_scan(report, design, netlist, settings, heads, sync_patterns, domains=None, entries=None):
     components = design["components"]
     chains = trace_chains(netlist, heads)
+    for port, flop in (entries or {}).items():
+        if port in chains:
+            chains[port]["flops"].insert(0, flop)
     scan_flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
     plain = [name for name, c in components.items() if PLAIN_FLOP.match(c["master"])]
     excluded = tcl_words(settings.get("scan_exclude", ""))
@@ -572,25 +575,35 @@ def check_top(report, design, macros, settings, limits, target, bumps):
                      f"bump feed points at most {max(pitches) if pitches else 0:.1f} um apart "
                      f"(at most {target['max_bump_pitch']})")
 
-    # Chains 2t and 2t+1 continue from tile t's scan-outs 1 and 3, chain 16 starts at its port;
-    # tile t is the one that scan_in[2t] feeds
+    # Chain 2t enters tile t's scan-in 0, and chain 2t+1 its scan-in 2, each from one top flop that
+    # its port feeds; each continues from the tile's scan-out 1 or 3. Chain 16 starts at its port.
     netlist = Netlist(design, macros)
     heads = {f"scan_out[{chain}]": None for chain in range(target["scan_chains"])}
     heads["scan_out[16]"] = netlist.port_net.get("scan_in[16]")
-    for chain in range(0, target["scan_chains"] - 1, 2):
+    entries = {}
+    for chain in range(target["scan_chains"] - 1):
+        tile_in, tile_out = ("scan_in[0]", "scan_out[1]") if chain % 2 == 0 else ("scan_in[2]", "scan_out[3]")
         _, loads = netlist.reach(netlist.port_net.get(f"scan_in[{chain}]"))
+        flops = [inst for inst, pin in loads if pin == "SI" and SCAN_FLOP.match(netlist.components[inst]["master"])]
+        if len(loads) == 1 and flops:
+            entries[f"scan_out[{chain}]"] = flops[0]
+            _, loads = netlist.reach(netlist.output_net_of(flops[0], "QN"))
         for inst, pin in loads:
-            if inst in tiles and pin == "scan_in[0]":
-                heads[f"scan_out[{chain}]"] = netlist.output_net_of(inst, "scan_out[1]")
-                heads[f"scan_out[{chain + 1}]"] = netlist.output_net_of(inst, "scan_out[3]")
+            if inst in tiles and pin == tile_in:
+                heads[f"scan_out[{chain}]"] = netlist.output_net_of(inst, tile_out)
     missing = [port for port, net in heads.items() if net is None]
     report.check("scan.heads", not missing,
                  f"{len(heads)} chains, each from its tile's scan-out or its own scan-in"
                  + (f"; no head: {missing}" if missing else ""))
+    straight = [f"scan_in[{chain}]" for chain in range(target["scan_chains"] - 1)
+                if f"scan_out[{chain}]" not in entries]
+    report.check("scan.entries", not straight,
+                 f"{len(entries)} chains enter their tile from a top flop"
+                 + (f"; straight from the port: {straight}" if straight else ""))
     heads = {port: net for port, net in heads.items() if net is not None}
     domains = {"clk": [p for p in heads if p != "scan_out[16]"], "pclk": ["scan_out[16]"]}
     check_scan(report, design, netlist, settings, heads,
-               tcl_words(settings.get("scan_sync_first_patterns", "")), domains)
+               tcl_words(settings.get("scan_sync_first_patterns", "")), domains, entries)
 
 
 def default_lefs(level):

@@ -43,7 +43,7 @@ lib = { slow = "build/pfl_tile/views/pfl_tile_SS.lib", typical = "build/pfl_tile
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the top's flops for scan flops, stitches its own segments behind the tiles' chains and adds a flop ahead of each scan_out, while the RTL ties scan_out[16] low"
+reason = "the flow swaps the top's flops for scan flops and stitches them into each chain, one flop between each scan_in and its tile and the rest behind the tiles' chains, so that a flop drives each scan_out, while the RTL ties scan_out[16] low"
 
 # Resets
 [[crossing]]

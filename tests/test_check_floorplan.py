@@ -55,6 +55,7 @@ def test_good_layout_passes(level, case):
     ("pfl_top", "top_apb_outside.def", "pins.apb_channel"),
     ("pfl_top", "top_sync_end.def", "scan.no_synchronizer_end"),
     ("pfl_top", "top_keepout.def", "keepouts"),
+    ("pfl_top", "top_no_entry.def", "scan.entries"),
 ])
 def test_bad_layout_fails(level, case, check):
     result = run_check(level, case)

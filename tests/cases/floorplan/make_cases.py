@@ -98,7 +98,7 @@ def tile_case(width=TILE_W, height=TILE_H, north_pin=False, plain_flop=False, br
 
 
 def top_case(tile_orient_wrong=False, wide_channel=False, sram_orient_wrong=False, apb_outside=False,
-             sync_end=False, keepout=False):
+             sync_end=False, keepout=False, no_entry=False):
     die = (440.0, 200.0)
     components = []
     nets = {}
@@ -118,8 +118,18 @@ def top_case(tile_orient_wrong=False, wide_channel=False, sram_orient_wrong=Fals
         y = spine_low - TILE_H if lower else spine_high
         name = f"gen_column\\[{column}\\].gen_tile\\[{lower}\\].u_tile"
         components.append((name, "pfl_tile", column_x[column], y, orient, "FIXED"))
-        add(nets, f"scan_in_{2 * tile}", "PIN", f"scan_in[{2 * tile}]")
-        add(nets, f"scan_in_{2 * tile}", name, "scan_in[0]")
+        # Each of the tile's two chains enters from a top flop, unless the case wires one port straight in
+        for chain, tile_pin in ((2 * tile, "scan_in[0]"), (2 * tile + 1, "scan_in[2]")):
+            add(nets, f"scan_in_{chain}", "PIN", f"scan_in[{chain}]")
+            if no_entry and chain == 0:
+                add(nets, f"scan_in_{chain}", name, tile_pin)
+                continue
+            flop = f"u_feeder.entry_q\\[{chain}\\]"
+            components.append((flop, "SDFHx1_ASAP7_75t_R", 5.0 + 25 * chain, spine_low + 5.4, "N", "PLACED"))
+            add(nets, f"scan_in_{chain}", flop, "SI")
+            add(nets, f"entry_so_{chain}", flop, "QN")
+            add(nets, f"entry_so_{chain}", name, tile_pin)
+            add(nets, "scan_en", flop, "SE")
 
         # Each of the tile's two chains continues through one top flop to its port
         for chain, tile_pin in ((2 * tile, "scan_out[1]"), (2 * tile + 1, "scan_out[3]")):
@@ -208,6 +218,7 @@ CASES = {
     "top_apb_outside.def": top_case(apb_outside=True),
     "top_sync_end.def": top_case(sync_end=True),
     "top_keepout.def": top_case(keepout=True),
+    "top_no_entry.def": top_case(no_entry=True),
     "pfl_tile.lef": tile_lef(),
     "bumps_good.toml": bumps(40.0),
     "bumps_sparse.toml": bumps(60.0),
