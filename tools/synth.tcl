@@ -108,7 +108,9 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# Synthesize, keeping the inner stages that guide the equivalence proof
+file delete -force $out/stages
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 
 # Reports
 report_results > $reports/synth_results.txt
