@@ -11,3 +11,5 @@ mkdir -p build/$(1)/synth
 printf '%s\n' $(2) > build/$(1)/synth/files.f
 $(SYNTH) tools/synth.tcl $(1) build/$(1)/synth build/$(1)/synth/files.f $(3) 2>&1 | tee build/$(1)/synth/synth.log
 endef
+
+include tools/equivalence.mk

@@ -1,0 +1,289 @@
+#!/usr/bin/env python3
+"""Equivalence of a netlist with the RTL"""
+
+import argparse
+import glob
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SYNTH = os.environ.get("SYNTH") or "gatesyn"
+EQ = os.environ.get("EQ") or "eqcheck"
+LIBERTY_GROUPS = [("SEQ", "220123", ""), ("INVBUF", "220122", ".gz"), ("SIMPLE", "211120", ".gz"),
+                  ("AO", "211120", ".gz"), ("OA", "211120", ".gz")]
+SCAN_ENABLE = "scan_en"
+SCAN_OUTPUT = "scan_out"
+PHYSICAL = re.compile(r"^\s*(?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);\s*$", re.M | re.S)
+FINDINGS_TO_SHOW = ("x", "z", "undriven", "init", "latch", "async", "full_case", "parallel_case",
+                    "case_equality", "timing", "checks", "library", "warning", "stop")
+EXIT_MEANING = {0: "equivalent", 1: "not equivalent", 2: "no answer", 3: "the netlist was refused",
+                4: "the job, a library or the reference was refused", 5: "the tool could not run"}
+
+
+class CheckError(Exception):
+    """The check cannot run or gave no usable verdict."""
+
+
+def say(text):
+    print(f"equivalence: {text}", flush=True)
+
+
+def need_file(path, what):
+    if not os.path.isfile(path):
+        raise CheckError(f"no {what} at {path}")
+
+
+def design_description(level):
+    path = os.path.join(ROOT, "designs", f"{level}.json")
+    need_file(path, "design description")
+    with open(path) as stream:
+        return json.load(stream)
+
+
+# Expand the file patterns as the Makefile does
+def rtl_files(design):
+    names = []
+    for pattern in design["files"]:
+        matches = sorted(glob.glob(pattern)) or [pattern]
+        for name in matches:
+            if name not in names:
+                names.append(name)
+    for name in names:
+        need_file(name, "RTL file")
+    return names
+
+
+# Slow libraries in the order of synthesis, then the blocks and macros that the level places
+def liberty_files(design, tile_lib):
+    if not os.environ.get("FLOW_HOME"):
+        raise CheckError("FLOW_HOME is not set, so the ASAP7 libraries cannot be found")
+    nldm = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")
+    files = []
+    for flavor in ("LVT", "RVT", "SLVT"):
+        for group, date, suffix in LIBERTY_GROUPS:
+            files.append(os.path.join(nldm, f"asap7sc7p5t_{group}_{flavor}_SS_nldm_{date}.lib{suffix}"))
+    if tile_lib:
+        files.append(tile_lib)
+    for macro in design.get("macros", []):
+        if "hardened" not in macro:
+            files.append(os.path.join(nldm, f"{macro['name']}.lib"))
+    for path in files:
+        need_file(path, "Liberty file")
+    return [os.path.realpath(path) for path in files]
+
+
+def run_logged(command, log_path, cwd, timeout_s=None, echo=False):
+    say(f"running {' '.join(command[:2])} ... (log {log_path})")
+    if timeout_s is not None:
+        command = ["timeout", "--kill-after=60", str(timeout_s)] + command
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            log.write(line)
+            if echo:
+                print(f"  {line.rstrip()}", flush=True)
+        return process.wait()
+
+
+# Write the reference from the RTL
+def write_reference(level, design, libraries, folder, threads, tile_lib):
+    inputs = os.path.join(folder, "in")
+    boxes = [macro["name"] for macro in design.get("macros", []) if "hardened" in macro]
+    command = [SYNTH, "ref", "--top", level]
+    for path in libraries:
+        command += ["--lib", path]
+    for box in boxes:
+        command += ["--blackbox", box]
+    command += ["-D", f"PFL_NUM_TRACKS={os.environ.get('NUM_TRACKS') or 14}", "--ignore-assertions",
+                "--threads", str(threads), "--remove-port", SCAN_OUTPUT,
+                "-o", os.path.join(inputs, "ref.v"), "--findings", os.path.join(inputs, "findings.txt")]
+    command += rtl_files(design)
+    status = run_logged(command, os.path.join(folder, "reference.log"), ROOT)
+    if status != 0:
+        raise CheckError(f"the reference was not written (exit code {status})")
+    for name in ("ref.v", "ref.v.boxes", "findings.txt"):
+        need_file(os.path.join(inputs, name), "reference output")
+
+    kinds = {}
+    with open(os.path.join(inputs, "findings.txt")) as stream:
+        for line in stream:
+            words = line.split(None, 1)
+            if words and not line.startswith("#"):
+                kinds.setdefault(words[0], []).append(line.strip())
+    if "stop" in kinds:
+        raise CheckError(f"the reference stopped: {kinds['stop'][0]}")
+    for kind in FINDINGS_TO_SHOW:
+        for line in kinds.get(kind, [])[:5]:
+            if f"output {SCAN_OUTPUT} is left out" not in line:
+                say(f"reference finding: {line}")
+    if boxes:
+        say(f"reference written with {', '.join(boxes)} {'from its slow view' if tile_lib else 'as a black box'}")
+    else:
+        say("reference written")
+
+
+# Copy the netlist without its scan outputs and its fill, tap and decap cells
+def copy_netlist(level, source, target):
+    with open(source) as stream:
+        text = stream.read()
+
+    header = re.search(rf"\bmodule\s+{level}\s*\((.*?)\)\s*;", text, re.S)
+    if not header:
+        raise CheckError(f"no module {level} in {source}")
+    ports = [port.strip() for port in header.group(1).split(",")]
+    kept = [port for port in ports if port != SCAN_OUTPUT]
+    if len(kept) != len(ports) - 1:
+        raise CheckError(f"the module {level} in {source} has no port {SCAN_OUTPUT}")
+    text = text[:header.start()] + f"module {level}({', '.join(kept)});" + text[header.end():]
+
+    # Keep the scan output as an inner net, so that the cells that drive it stay connected
+    text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?{SCAN_OUTPUT}\s*;)", r"\1wire\2", text, flags=re.M)
+    if count != 1:
+        raise CheckError(f"found {count} declarations of the output {SCAN_OUTPUT} in {source}, not one")
+
+    connected = [match.group(1) for match in PHYSICAL.finditer(text) if match.group(2).strip()]
+    if connected:
+        raise CheckError(f"fill, tap or decap cells with connections in {source}: {', '.join(connected[:5])}")
+    text, physical = PHYSICAL.subn("", text)
+
+    with open(target, "w") as stream:
+        stream.write(text)
+    say(f"netlist copied without {SCAN_OUTPUT} and {physical} fill, tap and decap cells")
+
+
+def quoted(names):
+    return "[" + ", ".join(f"'{name}'" for name in names) + "]"
+
+
+def write_job(path, level, design, libraries, threads, budget_s):
+    clocks = [clock["port"] for clock in design["clocks"]]
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/netlist.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{level}'",
+        f"verilog_design2_top: '{level}'",
+        f"liberty_files: {quoted(libraries)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {quoted(clocks)}",
+        f"constants: {{{SCAN_ENABLE}: 0}}",
+        "hints: ['in/stages']",
+        f"budget_wall_s: {budget_s}",
+        f"threads: {threads}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+
+    # Turn the pulse guard off, which the tool requires with several clocks. Glitches and crossings then go
+    # unchecked in this proof.
+    if len(clocks) > 1:
+        lines.append("control_rule: off")
+
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+# Read the verdict, which must agree between the exit code, the report and the log
+def verdict(folder, status):
+    if status in (124, 137):
+        raise CheckError("the proof ran out of time")
+    report_path = os.path.join(folder, "report.json")
+    need_file(report_path, "report")
+    try:
+        with open(report_path) as stream:
+            report = json.load(stream)
+        reported = report["verdict"]
+        reported_exit = report["exit_code"]
+        claim = report.get("claim", "")
+        counted = report["counted"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"unreadable report {report_path}: {error}")
+    with open(os.path.join(folder, "run.log")) as stream:
+        lines = [line for line in stream if "Verdict:" in line]
+    if reported_exit != status or not lines:
+        raise CheckError(f"exit code {status}, but the report says {reported} ({reported_exit}) "
+                         f"and the log has {len(lines)} verdict lines")
+
+    say(f"verdict {reported} (exit {status}, {EXIT_MEANING.get(status, 'unknown exit code')})")
+    if status == 0:
+        if reported != "EQUIVALENT" or "Verdict: EQUIVALENT (exit 0)" not in lines[-1]:
+            raise CheckError(f"exit code 0 with the verdict {reported}")
+        dropped = counted.get("instances_dropped", [])
+        if any(dropped):
+            raise CheckError(f"instances were dropped from the designs: {dropped}")
+        say(f"claim: {claim}")
+        say(f"hints: {report.get('hints')}")
+        say(f"compared {counted.get('outputs_compared')} outputs and {counted.get('box_pins_compared')} "
+            f"black-box pins, {counted.get('stores')} stores in reference and netlist")
+        return 0
+
+    for difference in report.get("comparison", {}).get("differences", [])[:8]:
+        say(f"difference at {difference.get('golden')} (netlist {difference.get('candidate')}) "
+            f"after {difference.get('frames')} clocks")
+    if report.get("why"):
+        say(f"why: {report['why']}")
+    return 1 if status == 1 and reported == "NOT-EQUIVALENT" else 2
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove a netlist of pfl_tile or pfl_top equal to the RTL.")
+    parser.add_argument("level", choices=["pfl_tile", "pfl_top"])
+    parser.add_argument("netlist")
+    parser.add_argument("--out", help="working folder, build/checks/equivalence/LEVEL by default")
+    parser.add_argument("--stages", help="synthesis stages, build/LEVEL/synth/stages by default")
+    parser.add_argument("--tile-lib", help="slow timing view of pfl_tile, as synthesis of the top read it")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget of the proof in seconds")
+    args = parser.parse_args()
+
+    start = time.monotonic()
+    try:
+        os.chdir(ROOT)
+        design = design_description(args.level)
+        netlist = os.path.abspath(args.netlist)
+        need_file(netlist, "netlist")
+        stages = os.path.abspath(args.stages or os.path.join("build", args.level, "synth", "stages"))
+        need_file(os.path.join(stages, "hints.lec"), "synthesis stages (hints.lec)")
+        tile_lib = os.path.realpath(args.tile_lib) if args.tile_lib and args.level == "pfl_top" else ""
+        libraries = liberty_files(design, tile_lib)
+
+        # Work in the real folder, since the tool refuses a path through a link and inputs beside the job
+        folder = os.path.realpath(args.out or os.path.join("build", "checks", "equivalence", args.level))
+        inputs = os.path.join(folder, "in")
+        shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(inputs)
+        say(f"{args.level}: {args.netlist} against the RTL in {folder}")
+
+        write_reference(args.level, design, libraries, folder, args.threads, tile_lib)
+        copy_netlist(args.level, netlist, os.path.join(inputs, "netlist.v"))
+        shutil.copytree(stages, os.path.join(inputs, "stages"))
+        write_job(os.path.join(folder, "job.yaml"), args.level, design, libraries, args.threads, args.budget)
+
+        proof_start = time.monotonic()
+        status = run_logged([EQ, "--config", "job.yaml"], os.path.join(folder, "run.log"), folder,
+                            timeout_s=args.budget + 60 + args.budget // 10, echo=True)
+        say(f"proof took {time.monotonic() - proof_start:.0f} s")
+        result = verdict(folder, status)
+    except (CheckError, OSError) as error:
+        say(f"ERROR {error}")
+        say(f"FAIL {args.level}: no proof ({time.monotonic() - start:.0f} s)")
+        return 2
+
+    if result == 0:
+        say(f"PASS {args.level}: {args.netlist} equals the RTL ({time.monotonic() - start:.0f} s)")
+    elif result == 1:
+        say(f"FAIL {args.level}: {args.netlist} differs from the RTL ({time.monotonic() - start:.0f} s)")
+    else:
+        say(f"FAIL {args.level}: no proof, exit {status} ({time.monotonic() - start:.0f} s)")
+    return result
+
+
+if __name__ == "__main__":
+    sys.exit(main())
