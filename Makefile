@@ -131,6 +131,7 @@ ci-layout:
 	$(MAKE) --no-print-directory route-tile
 	$(MAKE) --no-print-directory route-top
 	$(MAKE) --no-print-directory check-route
+	$(MAKE) --no-print-directory equivalence equivalence-selftest
 else
 ci-layout: early-synth
 endif

@@ -54,8 +54,8 @@ cell for cell; it took 48 minutes, of which the top's mutants took 13.
 The test command is `make ci`, which `.ci/run` calls after it installs pytest. It runs the sign-off
 command's lock, design, bench and mutant checks at both levels, the testbenches at 6, 12 and 13 tracks
 (`make bench-sizes`), the vector check and the unit tests, and the layout flow at full size through
-detailed routing at both levels, with the early sign-off on each placed level, the floorplan check and the
-route check.
+detailed routing at both levels, with the early sign-off on each placed level, the floorplan check, the
+route check and the equivalence of each routed netlist with its RTL.
 
 | Command | What it does |
 |---|---|
@@ -65,6 +65,7 @@ route check.
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/handoff/` |
 | `make bench`, `make bench-sizes` | the benches through the sign-off command, and at other track counts |
 | `make scan-shift`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks |
+| `make equivalence`, `make equivalence-selftest` | proof that each level's routed netlist equals its RTL, and a run that must find a changed gate |
 | `make signoff` | the whole sign-off, one level after the other |
 
 The project needs these tools:
@@ -87,7 +88,9 @@ at both levels with no router violation and positive slack in the functional mod
 Open:
 
 - No whole `signoff run` of `pfl_top` yet, so its gate simulation, equivalence, structure, crossings,
-  layout, power, IR drop, DRC and LVS are unjudged. Equivalence is not yet in CI at either level.
+  layout, power, IR drop, DRC and LVS are unjudged. The project's own equivalence check proves both routed
+  netlists equal to the RTL (`tools/README.rst`), but it holds `scan_en` low, leaves out the scan outputs and,
+  at the top, does not look at glitches or clock-domain crossings.
 - The items of `signoff/pending`: SRAM port skew at the top (34.6 ps against 30), the top's global-route
   overflow, flat timing on one consistent build, and the label-loop path record.
 - Five drain-ordering mutants and two that no input reaches survive at the top (`runs/mutants.rst`).
