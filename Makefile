@@ -32,7 +32,7 @@ include flow/flow.mk
 include flow/checks.mk
 
 .PHONY: help synth-tile synth-top vectors vectors-check bench bench-sizes early-tile early-top early-synth \
-        check-floorplan bumps test ci ci-signoff ci-layout signoff
+        check-floorplan bumps test ci ci-sources ci-flow ci-signoff ci-layout ci-equivalence signoff
 
 help:
 	@echo "synthesis:   make synth-tile synth-top"
@@ -103,23 +103,39 @@ test:
 	$(PYTEST) -q tests
 
 # Everything that CI runs
-# Every step runs even after one fails, so that a CI log shows all that is broken.
+# The layout and the checks of the sources run side by side, each step even after another fails,
+# so that a CI log shows all that is broken. Each line carries the name of its side.
 CI_LAYOUT ?= 1
+CI_SIGNOFF_CORES ?= 6
+
+define run_steps
+failed=""; \
+for step in $(1); do \
+  echo "ci: $$step"; \
+  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+done; \
+if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
+endef
 
 ci:
-	@failed=""; \
-	for step in ci-signoff bench-sizes vectors-check test ci-layout; do \
-	  echo "ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	@sources=0; layout=0; \
+	( $(MAKE) --no-print-directory ci-sources 2>&1 | sed -u 's/^/[sources] /' ) & sources_pid=$$!; \
+	( $(MAKE) --no-print-directory ci-flow 2>&1 | sed -u 's/^/[layout] /' ) || layout=1; \
+	wait $$sources_pid || sources=1; \
+	if [ $$sources -ne 0 ] || [ $$layout -ne 0 ]; then echo "ci: failed (sources $$sources, layout $$layout)"; exit 1; fi; \
 	echo "ci: all checks passed"
 
-# Mutants take most of this step: give them every core that the layout does not need yet
-ci-signoff:
-	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,mutants SIGNOFF_CORES=14
+ci-sources:
+	@$(call run_steps,ci-signoff bench-sizes vectors-check test)
 
-# Placement of both levels, then their constraints, or the constraints on the netlists alone
+ci-flow:
+	@$(call run_steps,ci-layout ci-equivalence)
+
+ci-signoff:
+	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,mutants,coverage SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+
+# Placement of both levels, then their constraints, routing and the equivalence of the routed netlists,
+# or the constraints on the netlists alone
 ifeq ($(CI_LAYOUT),1)
 ci-layout:
 	$(MAKE) --no-print-directory place-tile
@@ -131,12 +147,27 @@ ci-layout:
 	$(MAKE) --no-print-directory route-tile
 	$(MAKE) --no-print-directory route-top
 	$(MAKE) --no-print-directory check-route
+
+ci-equivalence:
 	$(MAKE) --no-print-directory equivalence equivalence-selftest
 else
 ci-layout: early-synth
+
+ci-equivalence:
+	@echo "ci: equivalence needs the routed netlists, and CI_LAYOUT is 0"; exit 1
 endif
 
-# Full sign-off, one level at a time
-signoff:
-	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_CORES)
+# Full sign-off, one level at a time, then the project's own checks
+# Every part runs even after another fails. The top runs on fewer cores, since each of its jobs
+# holds the whole level in memory.
+SIGNOFF_TOP_CORES ?= 4
+
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) || status=1; \
+	for check in scan-shift xcheck flat-timing check-targets; do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
