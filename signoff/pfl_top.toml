@@ -38,6 +38,14 @@ lef = "build/pfl_tile/views/pfl_tile.lef"
 gds = "build/pfl_tile/6_final.gds"
 lib = { slow = "build/pfl_tile/views/pfl_tile_SS.lib", typical = "build/pfl_tile/views/pfl_tile_TT.lib", fast = "build/pfl_tile/views/pfl_tile_FF.lib" }
 
+# Input bits that no logic reads
+[[allow]]
+what = "unread_input"
+names = ["trk_data[63]", "trk_data[127]", "calo_data[63]", "calo_data[127]",
+         "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]",
+         "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "bit 63 of each element word is its parity, which the input ignores and the feeder recomputes before the SRAM write; the widest APB register holds 21 bits, so pwdata[31:21] is ignored on every write"
+
 # Scan is inserted by the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -52,11 +60,8 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are outside pins without timing, each taken through a two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in test mode the pins drive the resets directly, and the tester holds them steady through shift"
+# In shift the sign-off searches no crossing, since the mode only shifts the chains. There the
+# pins drive the resets directly, and the tester holds them steady.
 
 # Handshakes between the APB block and the core
 [[crossing]]
