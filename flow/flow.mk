@@ -104,7 +104,6 @@ loops-tile: build/pfl_tile/6_final.odb flow/loops.tcl flow/path_summary.py
 	$(call flow_stage,pfl_tile,loops)
 	for report in build/pfl_tile/reports/6_final.loop_*.json; do \
 	  $(PYTHON) flow/path_summary.py $$report --output $${report%.json}.summary.txt; \
-	  cat $${report%.json}.summary.txt; \
 	done
 
 # The top places the tile as a block, from its abstract and slow timing view
