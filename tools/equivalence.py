@@ -18,7 +18,6 @@ LIBERTY_GROUPS = [("SEQ", "220123", ""), ("INVBUF", "220122", ".gz"), ("SIMPLE",
                   ("AO", "211120", ".gz"), ("OA", "211120", ".gz")]
 SCAN_ENABLE = "scan_en"
 SCAN_OUTPUT = "scan_out"
-BLOCK_SCAN_INPUT = "scan_in"
 PHYSICAL = re.compile(r"^\s*(?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);\s*$", re.M | re.S)
 FINDINGS_TO_SHOW = ("x", "z", "undriven", "init", "latch", "async", "full_case", "parallel_case",
                     "case_equality", "timing", "checks", "library", "warning", "stop")
@@ -157,35 +156,6 @@ def copy_netlist(level, source, target):
     say(f"netlist copied without {SCAN_OUTPUT} and {physical} fill, tap and decap cells")
 
 
-# Tie the scan inputs of each hardened block low. They carry only shift data, which the block
-# ignores while scan_en is 0, and the layout feeds them from a chain's first flop, not from the
-# port that the RTL wires there. The scan shift simulation checks the chains.
-def tie_block_scan_inputs(path, blocks):
-    if not blocks:
-        return
-    with open(path) as stream:
-        text = stream.read()
-    pattern = re.compile(r"\b(%s)\s+(\\\S+|\w+)\s*\((.*?)\);" % "|".join(map(re.escape, blocks)), re.S)
-    pin = re.compile(r"(\.%s\s*\()\s*(\{[^{}]*\}|[^(){}]*?)\s*(\))" % BLOCK_SCAN_INPUT)
-    tied = 0
-
-    def tie(instance):
-        nonlocal tied
-        body, count = pin.subn(lambda match: match.group(1) + "{%d{1'b0}}" % len(match.group(2).strip("{} ").split(",")) + match.group(3),
-                               instance.group(3))
-        if count != 1:
-            raise CheckError(f"{instance.group(2)} in {path} has {count} {BLOCK_SCAN_INPUT} connections, not one")
-        tied += 1
-        return f"{instance.group(1)} {instance.group(2)} ({body});"
-
-    text = pattern.sub(tie, text)
-    if tied == 0:
-        raise CheckError(f"no instance of {', '.join(blocks)} in {path}")
-    with open(path, "w") as stream:
-        stream.write(text)
-    say(f"{BLOCK_SCAN_INPUT} of {tied} block instances tied low in {os.path.basename(path)}")
-
-
 def quoted(names):
     return "[" + ", ".join(f"'{name}'" for name in names) + "]"
 
@@ -293,9 +263,6 @@ def main():
 
         write_reference(args.level, design, libraries, folder, args.threads, tile_lib)
         copy_netlist(args.level, netlist, os.path.join(inputs, "netlist.v"))
-        blocks = [macro["name"] for macro in design.get("macros", []) if "hardened" in macro]
-        for name in ("ref.v", "netlist.v"):
-            tie_block_scan_inputs(os.path.join(inputs, name), blocks)
         shutil.copytree(stages, os.path.join(inputs, "stages"))
         write_job(os.path.join(folder, "job.yaml"), args.level, design, libraries, args.threads, args.budget)
 
