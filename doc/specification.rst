@@ -520,11 +520,12 @@ mode each synchronized reset is taken straight from its pin, and all clock gates
 open while ``scan_en`` is high.
 
 The design uses full scan. The tile has four chains on ``clk``. The top has 17 chains:
-16 on ``clk`` and one on ``pclk``. Top chains 2t and 2t+1 each start at one of the
-top's own flops, pass through two of tile t's four chains and then through the rest of
-a segment of the top's flops, and chain 16 holds the APB domain's flops. The flop at
-the start is needed because the top's scan input budget and the tile's each take half
-the cycle, which leaves nothing for a wire from a top port straight into a tile. The RTL carries the scan ports with ``scan_out`` tied to
+16 on ``clk`` and one on ``pclk``. Top chains 2t and 2t+1 each start at a scan entry
+register of the top, pass through two of tile t's four chains and then through a
+segment of the top's own flops, and chain 16 holds the APB domain's flops. The RTL
+registers ``scan_in[2t]`` and ``scan_in[2t+1]`` on ``clk`` ahead of tile t, because the
+top's scan input budget and the tile's each take half the cycle, which leaves nothing
+for a wire from a top port straight into a tile. The RTL carries the scan ports with ``scan_out`` tied to
 0, and the flow swaps in scan flops and stitches the chains by location after the first
 global placement. No chain ends on the first stage of a synchronizer. The kit's scan
 flop has only an inverting output, so a chain inverts the shifted data once per

@@ -444,6 +444,13 @@ module pfl_top
       logic [4:0]  record_words;
       logic        record_release;
       logic [3:0]  tile_scan_out;
+      logic [1:0]  scan_entry_q;
+
+      // Register the scan inputs ahead of the tile
+      // The top's scan input budget and the tile's each take half the cycle, so a port
+      // wired straight into the tile would leave nothing for the wire between them.
+      always_ff @(posedge clk)
+        scan_entry_q <= {scan_in[2*TILE+1], scan_in[2*TILE]};
 
       // Output buffer reads
       logic        out_rd_en;
@@ -514,7 +521,7 @@ module pfl_top
         .rst_n              (column_rst_n[column]),
         .scan_en            (scan_en),
         .test_mode          (test_mode),
-        .scan_in            ({tile_scan_out[2], scan_in[2*TILE+1], tile_scan_out[0], scan_in[2*TILE]}),
+        .scan_in            ({tile_scan_out[2], scan_entry_q[1], tile_scan_out[0], scan_entry_q[0]}),
         .scan_out           (tile_scan_out),
         .region_valid       (region_valid),
         .region_slot        (region_slot),

@@ -51,7 +51,7 @@ reason = "bit 63 of each element word is its parity, which the input ignores and
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the top's flops for scan flops and stitches them into each chain, one flop between each scan_in and its tile and the rest behind the tiles' chains, so that a flop drives each scan_out, while the RTL ties scan_out[16] low"
+reason = "the flow swaps the top's flops for scan flops and stitches each chain from its scan entry register through the tile's chains and a segment of the top's flops, so that a flop drives each scan_out, while the RTL ties scan_out[16] low"
 
 # Resets
 [[crossing]]
