@@ -377,60 +377,24 @@ proc wire_chain {head_net flops tail_port} {
   }
 }
 
-# Put the flop of a chain nearest to an entry port between that port and the block pins that it
-# feeds, so that no chain runs from a port straight into a block. Synchronizer stages stay where
-# they are. Returns the chain's other flops.
-proc insert_entry_flop {entry_port order followers} {
+# The register that an entry port feeds through its D pin starts the chain: the port drives its
+# SI as well, and the RTL wires its output into the block's scan input.
+proc entry_flop {entry_port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $entry_port]
   if {$bterm eq "NULL"} {
     error "scan: no entry port $entry_port"
   }
-  set net [$bterm getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+  set flops {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [is_scan_flop [$iterm getInst]]} {
+      lappend flops [$iterm getInst]
     }
   }
-  if {[llength $loads] == 0} {
-    error "scan: entry port $entry_port feeds no pin"
+  if {[llength $flops] != 1} {
+    error "scan: entry port $entry_port feeds [llength $flops] flops, not one"
   }
-
-  # Nearest flop that is no synchronizer stage
-  lassign [term_center $bterm] x y
-  set entry ""
-  set best ""
-  foreach flop $order {
-    if {[dict exists $followers $flop] || $flop in [dict values $followers]} {
-      continue
-    }
-    lassign [flop_center $flop] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set entry $flop
-    }
-  }
-  if {$entry eq ""} {
-    error "scan: no flop for the entry of $entry_port"
-  }
-
-  # Port into the flop, and the flop into the pins that the port fed
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  [$entry findITerm SI] connect $net
-  set out [[$entry findITerm QN] getNet]
-  if {$out eq "NULL"} {
-    set out [odb::dbNet_create $block "[$entry getName]_scan_q"]
-    [$entry findITerm QN] connect $out
-  }
-  foreach iterm $loads {
-    $iterm connect $out
-  }
-  puts $::scan_report "entry $entry_port [$entry getName], [format %.1f $best] um from the port"
-  return [lsearch -all -inline -not -exact $order $entry]
+  return [lindex $flops 0]
 }
 
 proc term_center {term} {
@@ -461,7 +425,6 @@ proc stitch_scan_chains {} {
   puts "scan: [llength $flops] scan flops, [llength $first_stages] synchronizer first stages"
 
   set report [open [file join $::report_dir scan_chains.txt] w]
-  set ::scan_report $report
   foreach {domain chains} $::scan_chains {
     set members {}
     foreach flop $flops {
@@ -470,10 +433,21 @@ proc stitch_scan_chains {} {
       }
     }
 
+    # Entry registers start their chains, and join no strip
+    foreach chain $chains {
+      set entry_port [lindex $chain 2]
+      if {$entry_port ne ""} {
+        set flop [entry_flop $entry_port]
+        [$flop findITerm SI] connect [[$block findBTerm $entry_port] getNet]
+        set members [lsearch -all -inline -not -exact $members $flop]
+        puts $report "entry $entry_port [$flop getName]"
+      }
+    }
+
     # Chains that continue a block's chain start where the block's scan-out lands
     set starts {}
     foreach chain $chains {
-      lassign $chain tail_port head_port entry_port
+      lassign $chain tail_port head_port
       set head_term [$block findBTerm $head_port]
       if {$head_port eq $tail_port} {
         set head_net [$head_term getNet]
@@ -483,18 +457,15 @@ proc stitch_scan_chains {} {
         set head_net [$head_term getNet]
         set location [term_center $head_term]
       }
-      lappend starts [list $tail_port $head_net {*}$location $entry_port]
+      lappend starts [list $tail_port $head_net {*}$location]
     }
 
     # Strips from west to east go to chains in the order of their starts
     set starts [lsort -real -index 2 $starts]
     set strips [join_sync_stages [split_strips $members [llength $starts]] $followers]
     foreach start $starts strip $strips {
-      lassign $start tail_port head_net x y entry_port
+      lassign $start tail_port head_net
       set order [order_sync_stages [strip_order $strip $::scan_band_height] $followers]
-      if {$entry_port ne ""} {
-        set order [insert_entry_flop $entry_port $order $followers]
-      }
       wire_chain $head_net $order $tail_port
       puts $report "chain $tail_port domain $domain flops [llength $order]"
       foreach flop $order {

@@ -575,8 +575,8 @@ def check_top(report, design, macros, settings, limits, target, bumps):
                      f"bump feed points at most {max(pitches) if pitches else 0:.1f} um apart "
                      f"(at most {target['max_bump_pitch']})")
 
-    # Chain 2t enters tile t's scan-in 0, and chain 2t+1 its scan-in 2, each from one top flop that
-    # its port feeds; each continues from the tile's scan-out 1 or 3. Chain 16 starts at its port.
+    # Chain 2t enters tile t's scan-in 0, and chain 2t+1 its scan-in 2, each from the one top flop
+    # that its port feeds; each continues from the tile's scan-out 1 or 3. Chain 16 starts at its port.
     netlist = Netlist(design, macros)
     heads = {f"scan_out[{chain}]": None for chain in range(target["scan_chains"])}
     heads["scan_out[16]"] = netlist.port_net.get("scan_in[16]")
@@ -585,7 +585,7 @@ def check_top(report, design, macros, settings, limits, target, bumps):
         tile_in, tile_out = ("scan_in[0]", "scan_out[1]") if chain % 2 == 0 else ("scan_in[2]", "scan_out[3]")
         _, loads = netlist.reach(netlist.port_net.get(f"scan_in[{chain}]"))
         flops = [inst for inst, pin in loads if pin == "SI" and SCAN_FLOP.match(netlist.components[inst]["master"])]
-        if len(loads) == 1 and flops:
+        if len(flops) == 1 and all(inst == flops[0] for inst, _ in loads):
             entries[f"scan_out[{chain}]"] = flops[0]
             _, loads = netlist.reach(netlist.output_net_of(flops[0], "QN"))
         for inst, pin in loads:

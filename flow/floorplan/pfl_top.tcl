@@ -14,19 +14,13 @@ set sram_width [microns [$sram_cell getWidth]]
 set sram_height [microns [$sram_cell getHeight]]
 puts "floorplan: [llength $tiles] tiles of $tile_width x $tile_height um, [llength $srams] SRAMs of $sram_width x $sram_height um"
 
-# Number each tile by the scan-in port that feeds its first chain (scan_in[2t])
+# Number each tile by its place in the RTL's generate loops: tile 2c + r is gen_column[c].gen_tile[r]
 set tile_by_index {}
 foreach tile $tiles {
-  set net [[$tile findITerm {scan_in[0]}] getNet]
-  set index ""
-  foreach bterm [$net getBTerms] {
-    regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port
-    set index [expr {$port / 2}]
+  if {![regexp {gen_column\\?\[(\d+)\\?\]\.gen_tile\\?\[(\d+)\\?\]} [$tile getName] -> column row]} {
+    error "floorplan: [$tile getName] is in no tile column"
   }
-  if {$index eq ""} {
-    error "floorplan: no scan_in port reaches [$tile getName]"
-  }
-  dict set tile_by_index $index $tile
+  dict set tile_by_index [expr {2 * $column + $row}] $tile
 }
 
 # Tile pin that an SRAM reaches through at most a few cells

@@ -65,9 +65,8 @@ set scan_exclude {}
 set scan_sync_first_patterns {*stage1_reg*}
 set async_inputs {rst_n presetn}
 set scan_band_height 4.32
-# Chains 0 to 15 run from a flop of the top's own into the tile's chains, then through the rest of
-# the top's segment. A scan-in port wired straight to a tile pin would leave nothing between the top's
-# 50% input budget and the tile's own (340 + 340 + 20 ps of uncertainty in a 680 ps cycle).
+# Chains 0 to 15 start at the scan entry register that the RTL puts between each scan_in port and its
+# tile, pass through two of the tile's chains, and end with a segment of the top's own flops.
 set scan_chains [list clk {} pclk {{scan_out[16] scan_in[16]}}]
 for {set chain 0} {$chain < 16} {incr chain} {
   dict lappend scan_chains clk [list "scan_out\[$chain\]" "scan_out\[$chain\]" "scan_in\[$chain\]"]

@@ -124,8 +124,9 @@ def top_case(tile_orient_wrong=False, wide_channel=False, sram_orient_wrong=Fals
             if no_entry and chain == 0:
                 add(nets, f"scan_in_{chain}", name, tile_pin)
                 continue
-            flop = f"u_feeder.entry_q\\[{chain}\\]"
+            flop = f"gen_column\\[{tile // 2}\\].gen_tile\\[{tile % 2}\\].scan_entry_q\\[{chain % 2}\\]"
             components.append((flop, "SDFHx1_ASAP7_75t_R", 5.0 + 25 * chain, spine_low + 5.4, "N", "PLACED"))
+            add(nets, f"scan_in_{chain}", flop, "D")
             add(nets, f"scan_in_{chain}", flop, "SI")
             add(nets, f"entry_so_{chain}", flop, "QN")
             add(nets, f"entry_so_{chain}", name, tile_pin)

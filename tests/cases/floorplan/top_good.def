@@ -242,43 +242,43 @@ ROW ROW_233 asap7sc7p5t 1080 131090 N DO 8108 BY 1 STEP 54 0 ;
 ROW ROW_234 asap7sc7p5t 1080 131360 N DO 8108 BY 1 STEP 54 0 ;
 COMPONENTS 66 ;
     - gen_column\[0\].gen_tile\[0\].u_tile pfl_tile + FIXED ( 16420 131820 ) N ;
-    - u_feeder.entry_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 5000 73580 ) N ;
-    - u_feeder.entry_q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 30000 73580 ) N ;
+    - gen_column\[0\].gen_tile\[0\].scan_entry_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 5000 73580 ) N ;
+    - gen_column\[0\].gen_tile\[0\].scan_entry_q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 30000 73580 ) N ;
     - u_drain.beat_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 5000 70880 ) N ;
     - u_drain.beat_q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 30000 70880 ) N ;
     - gen_column\[0\].gen_tile\[1\].u_tile pfl_tile + FIXED ( 16420 5000 ) FS ;
-    - u_feeder.entry_q\[2\] SDFHx1_ASAP7_75t_R + PLACED ( 55000 73580 ) N ;
-    - u_feeder.entry_q\[3\] SDFHx1_ASAP7_75t_R + PLACED ( 80000 73580 ) N ;
+    - gen_column\[0\].gen_tile\[1\].scan_entry_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 55000 73580 ) N ;
+    - gen_column\[0\].gen_tile\[1\].scan_entry_q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 80000 73580 ) N ;
     - u_drain.beat_q\[2\] SDFHx1_ASAP7_75t_R + PLACED ( 55000 70880 ) N ;
     - u_drain.beat_q\[3\] SDFHx1_ASAP7_75t_R + PLACED ( 80000 70880 ) N ;
     - gen_column\[1\].gen_tile\[0\].u_tile pfl_tile + FIXED ( 120460 131820 ) N ;
-    - u_feeder.entry_q\[4\] SDFHx1_ASAP7_75t_R + PLACED ( 105000 73580 ) N ;
-    - u_feeder.entry_q\[5\] SDFHx1_ASAP7_75t_R + PLACED ( 130000 73580 ) N ;
+    - gen_column\[1\].gen_tile\[0\].scan_entry_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 105000 73580 ) N ;
+    - gen_column\[1\].gen_tile\[0\].scan_entry_q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 130000 73580 ) N ;
     - u_drain.beat_q\[4\] SDFHx1_ASAP7_75t_R + PLACED ( 105000 70880 ) N ;
     - u_drain.beat_q\[5\] SDFHx1_ASAP7_75t_R + PLACED ( 130000 70880 ) N ;
     - gen_column\[1\].gen_tile\[1\].u_tile pfl_tile + FIXED ( 120460 5000 ) FS ;
-    - u_feeder.entry_q\[6\] SDFHx1_ASAP7_75t_R + PLACED ( 155000 73580 ) N ;
-    - u_feeder.entry_q\[7\] SDFHx1_ASAP7_75t_R + PLACED ( 180000 73580 ) N ;
+    - gen_column\[1\].gen_tile\[1\].scan_entry_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 155000 73580 ) N ;
+    - gen_column\[1\].gen_tile\[1\].scan_entry_q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 180000 73580 ) N ;
     - u_drain.beat_q\[6\] SDFHx1_ASAP7_75t_R + PLACED ( 155000 70880 ) N ;
     - u_drain.beat_q\[7\] SDFHx1_ASAP7_75t_R + PLACED ( 180000 70880 ) N ;
     - gen_column\[2\].gen_tile\[0\].u_tile pfl_tile + FIXED ( 224500 131820 ) N ;
-    - u_feeder.entry_q\[8\] SDFHx1_ASAP7_75t_R + PLACED ( 205000 73580 ) N ;
-    - u_feeder.entry_q\[9\] SDFHx1_ASAP7_75t_R + PLACED ( 230000 73580 ) N ;
+    - gen_column\[2\].gen_tile\[0\].scan_entry_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 205000 73580 ) N ;
+    - gen_column\[2\].gen_tile\[0\].scan_entry_q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 230000 73580 ) N ;
     - u_drain.beat_q\[8\] SDFHx1_ASAP7_75t_R + PLACED ( 205000 70880 ) N ;
     - u_drain.beat_q\[9\] SDFHx1_ASAP7_75t_R + PLACED ( 230000 70880 ) N ;
     - gen_column\[2\].gen_tile\[1\].u_tile pfl_tile + FIXED ( 224500 5000 ) FS ;
-    - u_feeder.entry_q\[10\] SDFHx1_ASAP7_75t_R + PLACED ( 255000 73580 ) N ;
-    - u_feeder.entry_q\[11\] SDFHx1_ASAP7_75t_R + PLACED ( 280000 73580 ) N ;
+    - gen_column\[2\].gen_tile\[1\].scan_entry_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 255000 73580 ) N ;
+    - gen_column\[2\].gen_tile\[1\].scan_entry_q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 280000 73580 ) N ;
     - u_drain.beat_q\[10\] SDFHx1_ASAP7_75t_R + PLACED ( 255000 70880 ) N ;
     - u_drain.beat_q\[11\] SDFHx1_ASAP7_75t_R + PLACED ( 280000 70880 ) N ;
     - gen_column\[3\].gen_tile\[0\].u_tile pfl_tile + FIXED ( 328540 131820 ) N ;
-    - u_feeder.entry_q\[12\] SDFHx1_ASAP7_75t_R + PLACED ( 305000 73580 ) N ;
-    - u_feeder.entry_q\[13\] SDFHx1_ASAP7_75t_R + PLACED ( 330000 73580 ) N ;
+    - gen_column\[3\].gen_tile\[0\].scan_entry_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 305000 73580 ) N ;
+    - gen_column\[3\].gen_tile\[0\].scan_entry_q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 330000 73580 ) N ;
     - u_drain.beat_q\[12\] SDFHx1_ASAP7_75t_R + PLACED ( 305000 70880 ) N ;
     - u_drain.beat_q\[13\] SDFHx1_ASAP7_75t_R + PLACED ( 330000 70880 ) N ;
     - gen_column\[3\].gen_tile\[1\].u_tile pfl_tile + FIXED ( 328540 5000 ) FS ;
-    - u_feeder.entry_q\[14\] SDFHx1_ASAP7_75t_R + PLACED ( 355000 73580 ) N ;
-    - u_feeder.entry_q\[15\] SDFHx1_ASAP7_75t_R + PLACED ( 380000 73580 ) N ;
+    - gen_column\[3\].gen_tile\[1\].scan_entry_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 355000 73580 ) N ;
+    - gen_column\[3\].gen_tile\[1\].scan_entry_q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 380000 73580 ) N ;
     - u_drain.beat_q\[14\] SDFHx1_ASAP7_75t_R + PLACED ( 355000 70880 ) N ;
     - u_drain.beat_q\[15\] SDFHx1_ASAP7_75t_R + PLACED ( 380000 70880 ) N ;
     - u_sram_0_w fakeregfile_128x64 + FIXED ( 10000 83200 ) FN ;
@@ -467,67 +467,67 @@ PINS 39 ;
         + PLACED ( 10200 100 ) N ;
 END PINS
 NETS 68 ;
-    - scan_in_0 ( PIN scan_in[0] ) ( u_feeder.entry_q\[0\] SI ) + USE SIGNAL ;
-    - entry_so_0 ( u_feeder.entry_q\[0\] QN ) ( gen_column\[0\].gen_tile\[0\].u_tile scan_in[0] ) + USE SIGNAL ;
-    - scan_en ( u_feeder.entry_q\[0\] SE ) ( u_feeder.entry_q\[1\] SE ) ( u_drain.beat_q\[0\] SE ) ( u_drain.beat_q\[1\] SE ) ( u_feeder.entry_q\[2\] SE ) ( u_feeder.entry_q\[3\] SE ) ( u_drain.beat_q\[2\] SE ) ( u_drain.beat_q\[3\] SE ) ( u_feeder.entry_q\[4\] SE ) ( u_feeder.entry_q\[5\] SE ) ( u_drain.beat_q\[4\] SE ) ( u_drain.beat_q\[5\] SE ) ( u_feeder.entry_q\[6\] SE ) ( u_feeder.entry_q\[7\] SE ) ( u_drain.beat_q\[6\] SE ) ( u_drain.beat_q\[7\] SE ) ( u_feeder.entry_q\[8\] SE ) ( u_feeder.entry_q\[9\] SE ) ( u_drain.beat_q\[8\] SE ) ( u_drain.beat_q\[9\] SE ) ( u_feeder.entry_q\[10\] SE ) ( u_feeder.entry_q\[11\] SE ) ( u_drain.beat_q\[10\] SE ) ( u_drain.beat_q\[11\] SE ) ( u_feeder.entry_q\[12\] SE ) ( u_feeder.entry_q\[13\] SE ) ( u_drain.beat_q\[12\] SE ) ( u_drain.beat_q\[13\] SE ) ( u_feeder.entry_q\[14\] SE ) ( u_feeder.entry_q\[15\] SE ) ( u_drain.beat_q\[14\] SE ) ( u_drain.beat_q\[15\] SE ) ( u_apb.u_sync.stage1_reg SE ) ( u_apb.u_sync.stage2_reg SE ) ( PIN scan_en ) + USE SIGNAL ;
-    - scan_in_1 ( PIN scan_in[1] ) ( u_feeder.entry_q\[1\] SI ) + USE SIGNAL ;
-    - entry_so_1 ( u_feeder.entry_q\[1\] QN ) ( gen_column\[0\].gen_tile\[0\].u_tile scan_in[2] ) + USE SIGNAL ;
+    - scan_in_0 ( PIN scan_in[0] ) ( gen_column\[0\].gen_tile\[0\].scan_entry_q\[0\] D ) ( gen_column\[0\].gen_tile\[0\].scan_entry_q\[0\] SI ) + USE SIGNAL ;
+    - entry_so_0 ( gen_column\[0\].gen_tile\[0\].scan_entry_q\[0\] QN ) ( gen_column\[0\].gen_tile\[0\].u_tile scan_in[0] ) + USE SIGNAL ;
+    - scan_en ( gen_column\[0\].gen_tile\[0\].scan_entry_q\[0\] SE ) ( gen_column\[0\].gen_tile\[0\].scan_entry_q\[1\] SE ) ( u_drain.beat_q\[0\] SE ) ( u_drain.beat_q\[1\] SE ) ( gen_column\[0\].gen_tile\[1\].scan_entry_q\[0\] SE ) ( gen_column\[0\].gen_tile\[1\].scan_entry_q\[1\] SE ) ( u_drain.beat_q\[2\] SE ) ( u_drain.beat_q\[3\] SE ) ( gen_column\[1\].gen_tile\[0\].scan_entry_q\[0\] SE ) ( gen_column\[1\].gen_tile\[0\].scan_entry_q\[1\] SE ) ( u_drain.beat_q\[4\] SE ) ( u_drain.beat_q\[5\] SE ) ( gen_column\[1\].gen_tile\[1\].scan_entry_q\[0\] SE ) ( gen_column\[1\].gen_tile\[1\].scan_entry_q\[1\] SE ) ( u_drain.beat_q\[6\] SE ) ( u_drain.beat_q\[7\] SE ) ( gen_column\[2\].gen_tile\[0\].scan_entry_q\[0\] SE ) ( gen_column\[2\].gen_tile\[0\].scan_entry_q\[1\] SE ) ( u_drain.beat_q\[8\] SE ) ( u_drain.beat_q\[9\] SE ) ( gen_column\[2\].gen_tile\[1\].scan_entry_q\[0\] SE ) ( gen_column\[2\].gen_tile\[1\].scan_entry_q\[1\] SE ) ( u_drain.beat_q\[10\] SE ) ( u_drain.beat_q\[11\] SE ) ( gen_column\[3\].gen_tile\[0\].scan_entry_q\[0\] SE ) ( gen_column\[3\].gen_tile\[0\].scan_entry_q\[1\] SE ) ( u_drain.beat_q\[12\] SE ) ( u_drain.beat_q\[13\] SE ) ( gen_column\[3\].gen_tile\[1\].scan_entry_q\[0\] SE ) ( gen_column\[3\].gen_tile\[1\].scan_entry_q\[1\] SE ) ( u_drain.beat_q\[14\] SE ) ( u_drain.beat_q\[15\] SE ) ( u_apb.u_sync.stage1_reg SE ) ( u_apb.u_sync.stage2_reg SE ) ( PIN scan_en ) + USE SIGNAL ;
+    - scan_in_1 ( PIN scan_in[1] ) ( gen_column\[0\].gen_tile\[0\].scan_entry_q\[1\] D ) ( gen_column\[0\].gen_tile\[0\].scan_entry_q\[1\] SI ) + USE SIGNAL ;
+    - entry_so_1 ( gen_column\[0\].gen_tile\[0\].scan_entry_q\[1\] QN ) ( gen_column\[0\].gen_tile\[0\].u_tile scan_in[2] ) + USE SIGNAL ;
     - tile_so_0 ( gen_column\[0\].gen_tile\[0\].u_tile scan_out[1] ) ( u_drain.beat_q\[0\] SI ) + USE SIGNAL ;
     - top_so_0 ( u_drain.beat_q\[0\] QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - tile_so_1 ( gen_column\[0\].gen_tile\[0\].u_tile scan_out[3] ) ( u_drain.beat_q\[1\] SI ) + USE SIGNAL ;
     - top_so_1 ( u_drain.beat_q\[1\] QN ) ( PIN scan_out[1] ) + USE SIGNAL ;
-    - scan_in_2 ( PIN scan_in[2] ) ( u_feeder.entry_q\[2\] SI ) + USE SIGNAL ;
-    - entry_so_2 ( u_feeder.entry_q\[2\] QN ) ( gen_column\[0\].gen_tile\[1\].u_tile scan_in[0] ) + USE SIGNAL ;
-    - scan_in_3 ( PIN scan_in[3] ) ( u_feeder.entry_q\[3\] SI ) + USE SIGNAL ;
-    - entry_so_3 ( u_feeder.entry_q\[3\] QN ) ( gen_column\[0\].gen_tile\[1\].u_tile scan_in[2] ) + USE SIGNAL ;
+    - scan_in_2 ( PIN scan_in[2] ) ( gen_column\[0\].gen_tile\[1\].scan_entry_q\[0\] D ) ( gen_column\[0\].gen_tile\[1\].scan_entry_q\[0\] SI ) + USE SIGNAL ;
+    - entry_so_2 ( gen_column\[0\].gen_tile\[1\].scan_entry_q\[0\] QN ) ( gen_column\[0\].gen_tile\[1\].u_tile scan_in[0] ) + USE SIGNAL ;
+    - scan_in_3 ( PIN scan_in[3] ) ( gen_column\[0\].gen_tile\[1\].scan_entry_q\[1\] D ) ( gen_column\[0\].gen_tile\[1\].scan_entry_q\[1\] SI ) + USE SIGNAL ;
+    - entry_so_3 ( gen_column\[0\].gen_tile\[1\].scan_entry_q\[1\] QN ) ( gen_column\[0\].gen_tile\[1\].u_tile scan_in[2] ) + USE SIGNAL ;
     - tile_so_2 ( gen_column\[0\].gen_tile\[1\].u_tile scan_out[1] ) ( u_drain.beat_q\[2\] SI ) + USE SIGNAL ;
     - top_so_2 ( u_drain.beat_q\[2\] QN ) ( PIN scan_out[2] ) + USE SIGNAL ;
     - tile_so_3 ( gen_column\[0\].gen_tile\[1\].u_tile scan_out[3] ) ( u_drain.beat_q\[3\] SI ) + USE SIGNAL ;
     - top_so_3 ( u_drain.beat_q\[3\] QN ) ( PIN scan_out[3] ) + USE SIGNAL ;
-    - scan_in_4 ( PIN scan_in[4] ) ( u_feeder.entry_q\[4\] SI ) + USE SIGNAL ;
-    - entry_so_4 ( u_feeder.entry_q\[4\] QN ) ( gen_column\[1\].gen_tile\[0\].u_tile scan_in[0] ) + USE SIGNAL ;
-    - scan_in_5 ( PIN scan_in[5] ) ( u_feeder.entry_q\[5\] SI ) + USE SIGNAL ;
-    - entry_so_5 ( u_feeder.entry_q\[5\] QN ) ( gen_column\[1\].gen_tile\[0\].u_tile scan_in[2] ) + USE SIGNAL ;
+    - scan_in_4 ( PIN scan_in[4] ) ( gen_column\[1\].gen_tile\[0\].scan_entry_q\[0\] D ) ( gen_column\[1\].gen_tile\[0\].scan_entry_q\[0\] SI ) + USE SIGNAL ;
+    - entry_so_4 ( gen_column\[1\].gen_tile\[0\].scan_entry_q\[0\] QN ) ( gen_column\[1\].gen_tile\[0\].u_tile scan_in[0] ) + USE SIGNAL ;
+    - scan_in_5 ( PIN scan_in[5] ) ( gen_column\[1\].gen_tile\[0\].scan_entry_q\[1\] D ) ( gen_column\[1\].gen_tile\[0\].scan_entry_q\[1\] SI ) + USE SIGNAL ;
+    - entry_so_5 ( gen_column\[1\].gen_tile\[0\].scan_entry_q\[1\] QN ) ( gen_column\[1\].gen_tile\[0\].u_tile scan_in[2] ) + USE SIGNAL ;
     - tile_so_4 ( gen_column\[1\].gen_tile\[0\].u_tile scan_out[1] ) ( u_drain.beat_q\[4\] SI ) + USE SIGNAL ;
     - top_so_4 ( u_drain.beat_q\[4\] QN ) ( PIN scan_out[4] ) + USE SIGNAL ;
     - tile_so_5 ( gen_column\[1\].gen_tile\[0\].u_tile scan_out[3] ) ( u_drain.beat_q\[5\] SI ) + USE SIGNAL ;
     - top_so_5 ( u_drain.beat_q\[5\] QN ) ( PIN scan_out[5] ) + USE SIGNAL ;
-    - scan_in_6 ( PIN scan_in[6] ) ( u_feeder.entry_q\[6\] SI ) + USE SIGNAL ;
-    - entry_so_6 ( u_feeder.entry_q\[6\] QN ) ( gen_column\[1\].gen_tile\[1\].u_tile scan_in[0] ) + USE SIGNAL ;
-    - scan_in_7 ( PIN scan_in[7] ) ( u_feeder.entry_q\[7\] SI ) + USE SIGNAL ;
-    - entry_so_7 ( u_feeder.entry_q\[7\] QN ) ( gen_column\[1\].gen_tile\[1\].u_tile scan_in[2] ) + USE SIGNAL ;
+    - scan_in_6 ( PIN scan_in[6] ) ( gen_column\[1\].gen_tile\[1\].scan_entry_q\[0\] D ) ( gen_column\[1\].gen_tile\[1\].scan_entry_q\[0\] SI ) + USE SIGNAL ;
+    - entry_so_6 ( gen_column\[1\].gen_tile\[1\].scan_entry_q\[0\] QN ) ( gen_column\[1\].gen_tile\[1\].u_tile scan_in[0] ) + USE SIGNAL ;
+    - scan_in_7 ( PIN scan_in[7] ) ( gen_column\[1\].gen_tile\[1\].scan_entry_q\[1\] D ) ( gen_column\[1\].gen_tile\[1\].scan_entry_q\[1\] SI ) + USE SIGNAL ;
+    - entry_so_7 ( gen_column\[1\].gen_tile\[1\].scan_entry_q\[1\] QN ) ( gen_column\[1\].gen_tile\[1\].u_tile scan_in[2] ) + USE SIGNAL ;
     - tile_so_6 ( gen_column\[1\].gen_tile\[1\].u_tile scan_out[1] ) ( u_drain.beat_q\[6\] SI ) + USE SIGNAL ;
     - top_so_6 ( u_drain.beat_q\[6\] QN ) ( PIN scan_out[6] ) + USE SIGNAL ;
     - tile_so_7 ( gen_column\[1\].gen_tile\[1\].u_tile scan_out[3] ) ( u_drain.beat_q\[7\] SI ) + USE SIGNAL ;
     - top_so_7 ( u_drain.beat_q\[7\] QN ) ( PIN scan_out[7] ) + USE SIGNAL ;
-    - scan_in_8 ( PIN scan_in[8] ) ( u_feeder.entry_q\[8\] SI ) + USE SIGNAL ;
-    - entry_so_8 ( u_feeder.entry_q\[8\] QN ) ( gen_column\[2\].gen_tile\[0\].u_tile scan_in[0] ) + USE SIGNAL ;
-    - scan_in_9 ( PIN scan_in[9] ) ( u_feeder.entry_q\[9\] SI ) + USE SIGNAL ;
-    - entry_so_9 ( u_feeder.entry_q\[9\] QN ) ( gen_column\[2\].gen_tile\[0\].u_tile scan_in[2] ) + USE SIGNAL ;
+    - scan_in_8 ( PIN scan_in[8] ) ( gen_column\[2\].gen_tile\[0\].scan_entry_q\[0\] D ) ( gen_column\[2\].gen_tile\[0\].scan_entry_q\[0\] SI ) + USE SIGNAL ;
+    - entry_so_8 ( gen_column\[2\].gen_tile\[0\].scan_entry_q\[0\] QN ) ( gen_column\[2\].gen_tile\[0\].u_tile scan_in[0] ) + USE SIGNAL ;
+    - scan_in_9 ( PIN scan_in[9] ) ( gen_column\[2\].gen_tile\[0\].scan_entry_q\[1\] D ) ( gen_column\[2\].gen_tile\[0\].scan_entry_q\[1\] SI ) + USE SIGNAL ;
+    - entry_so_9 ( gen_column\[2\].gen_tile\[0\].scan_entry_q\[1\] QN ) ( gen_column\[2\].gen_tile\[0\].u_tile scan_in[2] ) + USE SIGNAL ;
     - tile_so_8 ( gen_column\[2\].gen_tile\[0\].u_tile scan_out[1] ) ( u_drain.beat_q\[8\] SI ) + USE SIGNAL ;
     - top_so_8 ( u_drain.beat_q\[8\] QN ) ( PIN scan_out[8] ) + USE SIGNAL ;
     - tile_so_9 ( gen_column\[2\].gen_tile\[0\].u_tile scan_out[3] ) ( u_drain.beat_q\[9\] SI ) + USE SIGNAL ;
     - top_so_9 ( u_drain.beat_q\[9\] QN ) ( PIN scan_out[9] ) + USE SIGNAL ;
-    - scan_in_10 ( PIN scan_in[10] ) ( u_feeder.entry_q\[10\] SI ) + USE SIGNAL ;
-    - entry_so_10 ( u_feeder.entry_q\[10\] QN ) ( gen_column\[2\].gen_tile\[1\].u_tile scan_in[0] ) + USE SIGNAL ;
-    - scan_in_11 ( PIN scan_in[11] ) ( u_feeder.entry_q\[11\] SI ) + USE SIGNAL ;
-    - entry_so_11 ( u_feeder.entry_q\[11\] QN ) ( gen_column\[2\].gen_tile\[1\].u_tile scan_in[2] ) + USE SIGNAL ;
+    - scan_in_10 ( PIN scan_in[10] ) ( gen_column\[2\].gen_tile\[1\].scan_entry_q\[0\] D ) ( gen_column\[2\].gen_tile\[1\].scan_entry_q\[0\] SI ) + USE SIGNAL ;
+    - entry_so_10 ( gen_column\[2\].gen_tile\[1\].scan_entry_q\[0\] QN ) ( gen_column\[2\].gen_tile\[1\].u_tile scan_in[0] ) + USE SIGNAL ;
+    - scan_in_11 ( PIN scan_in[11] ) ( gen_column\[2\].gen_tile\[1\].scan_entry_q\[1\] D ) ( gen_column\[2\].gen_tile\[1\].scan_entry_q\[1\] SI ) + USE SIGNAL ;
+    - entry_so_11 ( gen_column\[2\].gen_tile\[1\].scan_entry_q\[1\] QN ) ( gen_column\[2\].gen_tile\[1\].u_tile scan_in[2] ) + USE SIGNAL ;
     - tile_so_10 ( gen_column\[2\].gen_tile\[1\].u_tile scan_out[1] ) ( u_drain.beat_q\[10\] SI ) + USE SIGNAL ;
     - top_so_10 ( u_drain.beat_q\[10\] QN ) ( PIN scan_out[10] ) + USE SIGNAL ;
     - tile_so_11 ( gen_column\[2\].gen_tile\[1\].u_tile scan_out[3] ) ( u_drain.beat_q\[11\] SI ) + USE SIGNAL ;
     - top_so_11 ( u_drain.beat_q\[11\] QN ) ( PIN scan_out[11] ) + USE SIGNAL ;
-    - scan_in_12 ( PIN scan_in[12] ) ( u_feeder.entry_q\[12\] SI ) + USE SIGNAL ;
-    - entry_so_12 ( u_feeder.entry_q\[12\] QN ) ( gen_column\[3\].gen_tile\[0\].u_tile scan_in[0] ) + USE SIGNAL ;
-    - scan_in_13 ( PIN scan_in[13] ) ( u_feeder.entry_q\[13\] SI ) + USE SIGNAL ;
-    - entry_so_13 ( u_feeder.entry_q\[13\] QN ) ( gen_column\[3\].gen_tile\[0\].u_tile scan_in[2] ) + USE SIGNAL ;
+    - scan_in_12 ( PIN scan_in[12] ) ( gen_column\[3\].gen_tile\[0\].scan_entry_q\[0\] D ) ( gen_column\[3\].gen_tile\[0\].scan_entry_q\[0\] SI ) + USE SIGNAL ;
+    - entry_so_12 ( gen_column\[3\].gen_tile\[0\].scan_entry_q\[0\] QN ) ( gen_column\[3\].gen_tile\[0\].u_tile scan_in[0] ) + USE SIGNAL ;
+    - scan_in_13 ( PIN scan_in[13] ) ( gen_column\[3\].gen_tile\[0\].scan_entry_q\[1\] D ) ( gen_column\[3\].gen_tile\[0\].scan_entry_q\[1\] SI ) + USE SIGNAL ;
+    - entry_so_13 ( gen_column\[3\].gen_tile\[0\].scan_entry_q\[1\] QN ) ( gen_column\[3\].gen_tile\[0\].u_tile scan_in[2] ) + USE SIGNAL ;
     - tile_so_12 ( gen_column\[3\].gen_tile\[0\].u_tile scan_out[1] ) ( u_drain.beat_q\[12\] SI ) + USE SIGNAL ;
     - top_so_12 ( u_drain.beat_q\[12\] QN ) ( PIN scan_out[12] ) + USE SIGNAL ;
     - tile_so_13 ( gen_column\[3\].gen_tile\[0\].u_tile scan_out[3] ) ( u_drain.beat_q\[13\] SI ) + USE SIGNAL ;
     - top_so_13 ( u_drain.beat_q\[13\] QN ) ( PIN scan_out[13] ) + USE SIGNAL ;
-    - scan_in_14 ( PIN scan_in[14] ) ( u_feeder.entry_q\[14\] SI ) + USE SIGNAL ;
-    - entry_so_14 ( u_feeder.entry_q\[14\] QN ) ( gen_column\[3\].gen_tile\[1\].u_tile scan_in[0] ) + USE SIGNAL ;
-    - scan_in_15 ( PIN scan_in[15] ) ( u_feeder.entry_q\[15\] SI ) + USE SIGNAL ;
-    - entry_so_15 ( u_feeder.entry_q\[15\] QN ) ( gen_column\[3\].gen_tile\[1\].u_tile scan_in[2] ) + USE SIGNAL ;
+    - scan_in_14 ( PIN scan_in[14] ) ( gen_column\[3\].gen_tile\[1\].scan_entry_q\[0\] D ) ( gen_column\[3\].gen_tile\[1\].scan_entry_q\[0\] SI ) + USE SIGNAL ;
+    - entry_so_14 ( gen_column\[3\].gen_tile\[1\].scan_entry_q\[0\] QN ) ( gen_column\[3\].gen_tile\[1\].u_tile scan_in[0] ) + USE SIGNAL ;
+    - scan_in_15 ( PIN scan_in[15] ) ( gen_column\[3\].gen_tile\[1\].scan_entry_q\[1\] D ) ( gen_column\[3\].gen_tile\[1\].scan_entry_q\[1\] SI ) + USE SIGNAL ;
+    - entry_so_15 ( gen_column\[3\].gen_tile\[1\].scan_entry_q\[1\] QN ) ( gen_column\[3\].gen_tile\[1\].u_tile scan_in[2] ) + USE SIGNAL ;
     - tile_so_14 ( gen_column\[3\].gen_tile\[1\].u_tile scan_out[1] ) ( u_drain.beat_q\[14\] SI ) + USE SIGNAL ;
     - top_so_14 ( u_drain.beat_q\[14\] QN ) ( PIN scan_out[14] ) + USE SIGNAL ;
     - tile_so_15 ( gen_column\[3\].gen_tile\[1\].u_tile scan_out[3] ) ( u_drain.beat_q\[15\] SI ) + USE SIGNAL ;
