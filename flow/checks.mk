@@ -14,8 +14,12 @@ xcheck:
 	SIM=$(SIM) XCHECK_OUT=$(CHECKS_DIR)/xcheck bash tools/xcheck.sh
 
 # Setup and hold of the top with its tiles flat, in both modes at SS and FF
+# The router's timer reads the flat design in seconds, against minutes for OpenSTA.
+FLAT_TIMING_STA ?= $(PNR)
+
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --out $(CHECKS_DIR)/flat_timing --threads $(CHECK_THREADS) $(FLAT_TIMING_ARGS)
+	$(PYTHON) scripts/flat_timing.py --out $(CHECKS_DIR)/flat_timing --threads $(CHECK_THREADS) --sta $(FLAT_TIMING_STA) \
+	  $(FLAT_TIMING_ARGS)
 
 # Vt mix, port register skew across the levels and the tile's routing overflow
 check-targets:
