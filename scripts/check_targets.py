@@ -154,8 +154,8 @@ def check_skew(report, corner, path):
 
 
 # Global routing overflow, from the router's congestion report
-# The router writes the report only where edges are over capacity, so a report older than the
-# global routing checkpoint belongs to an earlier run, and this run had none.
+# The global routing stage writes the report before it saves its checkpoint, so only a report
+# older than the stage's input (the clock tree checkpoint) belongs to an earlier run.
 def congested_edges(path, checkpoint):
     if not os.path.exists(checkpoint):
         raise CheckError(f"{checkpoint} not found (the level has not been routed)")
@@ -182,8 +182,8 @@ def main():
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--tile-congestion", default="build/pfl_tile/reports/5_1_grt.congestion.rpt")
     parser.add_argument("--top-congestion", default="build/pfl_top/reports/5_1_grt.congestion.rpt")
-    parser.add_argument("--tile-routed", default="build/pfl_tile/5_1_grt.odb", help="global routing checkpoint")
-    parser.add_argument("--top-routed", default="build/pfl_top/5_1_grt.odb", help="global routing checkpoint")
+    parser.add_argument("--tile-routed", default="build/pfl_tile/4_cts.odb", help="input of global routing")
+    parser.add_argument("--top-routed", default="build/pfl_top/4_cts.odb", help="input of global routing")
     args = parser.parse_args()
 
     report = Report()
