@@ -71,7 +71,7 @@ vectors-check:
 # Benches
 BENCH_CHECKS ?= design,bench
 
-bench:
+bench: $(MACRO_VIEWS)/fakeregfile_128x64.lib
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out build/signoff/pfl_tile.bench
 	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out build/signoff/pfl_top.bench
 
@@ -162,7 +162,7 @@ endif
 # holds the whole level in memory.
 SIGNOFF_TOP_CORES ?= 4
 
-signoff: views
+signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib
 	@status=0; \
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) || status=1; \

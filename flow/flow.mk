@@ -131,6 +131,14 @@ build/%/6_final.gds: build/%/6_final.def flow/gds.py
 
 build/pfl_top/6_final.gds: build/pfl_tile/6_final.gds
 
+# The SRAM's Liberty view without its power tables, for the sign-off, which adds the 3 mW a macro
+# that the specification gives for IR analysis
+MACRO_VIEWS := build/macros
+
+$(MACRO_VIEWS)/fakeregfile_128x64.lib: $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_power_view.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/macro_power_view.py $< $@
+
 # Hand-off views of both levels
 views: build/pfl_tile/6_final.gds build/pfl_top/6_final.gds $(TILE_VIEWS)/pfl_tile.lef $(TOP_VIEWS)/pfl_top.lef
 	for level in pfl_tile pfl_top; do \

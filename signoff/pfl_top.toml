@@ -25,10 +25,12 @@ committed = "signoff/pfl_top.bumps.toml"
 built = "build/pfl_top/bumps.toml"
 
 # Element and output buffers
+# The view is the kit's without its power tables (make build/macros/fakeregfile_128x64.lib), so that
+# each SRAM draws the 3 mW of [power] alone, as the specification gives for IR analysis.
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+lib = "build/macros/fakeregfile_128x64.lib"
 model = ["rtl/sim/fakeregfile_128x64.v"]
 
 # Hardened tile, with the views that its own run writes
