@@ -1,0 +1,46 @@
+Whole sign-off of pfl_top
+=========================
+
+First run
+---------
+
+``signoff run signoff/pfl_top.toml -j 4`` on the top routed from commit
+7faebd0 (feeder stores with registered write ports, each chain's first flop
+put between its scan_in port and its tile by the flow). Every check but the
+DRC had ended after 53 minutes; the DRC of 194 windows took the rest.
+Five checks failed:
+
+.. code-block:: text
+
+   FAIL  rebuilt      signoff/pfl_top.bumps.toml: differs from build/pfl_top/bumps.toml
+   FAIL  structure    15 unread inputs not listed under [[allow]]: calo_data[127], calo_data[63], pwdata[21] ...
+   FAIL  crossings    other/rst_n: matches no crossing that an earlier entry has not taken
+   FAIL  equiv        16 of 5392 macro inputs differ from the synthesised netlist: ...u_tile/scan_in[0] ...
+   FAIL  rtl          16 of 5392 macro inputs differ from the RTL; 3 registers undecided
+   FAIL  ir           drop/VDD 3.861 % (at most 2.5), drop/VSS 3.4067 %, worst at SRAMs
+
+Causes and fixes:
+
+- The committed bump feed points were written when the die was 213.8 um high.
+  The registered write ports grew the spine, the die is now 216.0 um, and
+  ``make bumps`` copies the new points (4b8935f).
+- Bit 63 of each element word is its parity, which the input ignores, and
+  ``pwdata[31:21]`` lies above the widest register. They are listed under
+  ``[[allow]]`` with that reason (4b8935f).
+- The shift-mode reset entry matched nothing, because the sign-off searches
+  no crossing in shift. It was removed (4b8935f).
+- The flow had rewired each tile's ``scan_in[0]`` and ``scan_in[2]`` to a top
+  flop, so the tile inputs no longer matched the synthesized netlist or the
+  RTL. The RTL now registers each scan input ahead of its tile
+  (``scan_entry_q``, c5a5a14), and the flow starts each chain at that register
+  (01dbb84).
+- The SRAMs drew 8 mW each (193 of the top's 211 mW), because the sign-off
+  adds ``[power] macro_mw`` to the power in the SRAM's Liberty view. The
+  specification gives 3 mW a macro for IR analysis. The sign-off now reads a
+  copy of the view without its power tables (a9d7595), so each SRAM draws
+  the 3 mW alone. The spine's standard cells read 2.2 to 2.4% of drop in this
+  run, almost all of it from the SRAMs' current in the shared mesh.
+
+Passed in the first run: lock, placement, size, design, grid, LVS, macros,
+parasitics, electrical, slack, corners, bench, routing, power, coverage,
+exceptions, clocks, constrained, SDC and gate simulation.
