@@ -27,6 +27,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACROS = {"pfl_tile", "fakeregfile_128x64"}
 CONGESTION_ENTRY = re.compile(r"^violation type: .+$")
 CONGESTION_DETAIL = re.compile(r"^(\t(srcs|comment): .*|\tbbox = .*|#.*|\s*)$")
+CONGESTION_LOAD = re.compile(r"^\tcomment: capacity:(\d+) usage:(\d+)")
 
 
 class Report:
@@ -161,13 +162,22 @@ def congested_edges(path, checkpoint):
         raise CheckError(f"{checkpoint} not found (the level has not been routed)")
     if not os.path.exists(path) or os.path.getmtime(path) < os.path.getmtime(checkpoint):
         return 0
+    # Count the entries whose usage exceeds their capacity; the report also lists full edges
     count = 0
+    entries = 0
+    loads = 0
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if CONGESTION_ENTRY.match(line):
-                count += 1
+                entries += 1
             elif not CONGESTION_DETAIL.match(line):
                 raise CheckError(f"{path}:{number}: unparsed line {line.strip()!r}")
+            load = CONGESTION_LOAD.search(line)
+            if load:
+                loads += 1
+                count += int(load.group(2)) > int(load.group(1))
+    if loads != entries:
+        raise CheckError(f"{path}: {entries} entries but {loads} with capacity and usage")
     return count
 
 

@@ -45,9 +45,16 @@ def test_bad_inputs_fail(arguments, check):
     assert failed_checks(result.stdout) == {check}
 
 
+def test_full_edge_is_no_overflow():
+    result = run_check(congestion="congestion_full.rpt")
+    assert result.returncode == 0
+    assert "PASS overflow.pfl_tile: 0 gcell edges" in result.stdout
+
+
 @pytest.mark.parametrize("arguments", [
     {"arrivals": "arrivals_unparsed", "corners": "SS"},
     {"arrivals": "no_such_arrivals"},
+    {"congestion": "congestion_unparsed.rpt"},
 ])
 def test_unreadable_inputs_cannot_pass(arguments):
     result = run_check(**arguments)

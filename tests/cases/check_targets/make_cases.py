@@ -54,6 +54,13 @@ violation type: Horizontal congestion
 \tbbox = (10.0000, 10.0000) - (10.5700, 10.5700) on Layer -
 """
 
+FULL = f"""# Written by {WRITER}
+violation type: Horizontal congestion
+\tsrcs: net:n1 net:n2
+\tcomment: capacity:15 usage:15 congestion:0
+\tbbox = (10.0000, 10.0000) - (10.5700, 10.5700) on Layer -
+"""
+
 CASES = {
     "tile_good.v": netlist("pfl_tile", ["R"] * 7 + ["L"] * 2 + ["SL"]),
     "tile_slvt.v": netlist("pfl_tile", ["R"] * 4 + ["L"] * 2 + ["SL"] * 4),
@@ -64,6 +71,8 @@ CASES = {
     "arrivals_unparsed_SS.tsv": arrivals() + "tile_track\tonly three fields\n",
     "congestion_clear.rpt": f"# Written by {WRITER}\n",
     "congestion_over.rpt": CONGESTED,
+    "congestion_full.rpt": FULL,
+    "congestion_unparsed.rpt": CONGESTED.replace("\tcomment: capacity:15 usage:16 congestion:1\n", ""),
 }
 
 if __name__ == "__main__":
