@@ -11,12 +11,12 @@ Specification* and *PFL Partition Interface*, and no target was relaxed for any 
 
 The tile testbench and the top testbench are named by their runs (``+test=NAME``).
 The status gives the outcome of the last run of each test on the design as committed.
-The bench runs passed in the CI run of commit ab1200f, and the scan shift and the four-
-state reset check passed on the first routed layouts (run record *First runs of the
-project's own checks*). R7 waits for the first IR-drop run at the top (the tile read
-0.264%). R8 is open because the top's global route still overflows by 58 tracks,
-although the floorplan check and the early sign-off pass. R11 rests on the placed counts
-in the run record *Trial placement and the choice of NUM_TRACKS*.
+The bench runs passed in the CI run of commit 31c16a5, and the scan shift and the four-
+state reset check passed on the routed layouts of 7faebd0. R7 passed in the top's second
+sign-off run (1.08% at the top, 0.264% in the tile; run record *Whole sign-off of
+pfl_top*). R8 is open because the top's global route still overflows on 64 gcell edges,
+although the floorplan check, the early sign-off and detailed routing pass. R11 rests on
+the placed counts in the run record *Trial placement and the choice of NUM_TRACKS*.
 
 ===  ========================================  ========  ====================================  ==============================  =======
 ID   Failing case                              Severity  Fix, or reason for none               Covered by                      Status
@@ -51,7 +51,7 @@ R6   After a core reset, regions run with the  serious   The APB block re-applie
      reset thresholds and nothing marks them,            and records processed before it
      because a software re-apply takes                   completes carry header bit 26.
      hundreds of cycles.
-R7   The first IR split (1.0% tile, 2.0% top)  serious   Split of 0.5% tile and 2.5% top,      signoff run --only layout at    not run
+R7   The first IR split (1.0% tile, 2.0% top)  serious   Split of 0.5% tile and 2.5% top,      signoff run --only layout at    passed 
      cannot hold the SRAM row. 72 mW in the              bumps at 40 µm pitch or less, with    both levels
      spine gives about 2.4% at a 50 µm bump              the bump pads as the sources.
      pitch, while a tile uses about 0.2%.

@@ -196,3 +196,58 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 31,089
      - tile_whole_signoff.rst
+   * - route, registered write ports, scan entry flops placed by the flow
+     - 7faebd0
+     - pfl_top
+     - detailed route
+     - +6.9
+     - 0
+     - +2.7
+     - 48
+     - 0
+     - 154,065
+     - top_whole_signoff.rst
+   * - whole sign-off 1, FAIL (six checks)
+     - 7faebd0
+     - pfl_top
+     - sign-off
+     - +16.4
+     - 0
+     - +1.6
+     - n/a
+     - DRC pass
+     - 154,065
+     - top_whole_signoff.rst
+   * - route, scan entry registers in the RTL
+     - 01dbb84
+     - pfl_tile
+     - detailed route
+     - +20.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 52,200
+     - label_loop.rst
+   * - route, scan entry registers in the RTL
+     - 01dbb84
+     - pfl_top
+     - detailed route
+     - +3.9
+     - 0
+     - +7.0
+     - 64
+     - 0
+     - 150,204
+     - top_whole_signoff.rst
+   * - sign-off 2, every check but DRC, FAIL (levels)
+     - 01dbb84
+     - pfl_top
+     - sign-off
+     - +7.0
+     - 0
+     - +7.6
+     - n/a
+     - not run
+     - 150,204
+     - top_whole_signoff.rst

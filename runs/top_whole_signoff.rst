@@ -44,3 +44,68 @@ Causes and fixes:
 Passed in the first run: lock, placement, size, design, grid, LVS, macros,
 parasitics, electrical, slack, corners, bench, routing, power, coverage,
 exceptions, clocks, constrained, SDC and gate simulation.
+
+Second run
+----------
+
+``signoff run signoff/pfl_top.toml -j 4 --only`` every check but DRC and
+record, on the top routed from commit 01dbb84 with the fixes above
+(configuration of a9d7595). It took 50 minutes beside other runs. Every check
+it made passed but one:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  levels       pfl_tile: no run of its own has judged this GDS
+   SIGNOFF FAIL pfl_top (not signed off): 28 passed; failed: levels; not run: frozen, drc, record
+
+``levels`` needs the tile's own whole run, on the same tile GDS, to have
+passed under ``build/signoff/pfl_tile``. The tile's layout was rebuilt by the
+same flow, so its earlier run (9630b38) no longer counts; the tile is run
+whole again before the top's final run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (7faebd0)
+     - Second run (01dbb84)
+   * - Setup, func, SS / TT / FF
+     - +16.4 ps at SS
+     - +7.0 / +130.0 / +179.5 ps
+   * - Hold, func, FF / TT / SS
+     - +1.6 ps at FF
+     - +7.6 / +12.8 / +19.2 ps
+   * - Setup in shift, SS
+     - not read
+     - +0.370 ns
+   * - Clock latency, skew, port skew, clock-pin slew
+     - not read
+     - 316 ps, 25.8 ps, 12.2 ps, 31.5 ps
+   * - Registers, placed cells of the top
+     - 19,013
+     - 19,029, 69,074
+   * - Power on the workload (SRAMs)
+     - 282.7 mW (193 mW, Liberty plus 3 mW each)
+     - 89.9 mW (72.1 mW, 3 mW each)
+   * - Static IR drop, worst rail
+     - 3.86% (FAIL)
+     - 1.08%
+   * - Line and branch coverage
+     - passed
+     - 99.8%, 97.8%
+   * - Mutants caught, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 16 of 20
+   * - DRC
+     - passed: 171,358 markers in 14 rules that stock blocks break too, on 194 of 968 windows
+     - not run
+
+The top's worst functional path in the second run is a track input to its
+chunk parity register (``trk_data`` to ``u_input.trk_chunk_parity_q``, 7
+levels), which has the 270 ps input budget of the specification.

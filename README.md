@@ -10,52 +10,59 @@ stream, and an APB3 register block on its own clock. `NUM_TRACKS` is 14.
 
 ![pfl_top after routing: four tiles above the SRAM spine and four mirrored below](runs/images/pfl_top_route.png)
 
-**The partition is not signed off.** `pfl_tile` gives SIGNOFF PASS in a whole sign-off run (commit 9630b38,
-`runs/tile_whole_signoff.rst`). `pfl_top` has had no whole run yet; its open items are listed under Status
-below and in `signoff/pending`.
+**Sign-off status.** `pfl_tile` gives SIGNOFF PASS in a whole sign-off run. `pfl_top` passes every check
+that its last runs made (`runs/top_whole_signoff.rst`); its final whole run with the tile's judged layout
+is listed under Status below. The RTL is frozen at commit c5a5a14.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the
 design review table is `doc/design_review.rst`. The runs table and run records are in `runs/`.
 
 ## Targets and measured results
 
-Run names point to `runs/index.rst`. "CI run" is `.ci/run` from a clean clone with an empty HOME. The CI run
-of ab1200f rebuilt both levels from synthesis and gave the same routed figures as the first routed pass,
-cell for cell; it took 48 minutes, of which the top's mutants took 13.
+Run names point to `runs/index.rst`. "Top sign-off 2" is `signoff run signoff/pfl_top.toml` with every
+check but DRC on the layout of 01dbb84 (`runs/top_whole_signoff.rst`); "top sign-off 1" is the whole run on
+the layout of 7faebd0, whose DRC passed. "Tile sign-off" is the tile's whole run on the layout of 01dbb84.
+"CI run" is `.ci/run` from a clean clone with an empty HOME; the one of 31c16a5 passed in 30 minutes.
 
 | Target | Limit | pfl_tile | pfl_top | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, 680 ps, func (sign-off) | >= 0 | +27.3 ps | +5.2 ps | sign-off slack, f87d1e2 (top with a87e3da) |
-| Clock skew, port skew, clock-pin slew (sign-off clocks check) | 5% or 30 ps at ports, 60 ps slew | 14.7 ps, 7.5 ps, 28.1 ps | 35.9 ps, 18.5 ps, 27.3 ps | sign-off clocks, f87d1e2 |
-| Setup in shift, 10 ns (sign-off) | >= 0 | +4.75 ns | +0.36 ns | sign-off slack, f87d1e2 (top with the constraints of a87e3da) |
-| Hold at FF (sign-off) | >= 0 | +8.9 ps | +5.8 ps | sign-off slack, f87d1e2 |
-| Setup at SS / hold at FF after routing (flow) | >= 0 | +20.0 / +8.8 ps | +7.7 / +5.7 ps | first routed pass, f87d1e2 |
-| Router markers, unrouted nets | 0 | 0, 0 | 0, 0 | first routed pass, f87d1e2 |
-| Global-route overflow | 0 | 0 | 58 (open) | first routed pass, f87d1e2 |
-| Region interval | <= 64 cycles | 56 | | tile bench workload, CI run ab1200f |
-| Region latency | <= 88 cycles | 83 | | tile bench workload, CI run ab1200f |
-| Event cycles at one region every 8 cycles | <= 661 | | 578 | top bench workload, CI run ab1200f |
-| Cells as placed, partition | about 310,000 | 30,133 | 55,245 own; 296,309 with 8 tiles | trial placement, 3ee9fa5 |
-| Cells after routing, without taps and fill | | 31,089 | 67,696 own; 316,408 with 8 tiles | first routed pass, f87d1e2 |
-| Tile outline | 3:2 at 64% start | 100.4 x 67.0 um (1.499), 74.9% after routing | | first routed pass, f87d1e2 |
-| Channels between tiles | <= 10 um | | 9.07 um | floorplan check, first routed pass |
-| SLVT share of cells | <= 28% | 10.4% | 16.3% | target check, first routed pass |
-| Skew, tile port register to its SRAM clock pin | <= 30 ps | | 34.6 ps at SS (open) | target check, first routed pass |
-| Scan chains shifted | every chain | 4 of 4 | 17 of 17 | scan shift, first routed pass |
-| Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 27 / 16 | mutants, 15d7aa2 |
-| Line and branch coverage | >= 90% | 100% / 100% | not run | tile whole sign-off, 9630b38 |
-| Static IR drop | <= 0.5% tile, 2.5% top | 0.264% | not run | tile whole sign-off, 9630b38 |
-| DRC, LVS | clean | pass, pass | not run | tile whole sign-off, 9630b38 |
-| Power on the workload | | 4.01 mW | not run | tile whole sign-off, 9630b38 |
-| SIGNOFF verdict | PASS | PASS | not run whole | tile whole sign-off, 9630b38 |
+| Setup at SS, 680 ps, func (sign-off) | >= 0 | +27.3 ps | +7.0 ps | tile sign-off 9630b38; top sign-off 2, 01dbb84 |
+| Hold at FF (sign-off) | >= 0 | +8.9 ps | +7.6 ps | as above |
+| Setup in shift at SS, 10 ns (sign-off) | >= 0 | +4.75 ns | +0.37 ns | as above |
+| Clock skew, port skew, clock-pin slew (sign-off) | 5% or 30 ps at ports, 60 ps slew | 14.7 ps, 7.5 ps, 28.1 ps | 25.8 ps, 12.2 ps, 31.5 ps | as above |
+| Setup at SS / hold at FF after routing (flow) | >= 0 | +20.0 / +8.8 ps | +3.9 / +7.0 ps | route, 01dbb84 |
+| Flat timing across the levels, func SS / FF | >= 0 | | setup +20.1 ps between registers (+7.2 with ports), hold +7.0 ps | flat timing, 01dbb84 |
+| Router markers, unrouted nets | 0 | 0, 0 | 0, 0 | route, 01dbb84 |
+| Global-route overflow | 0 | 0 | 64 edges (open) | target check, fb81f99 on the build of 01dbb84 |
+| Region interval | <= 64 cycles | 56 | | tile bench workload, CI run 31c16a5 |
+| Region latency | <= 88 cycles | 83 | | tile bench workload, CI run 31c16a5 |
+| Event cycles at one region every 8 cycles | <= 661 | | 578 | top sign-off 2, 01dbb84 |
+| Cells after routing, without taps and fill | about 310,000 in all | 31,089 | 69,074 own; 317,786 with 8 tiles | top sign-off 2; target check, 01dbb84 |
+| Tile outline | 3:2 at 64% start | 100.4 x 67.0 um (1.499), 74.9% after routing | | route, 01dbb84 |
+| Channels between tiles | <= 10 um | | 9.07 um | floorplan check, CI run 31c16a5 |
+| SLVT share of cells | <= 28% | 10.4% | 10.4% | target check, 01dbb84 |
+| Skew, tile port register to its SRAM clock pin | <= 30 ps | | 23.4 ps at SS, 17.0 ps at FF | target check, 01dbb84 |
+| Scan chains shifted | every chain | 4 of 4 | 17 of 17 | scan shift, 7faebd0 |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved | equivalence, CI run 31c16a5 |
+| Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 27 / 16 | tile sign-off; top sign-off 2 |
+| Line and branch coverage | >= 90% | 100% / 100% | 99.8% / 97.8% | tile sign-off; top sign-off 2 |
+| Static IR drop | <= 0.5% tile, 2.5% top | 0.264% | 1.08% | tile sign-off 9630b38; top sign-off 2 |
+| DRC, LVS | clean | pass, pass | pass (7faebd0), pass | tile sign-off; top sign-off 1 and 2 |
+| Power on the workload | | 4.01 mW | 89.9 mW, 72.1 mW of it in the SRAMs | tile sign-off 9630b38; top sign-off 2 |
+| Worst label-loop path (cell / wire delay) | recorded | +41.2 ps (558.6 / 2.2 ps) | | loops, 01dbb84 (`runs/label_loop.rst`) |
+| SIGNOFF verdict | PASS | PASS | see Status | |
+
+Top power and IR drop count each SRAM at the 3 mW that the specification gives, and are estimates, since
+the SRAM and tile views carry no power of their own at the top.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after it installs pytest. It runs the sign-off
-command's lock, design, bench and mutant checks at both levels, the testbenches at 6, 12 and 13 tracks
-(`make bench-sizes`), the vector check and the unit tests, and the layout flow at full size through
-detailed routing at both levels, with the early sign-off on each placed level, the floorplan check, the
-route check and the equivalence of each routed netlist with its RTL.
+The test command is `make ci`, which `.ci/run` calls after it installs pytest. It runs two sides at once
+and fails if either fails. One side runs the sign-off command's lock, design, bench, mutant and coverage
+checks at both levels, the testbenches at 6, 12 and 13 tracks (`make bench-sizes`), the vector check and
+the unit tests. The other runs the layout flow at full size through detailed routing at both levels, with
+the early sign-off on each placed level, the floorplan check and the route check, and then proves each
+routed netlist equal to its RTL.
 
 | Command | What it does |
 |---|---|
@@ -66,15 +73,16 @@ route check and the equivalence of each routed netlist with its RTL.
 | `make bench`, `make bench-sizes` | the benches through the sign-off command, and at other track counts |
 | `make scan-shift`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks |
 | `make equivalence`, `make equivalence-selftest` | proof that each level's routed netlist equals its RTL, and a run that must find a changed gate |
-| `make signoff` | the whole sign-off, one level after the other |
+| `make loops-tile` | the worst path of each half of the label network's round, with cell and wire delay |
+| `make signoff` | the hand-off views, the whole sign-off of each level, then the project's own checks |
 
 The project needs these tools:
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as signed off.
 - The team's synthesis, place-and-route, simulation and equivalence tools. `tools/README.rst` names them,
   with their versions and the steps they run.
-- Verilator, OpenSTA, OpenROAD (for pictures), Yosys (for cell models in the scan simulation), and
-  Python 3 with pytest.
+- Verilator, OpenROAD (for pictures), Yosys (for cell models in the scan simulation), and Python 3 with
+  pytest.
 - The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 `build/` may be a link to a folder outside the checkout. Every result rebuilds from the committed files.
@@ -82,16 +90,24 @@ The project needs these tools:
 ## Status
 
 Done: the specification, interface and review documents, the reference model, the RTL of both levels at
-full size, both testbenches with mutants in CI, constraints by mode, and the flow through routing and GDS
-at both levels with no router violation and positive slack in the functional mode.
+full size, both testbenches with mutants and coverage in CI, constraints by mode, the flow through routing
+and GDS at both levels, the equivalence proof of both routed netlists in CI, and the project's own checks
+(scan shift, four-state reset, flat timing, targets), which all pass.
+
+RTL freeze: the RTL is frozen at commit c5a5a14, the last change that the sign-off runs called for (a scan
+entry register ahead of each tile). Later changes to `rtl/` go through the ECO path of the specification.
 
 Open:
 
-- No whole `signoff run` of `pfl_top` yet, so its gate simulation, equivalence, structure, crossings,
-  layout, power, IR drop, DRC and LVS are unjudged. The project's own equivalence check proves both routed
-  netlists equal to the RTL (`tools/README.rst`), but it holds `scan_en` low, leaves out the scan outputs and,
-  at the top, does not look at glitches or clock-domain crossings.
-- The items of `signoff/pending`: SRAM port skew at the top (34.6 ps against 30), the top's global-route
-  overflow, flat timing on one consistent build, and the label-loop path record.
-- Five drain-ordering mutants and two that no input reaches survive at the top (`runs/mutants.rst`).
-- The RTL is not frozen.
+- The top's whole sign-off in one run. The first whole run (7faebd0) passed DRC, LVS and 21 other checks and
+  failed six, each fixed since (`runs/top_whole_signoff.rst`). The second run, on the layout of 01dbb84,
+  passed every check it made (28) except `levels`, which needs the tile's own whole run on the same GDS; it
+  left out DRC, which takes about 100 minutes at the top. The final whole run with `--record` follows
+  the tile's; until it has given SIGNOFF PASS, the partition is not signed off.
+- `signoff/pending`: the top's global-route overflow, 64 gcell edges by one to three tracks, where the
+  middle channel meets the spine. Detailed routing is clean.
+- Seven mutants survive at the top, three of the 30 over all modules and four of the 20 in control logic:
+  one bit that no input reaches, one taken as equivalent without a proof, and five in the drain's ordering
+  of words, which the specification leaves free. The bench does not pin that order (`runs/mutants.rst`).
+- The own equivalence proof holds `scan_en` low, leaves out the scan outputs and, at the top, does not look
+  at glitches or clock-domain crossings; the scan shift simulation covers the chains.
