@@ -29,6 +29,18 @@ logic, of which 14 must be caught.
      - 27 of 30
      - 16 of 20
      - 19 min
+   * - pfl_top, 7faebd0 (whole sign-off 1)
+     - 27 of 30
+     - 18 of 20
+     - 103 min beside DRC
+   * - pfl_top, 01dbb84 (sign-off 2)
+     - 27 of 30
+     - 16 of 20
+     - 50 min beside other runs
+   * - pfl_tile, 01dbb84 (tile sign-off at 27472c7)
+     - 30 of 30
+     - 20 of 20
+     - 17 min beside other runs
 
 Survivors at 9c18714 and the tests that now catch them (commit 15d7aa2):
 

@@ -61,3 +61,18 @@ compare points and took those two (``u_loader.event_q`` and
 ``u_record_writer.out_wr_data_q[63]``) from 20,000 random cycles; the DRC deck
 ran on 36 of the die's 77 windows; IR drop is static with ideal supplies at the
 tile's M6 pins.
+
+Repeated on the layout of 01dbb84
+---------------------------------
+
+The top's ``levels`` check needs the tile's own whole run on the GDS that the
+top places, so ``signoff run signoff/pfl_tile.toml -j 6 --record`` was run
+again on the tile rebuilt from 01dbb84 (configuration of 27472c7). It took 17
+minutes beside other runs and gave the same figures as the first run, to the
+last digit, and an unchanged ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS pfl_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: bench_region_interval_cycles=56 bench_region_latency_cycles=83 synth_cells=27938
+            power_mw=4.0094 setup_slack_ns=0.027305 hold_slack_ns=0.008944
