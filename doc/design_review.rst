@@ -11,8 +11,8 @@ Specification* and *PFL Partition Interface*, and no target was relaxed for any 
 
 The tile testbench and the top testbench are named by their runs (``+test=NAME``).
 The status gives the outcome of the last run of each test on the design as committed.
-The bench runs passed in the CI run of commit 31c16a5, and the scan shift and the four-
-state reset check passed on the routed layouts of 7faebd0. R7 passed in the top's second
+The bench runs passed in the CI run of commit 31c16a5, the scan shift passed on the
+routed netlists of 01dbb84, and the four-state reset check on the RTL of c5a5a14. R7 passed in the top's second
 sign-off run (1.08% at the top, 0.264% in the tile; run record *Whole sign-off of
 pfl_top*). R8 is open because the top's global route still overflows on 64 gcell edges,
 although the floorplan check, the early sign-off and detailed routing pass. R11 rests on

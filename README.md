@@ -42,7 +42,7 @@ the layout of 7faebd0, whose DRC passed. "Tile sign-off" is the tile's whole run
 | Channels between tiles | <= 10 um | | 9.07 um | floorplan check, CI run 31c16a5 |
 | SLVT share of cells | <= 28% | 10.4% | 10.4% | target check, 01dbb84 |
 | Skew, tile port register to its SRAM clock pin | <= 30 ps | | 23.4 ps at SS, 17.0 ps at FF | target check, 01dbb84 |
-| Scan chains shifted | every chain | 4 of 4 | 17 of 17 | scan shift, 7faebd0 |
+| Scan chains shifted | every chain | 4 of 4 | 17 of 17 | scan shift, 01dbb84 |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved | equivalence, CI run 31c16a5 |
 | Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 27 / 16 | tile sign-off; top sign-off 2 |
 | Line and branch coverage | >= 90% | 100% / 100% | 99.8% / 97.8% | tile sign-off; top sign-off 2 |
