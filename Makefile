@@ -166,7 +166,7 @@ signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib
 	@status=0; \
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) || status=1; \
-	for check in scan-shift xcheck flat-timing check-targets; do \
+	for check in equivalence scan-shift xcheck flat-timing check-targets; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
