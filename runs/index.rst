@@ -251,3 +251,25 @@ Each run that decided something has its record, named in the last column.
      - not run
      - 150,204
      - top_whole_signoff.rst
+   * - whole sign-off with --record, SIGNOFF PASS
+     - 27472c7 (layout of 01dbb84)
+     - pfl_tile
+     - sign-off
+     - +27.3
+     - 0
+     - +8.9
+     - 0
+     - DRC pass
+     - 52,200
+     - tile_whole_signoff.rst
+   * - whole sign-off 3 with --record, SIGNOFF PASS
+     - 27472c7 (layout of 01dbb84)
+     - pfl_top
+     - sign-off
+     - +7.0
+     - 0
+     - +7.6
+     - 64
+     - DRC pass
+     - 150,204
+     - top_whole_signoff.rst

@@ -13,3 +13,17 @@ pfl_tile,setup_slack_ns,0.027305
 pfl_tile,synth_cells,27938
 pfl_tile,timed_endpoints,22308
 pfl_tile,wire_length_um,151056
+pfl_top,bench_event_cycles,578
+pfl_top,cell_area_um2,11471
+pfl_top,core_area_um2,31131.7
+pfl_top,die_area_um2,94805
+pfl_top,excepted_endpoints,457
+pfl_top,exceptions,13
+pfl_top,hold_slack_ns,0.007556
+pfl_top,max_delays_ns,10.68
+pfl_top,period_ns,0.68
+pfl_top,power_mw,122.01
+pfl_top,setup_slack_ns,0.007026
+pfl_top,synth_cells,36800
+pfl_top,timed_endpoints,84692
+pfl_top,wire_length_um,695660

@@ -109,3 +109,31 @@ whole again before the top's final run.
 The top's worst functional path in the second run is a track input to its
 chunk parity register (``trk_data`` to ``u_input.trk_chunk_parity_q``, 7
 levels), which has the 270 ps input budget of the specification.
+
+Final run
+---------
+
+The tile was run whole again on the layout of 01dbb84 (SIGNOFF PASS, see
+*Whole sign-off of pfl_tile*), and then ``signoff run signoff/pfl_top.toml
+-j 6 --record`` on the top of the same build (configuration of 27472c7). It
+took 73 minutes, most of it the DRC of 194 windows, and wrote the top's rows
+of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4346 s
+           note: 170103 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed
+   figures: bench_event_cycles=578 synth_cells=36800 power_mw=122.01 setup_slack_ns=0.007026
+            hold_slack_ns=0.007556 timed_endpoints=84692 exceptions=13
+   SIGNOFF PASS pfl_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its figures equal the second run's: setup +7.0 ps at SS, hold +7.6 ps at FF,
+IR drop 1.09%, coverage 99.8% and 97.8%, mutants 27 of 30 and 16 of 20. The
+power of 122.0 mW now counts each tile at its own run's 4.0 mW. The project's
+own checks passed on the same build: flat timing, the target check, the scan
+shift through all 21 chains, the four-state reset check and the equivalence
+proof of both routed netlists.
+
+Not run: ``make signoff`` as one command from a clean checkout. The levels were
+built by the flow from 01dbb84 and judged one after the other, as it does.

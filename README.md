@@ -10,23 +10,24 @@ stream, and an APB3 register block on its own clock. `NUM_TRACKS` is 14.
 
 ![pfl_top after routing: four tiles above the SRAM spine and four mirrored below](runs/images/pfl_top_route.png)
 
-**Sign-off status.** `pfl_tile` gives SIGNOFF PASS in a whole sign-off run. `pfl_top` passes every check
-that its last runs made (`runs/top_whole_signoff.rst`); its final whole run with the tile's judged layout
-is listed under Status below. The RTL is frozen at commit c5a5a14.
+**Sign-off status.** Both levels give SIGNOFF PASS in whole sign-off runs on the layout built from commit
+01dbb84 (configuration of 27472c7), the tile first and then the top with the tile's judged GDS, and the
+project's own checks pass on that build (`runs/top_whole_signoff.rst`). One item stays open in
+`signoff/pending`: the top's global-route overflow. The RTL is frozen at commit c5a5a14.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the
 design review table is `doc/design_review.rst`. The runs table and run records are in `runs/`.
 
 ## Targets and measured results
 
-Run names point to `runs/index.rst`. "Top sign-off 2" is `signoff run signoff/pfl_top.toml` with every
-check but DRC on the layout of 01dbb84 (`runs/top_whole_signoff.rst`); "top sign-off 1" is the whole run on
-the layout of 7faebd0, whose DRC passed. "Tile sign-off" is the tile's whole run on the layout of 01dbb84.
-"CI run" is `.ci/run` from a clean clone with an empty HOME; the one of 31c16a5 passed in 30 minutes.
+Run names point to `runs/index.rst`. "Tile sign-off" and "top sign-off" are the whole runs with
+`--record` on the layout of 01dbb84 (configuration of 27472c7); "top sign-off 1" is the first whole top run,
+on the layout of 7faebd0. "CI run" is `.ci/run` from a clean clone with an empty HOME; the one of 31c16a5
+passed in 30 minutes.
 
 | Target | Limit | pfl_tile | pfl_top | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, 680 ps, func (sign-off) | >= 0 | +27.3 ps | +7.0 ps | tile sign-off 9630b38; top sign-off 2, 01dbb84 |
+| Setup at SS, 680 ps, func (sign-off) | >= 0 | +27.3 ps | +7.0 ps | tile sign-off, top sign-off |
 | Hold at FF (sign-off) | >= 0 | +8.9 ps | +7.6 ps | as above |
 | Setup in shift at SS, 10 ns (sign-off) | >= 0 | +4.75 ns | +0.37 ns | as above |
 | Clock skew, port skew, clock-pin slew (sign-off) | 5% or 30 ps at ports, 60 ps slew | 14.7 ps, 7.5 ps, 28.1 ps | 25.8 ps, 12.2 ps, 31.5 ps | as above |
@@ -36,21 +37,21 @@ the layout of 7faebd0, whose DRC passed. "Tile sign-off" is the tile's whole run
 | Global-route overflow | 0 | 0 | 64 edges (open) | target check, fb81f99 on the build of 01dbb84 |
 | Region interval | <= 64 cycles | 56 | | tile bench workload, CI run 31c16a5 |
 | Region latency | <= 88 cycles | 83 | | tile bench workload, CI run 31c16a5 |
-| Event cycles at one region every 8 cycles | <= 661 | | 578 | top sign-off 2, 01dbb84 |
-| Cells after routing, without taps and fill | about 310,000 in all | 31,089 | 69,074 own; 317,786 with 8 tiles | top sign-off 2; target check, 01dbb84 |
+| Event cycles at one region every 8 cycles | <= 661 | | 578 | top sign-off |
+| Cells after routing, without taps and fill | about 310,000 in all | 31,089 | 69,074 own; 317,786 with 8 tiles | top sign-off; target check, 01dbb84 |
 | Tile outline | 3:2 at 64% start | 100.4 x 67.0 um (1.499), 74.9% after routing | | route, 01dbb84 |
 | Channels between tiles | <= 10 um | | 9.07 um | floorplan check, CI run 31c16a5 |
 | SLVT share of cells | <= 28% | 10.4% | 10.4% | target check, 01dbb84 |
 | Skew, tile port register to its SRAM clock pin | <= 30 ps | | 23.4 ps at SS, 17.0 ps at FF | target check, 01dbb84 |
 | Scan chains shifted | every chain | 4 of 4 | 17 of 17 | scan shift, 01dbb84 |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved | equivalence, CI run 31c16a5 |
-| Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 27 / 16 | tile sign-off; top sign-off 2 |
-| Line and branch coverage | >= 90% | 100% / 100% | 99.8% / 97.8% | tile sign-off; top sign-off 2 |
-| Static IR drop | <= 0.5% tile, 2.5% top | 0.264% | 1.08% | tile sign-off 9630b38; top sign-off 2 |
-| DRC, LVS | clean | pass, pass | pass (7faebd0), pass | tile sign-off; top sign-off 1 and 2 |
-| Power on the workload | | 4.01 mW | 89.9 mW, 72.1 mW of it in the SRAMs | tile sign-off 9630b38; top sign-off 2 |
+| Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 27 / 16 | tile sign-off, top sign-off |
+| Line and branch coverage | >= 90% | 100% / 100% | 99.8% / 97.8% | tile sign-off, top sign-off |
+| Static IR drop | <= 0.5% tile, 2.5% top | 0.264% | 1.09% | tile sign-off, top sign-off |
+| DRC, LVS | clean | pass, pass | pass, pass | tile sign-off, top sign-off |
+| Power on the workload | | 4.01 mW | 122.0 mW: 72.1 mW in the SRAMs, 32.1 mW in the tiles | tile sign-off, top sign-off |
 | Worst label-loop path (cell / wire delay) | recorded | +41.2 ps (558.6 / 2.2 ps) | | loops, 01dbb84 (`runs/label_loop.rst`) |
-| SIGNOFF verdict | PASS | PASS | see Status | |
+| SIGNOFF verdict | PASS | PASS | PASS | tile sign-off, top sign-off |
 
 Top power and IR drop count each SRAM at the 3 mW that the specification gives, and are estimates, since
 the SRAM and tile views carry no power of their own at the top.
@@ -99,11 +100,8 @@ entry register ahead of each tile). Later changes to `rtl/` go through the ECO p
 
 Open:
 
-- The top's whole sign-off in one run. The first whole run (7faebd0) passed DRC, LVS and 21 other checks and
-  failed six, each fixed since (`runs/top_whole_signoff.rst`). The second run, on the layout of 01dbb84,
-  passed every check it made (28) except `levels`, which needs the tile's own whole run on the same GDS; it
-  left out DRC, which takes about 100 minutes at the top. The final whole run with `--record` follows
-  the tile's; until it has given SIGNOFF PASS, the partition is not signed off.
+- `make signoff` has not been run as one command from a clean checkout. Its parts were run one after the
+  other on the build of 01dbb84: the tile's whole run, the top's whole run, and each own check.
 - `signoff/pending`: the top's global-route overflow, 64 gcell edges by one to three tracks, where the
   middle channel meets the spine. Detailed routing is clean.
 - Seven mutants survive at the top, three of the 30 over all modules and four of the 20 in control logic:
