@@ -22,8 +22,8 @@ design review table is `doc/design_review.rst`. The runs table and run records a
 
 Run names point to `runs/index.rst`. "Tile sign-off" and "top sign-off" are the whole runs with
 `--record` on the layout of 01dbb84 (configuration of 27472c7); "top sign-off 1" is the first whole top run,
-on the layout of 7faebd0. "CI run" is `.ci/run` from a clean clone with an empty HOME; the one of 31c16a5
-passed in 30 minutes.
+on the layout of 7faebd0. "CI run" is `.ci/run` from a clean clone with an empty HOME; the ones of 31c16a5
+and 12141ed passed in 30 minutes each.
 
 | Target | Limit | pfl_tile | pfl_top | Run, commit |
 |---|---|---|---|---|
