@@ -157,10 +157,11 @@ def check_skew(report, corner, path):
 # Global routing overflow, from the router's congestion report
 # The global routing stage writes the report before it saves its checkpoint, so only a report
 # older than the stage's input (the clock tree checkpoint) belongs to an earlier run.
-def congested_edges(path, checkpoint):
-    if not os.path.exists(checkpoint):
-        raise CheckError(f"{checkpoint} not found (the level has not been routed)")
-    if not os.path.exists(path) or os.path.getmtime(path) < os.path.getmtime(checkpoint):
+def congested_edges(path, checkpoint, stage_input):
+    for needed in (checkpoint, stage_input):
+        if not os.path.exists(needed):
+            raise CheckError(f"{needed} not found (the level has not been routed)")
+    if not os.path.exists(path) or os.path.getmtime(path) < os.path.getmtime(stage_input):
         return 0
     # Count the entries whose usage exceeds their capacity; the report also lists full edges
     count = 0
@@ -192,8 +193,10 @@ def main():
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--tile-congestion", default="build/pfl_tile/reports/5_1_grt.congestion.rpt")
     parser.add_argument("--top-congestion", default="build/pfl_top/reports/5_1_grt.congestion.rpt")
-    parser.add_argument("--tile-routed", default="build/pfl_tile/4_cts.odb", help="input of global routing")
-    parser.add_argument("--top-routed", default="build/pfl_top/4_cts.odb", help="input of global routing")
+    parser.add_argument("--tile-routed", default="build/pfl_tile/5_1_grt.odb", help="global routing checkpoint")
+    parser.add_argument("--top-routed", default="build/pfl_top/5_1_grt.odb", help="global routing checkpoint")
+    parser.add_argument("--tile-route-input", default="build/pfl_tile/4_cts.odb", help="input of global routing")
+    parser.add_argument("--top-route-input", default="build/pfl_top/4_cts.odb", help="input of global routing")
     args = parser.parse_args()
 
     report = Report()
@@ -211,9 +214,11 @@ def main():
             check_skew(report, corner, path)
 
         # Global routing overflow of the tile at its starting utilization
-        edges = congested_edges(os.path.join(ROOT, args.tile_congestion), os.path.join(ROOT, args.tile_routed))
+        edges = congested_edges(os.path.join(ROOT, args.tile_congestion), os.path.join(ROOT, args.tile_routed),
+                                os.path.join(ROOT, args.tile_route_input))
         report.check("overflow.pfl_tile", edges == 0, f"{edges} gcell edges over capacity after global routing")
-        edges = congested_edges(os.path.join(ROOT, args.top_congestion), os.path.join(ROOT, args.top_routed))
+        edges = congested_edges(os.path.join(ROOT, args.top_congestion), os.path.join(ROOT, args.top_routed),
+                                os.path.join(ROOT, args.top_route_input))
         report.note("overflow.pfl_top", f"{edges} gcell edges over capacity after global routing")
     except (CheckError, OSError) as error:
         say(f"ERROR the check could not run: {error}")

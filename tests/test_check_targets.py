@@ -12,13 +12,15 @@ CHECK = os.path.join(ROOT, "scripts", "check_targets.py")
 
 
 def run_check(tile="tile_good.v", arrivals="arrivals_good", corners="SS,FF", congestion="congestion_clear.rpt",
-              checkpoint="make_cases.py"):
+              checkpoint="make_cases.py", route_input="make_cases.py"):
     command = [sys.executable, CHECK, "--tile-netlist", os.path.join(CASES, tile),
                "--top-netlist", os.path.join(CASES, "top_good.v"),
                "--arrivals", os.path.join(CASES, arrivals + "_{corner}.tsv"), "--corners", corners,
                "--tile-congestion", os.path.join(CASES, congestion),
                "--top-congestion", os.path.join(CASES, "congestion_over.rpt"),
-               "--tile-routed", os.path.join(CASES, checkpoint), "--top-routed", os.path.join(CASES, "make_cases.py")]
+               "--tile-routed", os.path.join(CASES, checkpoint), "--top-routed", os.path.join(CASES, "make_cases.py"),
+               "--tile-route-input", os.path.join(CASES, route_input),
+               "--top-route-input", os.path.join(CASES, "make_cases.py")]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
     print(result.stdout, result.stderr)
     return result
@@ -68,7 +70,7 @@ def test_report_older_than_the_routing_is_stale(tmp_path):
     checkpoint = tmp_path / "5_1_grt.odb"
     checkpoint.write_text("")
     os.utime(report, (1000, 1000))
-    result = run_check(congestion=str(report), checkpoint=str(checkpoint))
+    result = run_check(congestion=str(report), checkpoint=str(checkpoint), route_input=str(checkpoint))
     assert result.returncode == 0
     assert "PASS overflow.pfl_tile: 0 gcell edges" in result.stdout
 
