@@ -9,13 +9,17 @@ if {$SIGNOFF_MODE ni {func shift}} {
 }
 
 # Load the clock arrival helper
-# A timer without the helper times port budgets from the clock edge, as before the clock tree.
-set helper /opt/signoff/sdc.tcl
-if {[file readable $helper]} {
-  source $helper
+# Port budgets follow the clock tree only through this helper. A timer that cannot read it
+# would time the ports from the clock edge instead, so it stops here.
+set helper [expr {[info exists ::env(SIGNOFF_SDC_HELPER)] ? $::env(SIGNOFF_SDC_HELPER) : "/opt/signoff/sdc.tcl"}]
+if {![file readable $helper]} {
+  puts "Error: clock arrival helper $helper is not readable, so the port budgets cannot follow the clock tree"
+  error "clock arrival helper $helper is not readable"
 }
+source $helper
 if {[llength [info commands at_mean_arrival]] == 0} {
-  proc at_mean_arrival {clock} { return [list -clock $clock] }
+  puts "Error: clock arrival helper $helper defines no at_mean_arrival"
+  error "clock arrival helper $helper defines no at_mean_arrival"
 }
 
 # Core and APB clocks
