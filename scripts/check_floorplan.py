@@ -37,6 +37,7 @@ TARGETS = {
             "S": ["scan_", "test_mode"],
         },
         "max_bump_pitch": 40.0,
+        "tile_top_layer": "M6",
         "scan_chains": 17,
     },
 }
@@ -121,7 +122,7 @@ def read_lefs(paths):
                 macros["__sites__"][site] = (float(words[1]), float(words[3]))
                 site = None
             if words[0] == "MACRO":
-                macro = {"size": (0.0, 0.0), "pins": {}, "class": ""}
+                macro = {"size": (0.0, 0.0), "pins": {}, "class": "", "layers": set()}
                 macros[words[1]] = macro
             elif macro is None:
                 continue
@@ -138,8 +139,9 @@ def read_lefs(paths):
                 pin["direction"] = words[1]
             elif pin is not None and words[0] == "USE":
                 pin["use"] = words[1]
-            elif pin is not None and words[0] == "LAYER":
+            elif words[0] == "LAYER":
                 layer = words[1]
+                macro["layers"].add(layer)
             elif pin is not None and words[0] == "RECT":
                 pin["rects"].append((layer, *map(float, words[1:5])))
     return macros
@@ -476,6 +478,14 @@ def check_top(report, design, macros, settings, limits, target, bumps):
     report.check("macros.placed", not unfixed, f"{len(tiles) + len(srams) - len(unfixed)} macros placed")
     if unfixed or not tiles or not srams:
         return
+
+    # The tile's abstract stays below the top's highest routing layer, so the top can route over the tiles
+    tile_layers = macros.get(tile_master, {}).get("layers", set())
+    too_high = sorted(layer for layer in tile_layers
+                      if (layer_number(layer) or 0) > layer_number(target["tile_top_layer"]))
+    report.check("macros.tile_layers", bool(tile_layers) and not too_high,
+                 f"tile pins and obstructions on {sorted(tile_layers)}, none above {target['tile_top_layer']}"
+                 + (f"; above it: {too_high}" if too_high else ""))
 
     # Spine: the SRAM row; tiles above face down (R0 = N), tiles below are mirrored (MX = FS)
     sram_boxes = {n: inst_box(c, macros) for n, c in srams.items()}

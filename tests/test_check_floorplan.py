@@ -17,10 +17,10 @@ def kit_lefs():
     return [os.path.join(PLATFORM_LEF, name) for name in names]
 
 
-def run_check(level, case, bumps="bumps_good.toml"):
+def run_check(level, case, bumps="bumps_good.toml", tile_lef="pfl_tile.lef"):
     lefs = kit_lefs()
     if level == "pfl_top":
-        lefs += [os.path.join(PLATFORM_LEF, "fakeregfile_128x64.lef"), os.path.join(CASES, "pfl_tile.lef")]
+        lefs += [os.path.join(PLATFORM_LEF, "fakeregfile_128x64.lef"), os.path.join(CASES, tile_lef)]
     command = [sys.executable, CHECK, level, "--def", os.path.join(CASES, case)]
     for lef in lefs:
         command += ["--lef", lef]
@@ -67,6 +67,12 @@ def test_sparse_bumps_fail():
     result = run_check("pfl_top", "top_good.def", bumps="bumps_sparse.toml")
     assert result.returncode == 1
     assert failed_checks(result.stdout) == {"grid.bumps"}
+
+
+def test_tile_over_m7_fails():
+    result = run_check("pfl_top", "top_good.def", tile_lef="pfl_tile_m7.lef")
+    assert result.returncode == 1
+    assert failed_checks(result.stdout) == {"macros.tile_layers"}
 
 
 def test_missing_layout_cannot_pass():

@@ -180,7 +180,7 @@ def top_case(tile_orient_wrong=False, wide_channel=False, sram_orient_wrong=Fals
     return def_text("pfl_top", die, components, pins, nets, rows)
 
 
-def tile_lef():
+def tile_lef(m7_obstruction=False):
     lines = [HEADER + "VERSION 5.8 ;", "BUSBITCHARS \"[]\" ;", "DIVIDERCHAR \"/\" ;",
              "MACRO pfl_tile", "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", f"  SIZE {TILE_W} BY {TILE_H} ;"]
     for index in range(4):
@@ -189,8 +189,10 @@ def tile_lef():
             lines += [f"  PIN {base}[{index}]", f"    DIRECTION {direction} ;", "    USE SIGNAL ;",
                       "    PORT", "      LAYER M5 ;", f"        RECT {x:.3f} 0 {x + 0.024:.3f} 0.768 ;",
                       "    END", f"  END {base}[{index}]"]
-    lines += ["  OBS", "    LAYER M4 ;", f"     RECT 0 0 {TILE_W} {TILE_H} ;", "  END", "END pfl_tile",
-              "END LIBRARY"]
+    lines += ["  OBS", "    LAYER M4 ;", f"     RECT 0 0 {TILE_W} {TILE_H} ;"]
+    if m7_obstruction:
+        lines += ["    LAYER M7 ;", f"     RECT 0 0 {TILE_W} {TILE_H} ;"]
+    lines += ["  END", "END pfl_tile", "END LIBRARY"]
     return "\n".join(lines) + "\n"
 
 
@@ -221,6 +223,7 @@ CASES = {
     "top_keepout.def": top_case(keepout=True),
     "top_no_entry.def": top_case(no_entry=True),
     "pfl_tile.lef": tile_lef(),
+    "pfl_tile_m7.lef": tile_lef(m7_obstruction=True),
     "bumps_good.toml": bumps(40.0),
     "bumps_sparse.toml": bumps(60.0),
 }
