@@ -26,7 +26,7 @@ LEVEL_GDS_pfl_top := $(CELL_GDS) build/pfl_tile/6_final.gds
 LEVEL_EMPTY_pfl_top := fakeregfile_*
 
 .PHONY: place-tile place-top tile-views grt-tile grt-top route-tile route-top eco-tile eco-top \
-        gds-tile gds-top views check-route loops-tile
+        gds-tile gds-top views check-route loops-tile cell-classes congestion-images
 
 place-tile: build/pfl_tile/3_place.odb build/pfl_tile/3_place.png
 place-top: build/pfl_top/3_place.odb build/pfl_top/3_place.png
@@ -147,6 +147,21 @@ views: build/pfl_tile/6_final.gds build/pfl_top/6_final.gds $(TILE_VIEWS)/pfl_ti
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
 	done
 	ls -l $(HANDOFF)/*
+
+# Cells of each level by the step that added them, with area and leakage at TT
+TT_LIBS := $(wildcard $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+
+build/%/reports/6_final.classes.txt: build/%/6_final.def scripts/cell_classes.py
+	$(PYTHON) scripts/cell_classes.py $< $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(TT_LIBS)) --output $@
+
+cell-classes: build/pfl_tile/reports/6_final.classes.txt build/pfl_top/reports/6_final.classes.txt
+
+# Gcell edges at or over capacity after global routing, drawn over the macros
+build/%/reports/5_1_grt.congestion.png: build/%/5_1_grt.def scripts/congestion_image.py
+	$(PYTHON) scripts/congestion_image.py $< build/$*/reports/5_1_grt.congestion.rpt $@ \
+	  $(addprefix --lef ,$(filter-out $(CELL_LEFS),$(LEVEL_LEFS_$*)))
+
+congestion-images: build/pfl_tile/reports/5_1_grt.congestion.png build/pfl_top/reports/5_1_grt.congestion.png
 
 # Routing results against the open items
 check-route: build/pfl_tile/6_final.odb build/pfl_top/6_final.odb scripts/check_route.py
