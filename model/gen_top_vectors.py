@@ -314,7 +314,7 @@ def build_core_reset(test):
 
         # Release so that the next region starts `offset` lines after the reset ends
         grid = test.line + REGION_PERIOD * 8
-        rise = grid - 2 - offset
+        rise = grid - 1 - offset
         fall = rise - CORE_RESET_LINES
         test.timeline.core_reset(fall, rise)
         test.timeline.mark(rise, marker)
@@ -734,7 +734,7 @@ def classify(test):
     timeline = test.timeline
     runs = []
     for fall_delay in (0, 3):
-        for rise_delay in (1, 2):
+        for rise_delay in (0, 1):
             for store_lag in STORE_LAGS:
                 model = sm.StreamModel(test.num_tracks, store_lag=store_lag)
                 counters = run_model(model, timeline, fall_delay, rise_delay)
