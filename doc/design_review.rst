@@ -6,7 +6,8 @@ The plan of the PFL partition was reviewed before any design work, by working co
 cases through it: area and pins against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Only faults that could
 be shown with a failing case were kept. Findings R1 to R13 come from that review, and S1
-to S5 from a second reading of the plan. Each fix is now part of *PFL Partition
+to S5 from a second reading of the plan. F1 comes from the top's sign-off runs and was
+fixed after the RTL freeze. Each fix is now part of *PFL Partition
 Specification* and *PFL Partition Interface*, and no target was relaxed for any of them.
 
 The tile testbench and the top testbench are named by their runs (``+test=NAME``).
@@ -17,6 +18,9 @@ sign-off run (1.08% at the top, 0.264% in the tile; run record *Whole sign-off o
 pfl_top*). R8 is open because the top's global route still overflows on 64 gcell edges,
 although the floorplan check, the early sign-off and detailed routing pass. R11 rests on
 the placed counts in the run record *Trial placement and the choice of NUM_TRACKS*.
+F1 is open until the layout is rebuilt from commit 9174bdc and its timing is signed off.
+Synthesis of that commit leaves no logic between any stream pin and its register, and
+the top bench and the equivalence proof of the synthesized top pass on it.
 
 ===  ========================================  ========  ====================================  ==============================  =======
 ID   Failing case                              Severity  Fix, or reason for none               Covered by                      Status
@@ -104,4 +108,11 @@ S5   A parity error found late in a record     serious   cand_error is held from
      header and earlier beats have left                  every beat when the header has error
      clean, and a consumer that samples                  flags. The consumer judges at
      cand_error at cand_last misses it.                  cand_last.
+F1   The top's worst functional path in its    minor     Every stream pin goes straight into   signoff run --only slack on     open
+     sign-off runs on the layout of 01dbb84              a register, the payload behind a      the layout rebuilt from
+     runs from trk_data through 7 levels of              clock gate enabled by the valid pin.  9174bdc; synthesis of 9174bdc
+     the chunk parity trees into                         The chunk parity is computed from
+     u_input.trk_chunk_parity_q, at +7.0 ps              the registered words a cycle later
+     against the 270 ps input budget (run                (9174bdc).
+     record *Whole sign-off of pfl_top*).
 ===  ========================================  ========  ====================================  ==============================  =======

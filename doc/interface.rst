@@ -67,7 +67,8 @@ Element streams
 Both streams are valid-only. They have no backpressure, and the partition takes every
 valid beat that it is not told to discard. ``*_first``, ``*_last``, ``*_tag`` and
 ``*_data`` are sampled only on a cycle with ``*_valid`` high, and the tag only on a beat
-with ``*_first``. Each beat is registered at the west edge before the feeders see it.
+with ``*_first``. Each beat passes two register stages at the west edge, and the feeders
+judge it at the second edge after the one that samples it at the pins.
 
 The normal region starts on both streams in the same cycle with equal tags and sends
 at most ceil(N/2) track beats and 5 calo beats, where N is ``NUM_TRACKS``. A new region
@@ -132,7 +133,7 @@ everywhere on that stream. A calo word beyond position 9 is non-null if its type
 A region dropped under rule 4 is not counted there.
 
 The core reset ends, as seen at the stream pins, a few cycles after ``rst_n`` rises,
-because ``rst_n`` passes a two-stage synchronizer. A beat at the pins at the fourth
+because ``rst_n`` passes a two-stage synchronizer. A beat at the pins at the third
 ``clk`` edge after ``rst_n`` rises, or later, is always taken. A beat at an earlier edge
 may or may not be taken. The synchronizer can add one cycle in silicon.
 

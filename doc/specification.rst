@@ -36,7 +36,9 @@ around them, including all 24 SRAM macros.
    ================================  ===========================================================
    Unit                              Function
    ================================  ===========================================================
-   Input registers                   Register both element streams at the west edge.
+   Input registers                   Register both element streams at the west edge in two
+                                     stages. The pins land in port registers, and the second
+                                     stage adds the parity of each 16-bit chunk of the words.
    Feeders                           Frame the regions of both streams with one joint state
                                      machine, assign each region to a tile and an element slot,
                                      write even parity into each word and write the words
@@ -640,6 +642,11 @@ captured by a register, except that the APB inputs need no boundary register wit
 their 5 ns budget. The stream inputs leave 680 - 270 - 20 = 390 ps from the pin to the
 west input registers, and the candidate outputs leave 680 - 310 - 20 = 350 ps from the
 east output registers to the pin.
+
+No logic is placed between a stream pin and its register. The only other load on a pin
+is the clock gate of its stream's payload registers, whose enable is the ``*_valid`` pin
+itself. The chunk parity that the feeders need is computed from the registered words in
+the next stage, which costs one cycle.
 
 A tile reads its element buffers without a top register in the path. The address goes
 from a tile boundary flop through the tile port and the spine wire to the SRAM pin in

@@ -13,7 +13,8 @@ stream, and an APB3 register block on its own clock. `NUM_TRACKS` is 14.
 **Sign-off status.** Both levels give SIGNOFF PASS in whole sign-off runs on the layout built from commit
 01dbb84 (configuration of 27472c7), the tile first and then the top with the tile's judged GDS, and the
 project's own checks pass on that build (`runs/top_whole_signoff.rst`). One item stays open in
-`signoff/pending`: the top's global-route overflow. The RTL is frozen at commit c5a5a14.
+`signoff/pending`: the top's global-route overflow. The RTL was frozen at commit c5a5a14 and changed once
+after that, at 9174bdc (see Status), so the layout is to be rebuilt.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the
 design review table is `doc/design_review.rst`. The runs table and run records are in `runs/`.
@@ -37,7 +38,7 @@ and 12141ed passed in 30 minutes each.
 | Global-route overflow | 0 | 0 | 64 edges (open) | target check, fb81f99 on the build of 01dbb84 |
 | Region interval | <= 64 cycles | 56 | | tile bench workload, CI run 31c16a5 |
 | Region latency | <= 88 cycles | 83 | | tile bench workload, CI run 31c16a5 |
-| Event cycles at one region every 8 cycles | <= 661 | | 578 | top sign-off |
+| Event cycles at one region every 8 cycles | <= 661 | | 578 | top sign-off; top bench on 0fe8694 |
 | Cells after routing, without taps and fill | about 310,000 in all | 31,089 | 69,074 own; 317,786 with 8 tiles | top sign-off; target check, 01dbb84 |
 | Tile outline | 3:2 at 64% start | 100.4 x 67.0 um (1.499), 74.9% after routing | | route, 01dbb84 |
 | Channels between tiles | <= 10 um | | 9.07 um | floorplan check, CI run 31c16a5 |
@@ -97,6 +98,11 @@ and GDS at both levels, the equivalence proof of both routed netlists in CI, and
 
 RTL freeze: the RTL is frozen at commit c5a5a14, the last change that the sign-off runs called for (a scan
 entry register ahead of each tile). Later changes to `rtl/` go through the ECO path of the specification.
+
+One change followed the freeze. At 9174bdc every element-stream pin goes straight into a register and the
+chunk parity is computed a stage later, because the top's worst sign-off path ran from `trk_data` through
+the parity trees at +7.0 ps (design review F1). The streams take one more cycle to reach the feeders. The
+layout figures in the table above are still those of 01dbb84.
 
 Open:
 
