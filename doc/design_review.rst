@@ -20,7 +20,8 @@ although the floorplan check, the early sign-off and detailed routing pass. R11 
 the placed counts in the run record *Trial placement and the choice of NUM_TRACKS*.
 F1 is open until the layout is rebuilt from commit 9174bdc and its timing is signed off.
 Synthesis of that commit leaves no logic between any stream pin and its register, and
-the top bench and the equivalence proof of the synthesized top pass on it.
+the top bench and the equivalence proof of the synthesized top pass on it (run record
+*Input registers at the stream pins*).
 
 ===  ========================================  ========  ====================================  ==============================  =======
 ID   Failing case                              Severity  Fix, or reason for none               Covered by                      Status

@@ -273,3 +273,14 @@ Each run that decided something has its record, named in the last column.
      - DRC pass
      - 150,204
      - top_whole_signoff.rst
+   * - synthesis with the two-stage input registers, tile as a black box
+     - 9174bdc
+     - pfl_top
+     - synthesis
+     - +5.0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37,419
+     - input_registers.rst
