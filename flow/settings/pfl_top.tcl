@@ -103,7 +103,6 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx1
 set cts_max_skew 25
 set cts_max_sink_slew 50
 set cts_hung_pins {fakeregfile_128x64 {rclk wclk}}
-set cts_joined_gates {}
 set test_mode_port test_mode
 set hold_cells {HB*xp67_ASAP7_75t_*}
 set port_buffer BUFx4_ASAP7_75t_R
