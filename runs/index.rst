@@ -273,3 +273,47 @@ Each run that decided something has its record, named in the last column.
      - DRC pass
      - 150,204
      - top_whole_signoff.rst
+   * - route, rebuilt for the label loop record
+     - 913bcbd
+     - pfl_tile
+     - detailed route
+     - +20.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 52,200
+     - label_loop.rst
+   * - route, label network's clock gates on one buffer
+     - 76e649e
+     - pfl_tile
+     - detailed route
+     - +18.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 52,207
+     - label_loop.rst
+   * - sign-off of slack, clocks and electrical, PARTIAL
+     - 76e649e
+     - pfl_tile
+     - sign-off
+     - +24.2
+     - 0
+     - +9.8
+     - n/a
+     - not run
+     - 52,207
+     - label_loop.rst
+   * - route, clock gates taken back
+     - 2e9be39
+     - pfl_tile
+     - detailed route
+     - +20.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 52,200
+     - label_loop.rst
