@@ -44,7 +44,13 @@ if {$SIGNOFF_MODE eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Views for the level above are written with PFL_VIEWS set, because a driver on a clock port would be
+# counted into every arc of the timing view.
+if {[info exists ::env(PFL_VIEWS)] && $::env(PFL_VIEWS)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set core [at_mean_arrival clk]

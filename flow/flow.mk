@@ -26,7 +26,7 @@ LEVEL_GDS_pfl_top := $(CELL_GDS) build/pfl_tile/6_final.gds
 LEVEL_EMPTY_pfl_top := fakeregfile_*
 
 .PHONY: place-tile place-top tile-views grt-tile grt-top route-tile route-top eco-tile eco-top \
-        gds-tile gds-top views check-route loops-tile
+        gds-tile gds-top check-route loops-tile
 
 place-tile: build/pfl_tile/3_place.odb build/pfl_tile/3_place.png
 place-top: build/pfl_top/3_place.odb build/pfl_top/3_place.png
@@ -115,14 +115,6 @@ $(TILE_VIEWS)/pfl_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/pfl_tile_$(co
 	$(call flow_stage,pfl_tile,abstract,PFL_VIEWS=1 PFL_CORNER=TT,_TT)
 	$(call flow_stage,pfl_tile,abstract,PFL_VIEWS=1 PFL_CORNER=SS,_SS)
 
-# The top's own views, for the level above, from its finished layout. Its constraints keep the
-# driving cell on the clock ports, which these timing views then count into every arc.
-$(TOP_VIEWS)/pfl_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/pfl_top_$(corner).lib) &: \
-    build/pfl_top/6_final.odb flow/abstract.tcl
-	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=FF PFL_ABSTRACT_STAGE=6_final,_FF)
-	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=TT PFL_ABSTRACT_STAGE=6_final,_TT)
-	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=SS PFL_ABSTRACT_STAGE=6_final,_SS)
-
 # GDS, streamed from the final DEF with each cell and block from its own GDS
 build/%/6_final.gds: build/%/6_final.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $< --technology $(KLAYOUT_TECH) --prefix $*_ \
@@ -139,15 +131,6 @@ $(MACRO_VIEWS)/fakeregfile_128x64.lib: $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x
 	mkdir -p $(@D)
 	$(PYTHON) scripts/macro_power_view.py $< $@
 
-# Hand-off views of both levels
-views: build/pfl_tile/6_final.gds build/pfl_top/6_final.gds $(TILE_VIEWS)/pfl_tile.lef $(TOP_VIEWS)/pfl_top.lef
-	for level in pfl_tile pfl_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for ext in gds v spef sdc; do cp build/$$level/6_final.$$ext $(HANDOFF)/$$level/$$level.$$ext; done; \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
-	done
-	ls -l $(HANDOFF)/*
-
 # Routing results against the open items
 check-route: build/pfl_tile/6_final.odb build/pfl_top/6_final.odb scripts/check_route.py
 	$(PYTHON) scripts/check_route.py pfl_tile pfl_top
@@ -157,3 +140,5 @@ build/%.png: build/%.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ \
 	  LAYOUT_LEFS="$(LEVEL_LEFS_$(firstword $(subst /, ,$*)))" \
 	  openroad -no_init -exit scripts/layout_image.tcl
+
+include flow/views.mk
