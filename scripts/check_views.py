@@ -275,6 +275,9 @@ def judge_level(level, figures, spef_digests):
                          f"{unannotated[0]} unannotated nets ({result['annotation_listed_drivers'][0][0]} drivers "
                          f"listed by the report), clocks {' '.join(result['clocks'][0])}, setup WNS "
                          f"{result['setup_wns_ps'][0][0]} ps, hold WNS {result['hold_wns_ps'][0][0]} ps")
+            enables = ", ".join(f"{words[0]} {words[1]} ps" for words in result.get("enable_delay_ps", []))
+            if enables:
+                lines.append(f"{name}: test enables reach their farthest pin after {enables}")
             if int(missing[0]):
                 failures.append(f"{name}: {missing[0]} modules missing ({' '.join(missing[1:])})")
             if int(unannotated[0]):

@@ -169,6 +169,17 @@ if {$part eq "abstract"} {
   figure annotation_listed_drivers $listed
   figure unannotated_nets [llength $unannotated] [lrange $unannotated 0 4]
 
+  # Delay from each test enable to the farthest pin it reaches, before the constraints hold it constant
+  foreach port {scan_en test_mode} {
+    if {[llength [get_ports -quiet $port]] == 0} {
+      continue
+    }
+    set ends [find_timing_paths -unconstrained -from [get_ports $port] -path_delay max -group_path_count 1]
+    if {[llength $ends] > 0} {
+      figure enable_delay_ps $port [format %.1f [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]]
+    }
+  }
+
   # Time the level under its constraints in this mode
   read_sdc [need_file [setting VIEWS_SDC]]
   figure clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
