@@ -1,0 +1,528 @@
+=================================
+PFL Partition Integration Guide
+=================================
+
+The PFL partition is handed to the chip as one hardened block, ``pfl_top``, which
+places eight copies of the hardened linking tile ``pfl_tile`` and 24
+``fakeregfile_128x64`` SRAM macros. You receive the views of both levels, because the
+top's netlist and GDS refer to the tile as a block of its own. This guide tells you what
+the views contain, where the pins and supplies are, how the block is clocked, reset and
+tested, and which figures are still estimates. The ports and registers are specified in
+*PFL Partition Interface*, and the design in *PFL Partition Specification*.
+
+Every figure below comes from one build, called the views build here: the layout of
+commit 913bcbd, built with ``make route-tile route-top THREADS=4``, followed by
+``make views`` at the commit that adds this guide and by the sign-off's clocks check
+alone on each level. The layout flow was not changed between the two commits. Each figure names the report it was read from, so you can renew it
+from a later build by running the same commands and reading the same files. The
+release build will come from a later commit, in which the top's input stage gains one
+register stage and the floorplan may change, so the figures here are those of the
+views build and not of the release.
+
+
+Views
+=====
+
+``make views`` writes the views under ``build/handoff/LEVEL/`` for both levels and then
+reads each one back in the tool that takes it (``scripts/check_views.py``). It fails if
+a view is missing or does not read. Its report is ``build/handoff/check_views.log``, and
+this guide is copied beside it.
+
+.. list-table:: Hand-off views of each level
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``LEVEL.gds``
+     - The finished layout. The top's GDS holds the tile's own GDS under the cell
+       ``pfl_tile``. The SRAM cell ``fakeregfile_128x64`` is an empty cell, because the
+       PDK has no layout for it.
+     - ``flow/gds.py`` from the final DEF
+   * - ``LEVEL.lef``
+     - The abstract: size, signal pins, supply pins and obstructions by layer.
+     - ``flow/abstract.tcl``
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing views at the three corners, each written in a session with only its own
+       corner loaded.
+     - ``flow/abstract.tcl``
+   * - ``LEVEL.v``
+     - The gate-level netlist of the routed level, with taps, fill and decap cells. The
+       top refers to ``pfl_tile`` and ``fakeregfile_128x64`` as modules without defining
+       them.
+     - the finishing stage
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Extracted wires of the level, without the tile's inner wires at the top.
+     - the finishing stage
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode, with every port delay written out against a
+       register clock pin near the mean clock arrival.
+     - ``flow/mode_sdc.tcl``
+
+The GDS is streamed with ``macro_resolution_mode`` 2, in which a macro takes its layout
+from a GDS only. Because none exists for the SRAM, its cell is empty, not an abstract.
+The read-back reports this for the top (``fakeregfile_128x64 is an empty cell``). You
+must put the SRAM's own layout into that cell before DRC and LVS of the chip.
+
+The timing views are written from ``constraints/LEVEL.sdc`` in mode ``func``, with
+``PFL_VIEWS=1`` set. That leaves the clock ports (``clk``, and ``pclk`` at the top)
+without a driving cell, so that no arc counts a driver's delay. Every other input has
+the ``BUFx4_ASAP7_75t_L`` driver and every output a 5 fF load, as in the sign-off. The
+views are written after the extracted wires are read. The timer leaves exceptions with
+``-through`` or ``-to`` out of a view, and warns so in
+``build/pfl_top/logs/abstract_SS.log``. At the top these are the bounds and hold
+exclusions between ``clk`` and ``pclk``, so an arc of the top's view that crosses the two
+clocks can be tighter than the level's constraints.
+
+The flow extracts each level once, with the platform's only set of rules
+(``rcx_patterns.rules``), so the three SPEF files of a level are the same file. The
+corners differ in the cell views alone (SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
+FF at 0.77 V and 0 C). The sign-off extracts the layout again itself, and its figures
+are the ones that count.
+
+The top's SDC files are those of the top alone. They set the ``BUFx4_ASAP7_75t_L``
+driver on every input, the clocks included, as the sign-off does. When you time the top
+inside the chip, you replace the port delays and drivers with your own.
+
+Estimates
+---------
+
+These figures rest on views that are not the real ones:
+
+* The SRAM has a typical view only. Every timing figure of the top counts it with a 10%
+  derate (``set_timing_derate`` on ``*/fakeregfile_128x64``), at all three corners.
+* The SRAM has no layout, so the top's DRC and LVS cover its pins and obstructions
+  only.
+* The top's power and IR drop count each SRAM at the 3 mW that the specification gives,
+  and each tile at the power of the top's workload, because neither view carries power
+  of its own at the top. The top sign-off on the layout of 01dbb84 read 122.0 mW, of
+  which 72.1 mW are the SRAMs and 32.1 mW the tiles, and a drop of 1.09%.
+
+Read-back
+---------
+
+The read-back opens each GDS in KLayout and checks its top cell and its bounding box
+against the DIEAREA of ``build/LEVEL/6_final.def``. It links each LEF and Liberty view
+under a wrapper module in the router's timer, at each corner, and compares their pins.
+It links each netlist with the cell, SRAM and tile views of the corner, reads the SPEF
+and fails on any net with loads and no parasitics, and reads the SDC of each mode. The
+views build gave:
+
+.. list-table:: Read-back of the views build (``build/handoff/check_views.log``)
+   :header-rows: 1
+
+   * - Figure
+     - ``pfl_tile``
+     - ``pfl_top``
+   * - GDS top cell, bounding box (um)
+     - ``pfl_tile``, 100.386 x 66.960
+     - ``pfl_top``, 438.912 x 216.000
+   * - Signal pins in the LEF and the Liberty
+     - 340, 340
+     - 667, 667
+   * - Clock to output at SS / TT / FF (ps)
+     - 126.6 to 200.9 / 81.9 to 124.8 / 58.1 to 81.4
+     - 119.0 to 249.5 / 84.6 to 164.4 / 64.0 to 117.2
+   * - Netlist instances, unlinked modules, nets without parasitics
+     - 52,200, 0, 0
+     - 150,204, 0, 0
+   * - Setup at SS / hold at FF under the func SDC (ps)
+     - +20.0 / +8.8
+     - +5.6 / +7.0
+
+The slack is that of the handed-off SDC in the router's timer, not the sign-off's. The
+check was seen to fail on a tile GDS whose top cell was renamed and on a SPEF with one
+net taken out.
+
+
+Pins
+====
+
+The tables give each port group's edge, layers and span along the edge, from
+``scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL`` on the views build. Positions
+are in um from the lower-left corner of the block in R0, along x for the north and south
+edges and along y for the west and east edges.
+
+Tile
+----
+
+All 340 signal pins of ``pfl_tile`` are on its south edge on M5, at a pitch of
+0.192 um. The top places the upper tiles in R0 and the lower tiles mirrored (MX), so
+that the port edge faces the SRAM spine.
+
+.. list-table:: Pins of ``pfl_tile`` (south edge, M5)
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From (um)
+     - To (um)
+   * - ``region_*`` (handshake with the feeder)
+     - 23
+     - 3.996
+     - 8.652
+   * - ``trk_rd_en``, ``trk_rd_addr``, ``trk_rd_data``
+     - 72
+     - 9.612
+     - 24.444
+   * - ``calo_rd_en``, ``calo_rd_addr``, ``calo_rd_data``
+     - 72
+     - 32.556
+     - 47.388
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 12
+     - 48.732
+     - 51.276
+   * - ``cfg_*``
+     - 79
+     - 53.964
+     - 70.140
+   * - ``out_wr_*``, ``record_*``, ``event_parity_error``
+     - 82
+     - 74.988
+     - 91.740
+
+Top
+---
+
+``pfl_top`` has 667 signal pins at a pitch of 0.096 um, alternating between the two
+layers of their edge.
+
+.. list-table:: Pins of ``pfl_top``
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Ports
+     - Pins
+     - From (um)
+     - To (um)
+   * - West
+     - M4, M6
+     - ``clk``, ``rst_n``, ``trk_*``
+     - 141
+     - 94.608
+     - 108.048
+   * - West
+     - M4, M6
+     - ``calo_*``
+     - 139
+     - 108.060
+     - 121.308
+   * - North
+     - M5, M7
+     - ``pclk``, ``presetn`` and the APB ports
+     - 83
+     - 215.580
+     - 223.452
+   * - East
+     - M4, M6
+     - ``cand_*``
+     - 268
+     - 95.184
+     - 120.732
+   * - South
+     - M5, M7
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 8
+     - 2.316
+     - 2.896
+   * - South
+     - M5, M7
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - 8
+     - 109.740
+     - 110.352
+   * - South
+     - M5, M7
+     - ``scan_in[11:8]``, ``scan_out[11:8]``, ``scan_in[16]``, ``scan_out[16]``,
+       ``scan_en``, ``test_mode``
+     - 12
+     - 219.024
+     - 219.996
+   * - South
+     - M5, M7
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - 8
+     - 328.764
+     - 329.360
+
+The west and east groups face the spine, which lies between y = 73.44 and 144.72 um
+(``build/pfl_top/logs/1_floorplan.log``).
+The north group comes down the channel between tile columns 1 and 2, and each south
+group lies in the gap west of the tile column whose chains it carries.
+
+
+Power
+=====
+
+Both levels have one supply, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at SS and
+0.77 V at FF).
+
+The tile's supply pins are its M6 straps, 12 for each net, 0.288 um wide, running the
+length of the tile at a pitch of 5.4 um. The top joins them from its M7 straps through
+V6 vias at a cut pitch of 0.078 um (``flow/pdn/pfl_top.tcl``).
+
+The top's mesh covers the whole die (``flow/pdn/pfl_top.tcl``, sizes in
+``flow/settings/pfl_top.tcl``). The first strap of each net is read from the strap ends
+in ``build/handoff/pfl_top/pfl_top.lef``, at its lower or left edge.
+
+.. list-table:: Supply straps of ``pfl_top``
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+     - First VSS strap (um)
+     - First VDD strap (um)
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - x = 2.808
+     - x = 3.832
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.0
+     - y = 2.28
+     - y = 7.28
+   * - M9
+     - vertical
+     - 4.0
+     - 40.0
+     - x = 9.08
+     - x = 29.08
+
+You must feed the top from bumps on its M9 straps. The sign-off's drop analysis uses
+110 bumps at a pitch of 40 um with 16 um pads (``build/pfl_top/logs/2_pdn.log``): VDD on
+the straps centred at x = 31.08 + 40k um in rows at y = 18, 58, 98, 138 and 178 um, and
+VSS on the straps centred at x = 11.08 + 40k um in the rows halfway between. The feed
+points are listed in ``signoff/pfl_top.bumps.toml``, which is rebuilt from the power grid
+stage and equals the views build's ``build/pfl_top/bumps.toml``. The pitch must stay at
+40 um or less, which the specification derives from the top's 2.5% share of the drop.
+
+Note that the top's LEF gives as ``VDD`` and ``VSS`` pin shapes only the ends of the
+straps at the die edge (M7 and M9 on the north and south edges, M8 on the west and east
+edges, 40 nm deep). The straps themselves are obstructions in that LEF. You land the
+bump vias on the M9 straps at the positions above, and the chip's LVS joins them.
+
+
+Blockages
+=========
+
+The tile's LEF obstructs M1 to M4 over the whole tile and M5 except a 1.0 um band
+along the port edge, where the pins are. M6 is obstructed between its supply straps.
+The tile's routing uses M1 to M6, so the top crosses the tiles on M7 alone.
+
+The top's LEF lists every shape of its layout on M1 to M9 as an obstruction, and also
+the cells' threshold implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP), which the
+router can ignore. No shapes are merged, so the file is 73,665 lines. Treat the top as
+closed on M1 to M9 except at its pins. Its signals use M2 to M7, and M8 and M9 carry
+only the supply mesh.
+
+
+Clocks
+======
+
+``clk`` (680 ps) enters on the west edge and ``pclk`` (10 ns) on the north edge. Each
+drives its own tree, built from the port. The SRAM clock pins are hung on the nearest
+leaf of the register tree. The tile's tree starts at its own ``clk`` pin, and the top
+balances the tile pins by the insertion delay of the tile's view.
+
+The insertion delay that the port budgets count from is the mean clock arrival at the
+level's own registers. The sign-off's clocks check, run alone on the views build
+(``signoff run signoff/LEVEL.toml --only clocks --out build/signoff_clocks/LEVEL``),
+gives it in ``build/signoff_clocks/LEVEL/report.json``:
+
+.. list-table:: Clock arrival and skew of the views build (sign-off clocks check)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Mean arrival at SS / TT / FF (ps)
+     - Skew over all registers (ps)
+     - Skew at the ports (ps)
+     - Clock slew (ps)
+   * - ``pfl_tile``
+     - ``clk``
+     - 146.9 / 111.0 / 91.7
+     - 14.7
+     - 7.5
+     - 28.1
+   * - ``pfl_top``
+     - ``clk``
+     - 315.7 / 250.6 / 216.6
+     - 25.8 (both clocks)
+     - 12.2 (both clocks)
+     - 31.5 (both clocks)
+   * - ``pfl_top``
+     - ``pclk``
+     - 186.4 / 140.8 / 116.4
+     -
+     -
+     -
+
+The skew at the ports is the largest distance of a port register's arrival from the
+mean. The flow's own report of the views build (``build/LEVEL/reports/6_final.skew.txt``)
+gives the spread of the rising edge from the port. In the tile it is 127.9 to 169.6 ps
+at SS and 78.1 to 106.2 ps at FF, and for ``pclk`` at the top 167.4 to 199.8 ps and 103.3
+to 127.1 ps. The top's ``clk`` reaches the tile clock pins from 149.5 ps at SS, ahead of
+its own registers, because the tile's insertion delay follows behind the pin.
+
+The timing views hold the insertion delay in their clock-to-output and setup arcs, so
+you time the block from its clock pin with an ideal clock there.
+
+
+Port budgets
+============
+
+A budget is the time outside the level, from the mean clock arrival at the level's
+registers, on top of the 20 ps setup uncertainty. Every port has a minimum delay of
+0 ps, so your logic must hold each input for the hold time that the view gives.
+
+.. list-table:: Port budgets of ``pfl_top`` (``constraints/pfl_top.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``trk_*``, ``calo_*`` (input)
+     - ``clk``
+     - 270 ps
+     - 5 ns
+   * - ``cand_*`` (output)
+     - ``clk``
+     - 310 ps
+     - 5 ns
+   * - APB inputs and outputs
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 340 ps
+     - 5 ns
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - ``rst_n``, ``presetn``
+     - none in ``func``
+     - at most 680 ps, no hold
+     - 5 ns on ``clk`` and ``pclk``
+
+.. list-table:: Port budgets of ``pfl_tile`` in ``func`` (``constraints/pfl_tile.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``trk_rd_data``, ``calo_rd_data`` (input)
+     - 300 ps
+   * - ``*_rd_en``, ``*_rd_addr``, ``out_wr_*`` (output)
+     - 200 ps
+   * - ``region_*``, ``record_*``, ``event_parity_error``, ``cfg_*``, ``rst_n``
+     - 250 ps
+   * - scan and test ports
+     - 340 ps
+
+In ``shift`` every port of the tile has 5 ns. Crossings between ``clk`` and ``pclk``
+inside the top are bounded at 680 ps with no hold check, in both modes.
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain, both active low. Each
+passes a two-stage synchronizer on its own clock, so that clock must run while the pin is
+low. A ``rst_n`` pulse must last at least two ``clk`` periods and a ``presetn`` pulse at
+least three ``pclk`` periods.
+
+A reset of ``rst_n`` alone clears the region state, the sequence number, the counters and
+the core's configuration, which returns to its reset values with the
+reset-configuration flag set. The APB block then applies its applied copy again by
+itself, so the core returns to the last configuration that software applied. A reset
+of ``presetn`` alone returns the shadow registers, the applied copy and the APB side of
+every handshake to their reset values, while the core keeps its configuration. Counter
+reads fail with ``pslverr`` while the core is in reset or runs with the reset
+configuration.
+
+After power-up you start both clocks and hold both resets low, ``presetn`` for at least
+three ``pclk`` periods and ``rst_n`` for at least two ``clk`` periods. They may rise in
+either order. The core holds its request synchronizers clear until it has seen the end
+of ``presetn`` through its own synchronizer, so it never acts on APB flops that have not
+been reset. Once both domains are out of reset, the APB block applies the reset
+configuration by itself, and STATUS then shows generation 1 with the reset flag clear.
+An APPLY written before then fails with ``pslverr``, because the automatic apply is
+busy. Stream beats are taken from the fourth ``clk`` edge after ``rst_n`` rises, and the
+APB domain leaves its reset at the third ``pclk`` edge after ``presetn`` rises. These
+rules are those of *PFL Partition Specification*, section "Resets". The tiles take the
+core reset from the top, already synchronized, through two pipeline stages, so you never
+drive a tile's reset yourself.
+
+In ``shift`` (``test_mode`` high) both synchronized resets come straight from their pins,
+which the tester holds steady while it shifts.
+
+
+Scan
+====
+
+The top has 17 chains, 16 on ``clk`` and one on ``pclk``. Chain 2t and 2t+1 start at a
+scan entry register in the top, pass through two of tile t's four chains and end with a
+segment of the top's own flops, so that a flop drives each ``scan_out``. Chain 16 holds
+the ``pclk`` flops. The kit's scan flop has only an inverting output, so each flop
+inverts the data shifted through it. The counts come from
+``build/LEVEL/reports/scan_chains.txt`` of the views build.
+
+.. list-table:: Scan chains of ``pfl_top``
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Path
+     - Flops
+   * - 2t (t = 0 to 7)
+     - ``clk``
+     - entry register, tile t chains 0 and 1 (1,385 each), top segment of 1,175
+     - 3,946
+   * - 2t+1, except 7 and 15
+     - ``clk``
+     - entry register, tile t chains 2 and 3 (1,385 and 1,386), top segment of 1,175
+     - 3,947
+   * - 7, 15
+     - ``clk``
+     - as above, top segment of 1,176
+     - 3,948
+   * - 16
+     - ``pclk``
+     - APB domain
+     - 211
+
+The entry and exit pins of chain n are ``scan_in[n]`` and ``scan_out[n]`` on the south
+edge (see `Pins`_). Inside the tile, chain k runs from the tile's ``scan_in[k]`` to its
+``scan_out[k]``, with 1,385 flops in chains 0 to 2 and 1,386 in chain 3.
+
+You shift at 100 MHz (10 ns) on both clocks, with ``scan_en`` and ``test_mode`` high.
+Both are buffered straight to every scan flop and clock gate, without a register. The
+constraints of both modes hold them constant by case analysis, so no timing path from
+them is checked. At SS, ``scan_en`` reaches the farthest pin of the top 1,206.8 ps after
+its port, and the farthest pin inside a tile 694.1 ps after the tile's own pin, so the
+whole tree settles within 1.9 ns. ``test_mode`` reaches its farthest pin after 906.3 ps,
+and nothing inside the tile (``build/handoff/check_views.log``). You must therefore set
+both at least one shift period before the first clock edge that uses them.
+
+
+Open items
+==========
+
+* ``signoff/pending``: the top's global routing leaves 64 gcell edges over capacity by
+  one to three tracks, where the middle channel meets the spine. The views build has
+  the same 64 (``build/pfl_top/reports/5_1_grt.congestion.rpt``). Detailed routing is
+  clean.
+* The top's LEF gives its supply pins only as strap ends at the die edge, and lists
+  every shape as an obstruction (see `Power`_ and `Blockages`_).
+* The SRAM's layout, power and corner timing are missing (see `Estimates`_).
+* ``make signoff`` has not been run as one command. The views build ran the layout flow,
+  ``make views`` and the sign-off's clocks check only.

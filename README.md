@@ -15,8 +15,9 @@ stream, and an APB3 register block on its own clock. `NUM_TRACKS` is 14.
 project's own checks pass on that build (`runs/top_whole_signoff.rst`). One item stays open in
 `signoff/pending`: the top's global-route overflow. The RTL is frozen at commit c5a5a14.
 
-The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the
-design review table is `doc/design_review.rst`. The runs table and run records are in `runs/`.
+The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the
+design review table is `doc/design_review.rst`, and the chip integrator's guide to the hand-off views is
+`doc/integration.rst`. The runs table and run records are in `runs/`.
 
 ## Targets and measured results
 
@@ -70,7 +71,7 @@ routed netlist equal to its RTL.
 | `make synth-tile`, `make synth-top` | synthesis of each level into `build/LEVEL/synth/` |
 | `make place-tile`, `make place-top` | floorplan, scan swap, power grid and placement with scan stitching |
 | `make route-tile`, `make route-top` | clock tree, routing and finishing, with a GDS |
-| `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/handoff/` |
+| `make views` | hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) under `build/handoff/`, each read back by `scripts/check_views.py`, with the integration guide |
 | `make bench`, `make bench-sizes` | the benches through the sign-off command, and at other track counts |
 | `make scan-shift`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks |
 | `make equivalence`, `make equivalence-selftest` | proof that each level's routed netlist equals its RTL, and a run that must find a changed gate |
