@@ -469,7 +469,7 @@ which the tester holds steady while it shifts.
 Scan
 ====
 
-The top has 17 chains, 16 on ``clk`` and one on ``pclk``. Chain 2t and 2t+1 start at a
+The top has 17 chains, 16 on ``clk`` and one on ``pclk``. Chains 2t and 2t+1 start at a
 scan entry register in the top, pass through two of tile t's four chains and end with a
 segment of the top's own flops, so that a flop drives each ``scan_out``. Chain 16 holds
 the ``pclk`` flops. The kit's scan flop has only an inverting output, so each flop
