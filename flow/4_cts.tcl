@@ -202,6 +202,11 @@ set detached [detach_clock_pins $cts_hung_pins]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}[tool_options clock_tree_synthesis]
 hang_clock_pins $detached
 
+# Restitch the chains along the tree's leaves, where the settings ask for it
+if {$scan_restitch_by_leaf} {
+  restitch_by_leaf
+}
+
 # Time the ports from the tree's mean arrival, as the sign-off does
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -62,12 +62,16 @@ proc swap_scan_flops {} {
     set location [$inst getLocation]
     set orient [$inst getOrient]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $new_master $name]
     dict for {pin net} $nets {
       [$scan_inst findITerm $pin] connect $net
     }
     [$scan_inst findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     if {$status ne "NONE"} {
       $scan_inst setLocation {*}$location
       $scan_inst setOrient $orient
@@ -485,4 +489,100 @@ proc stitch_scan_chains {} {
   if {$unstitched > 0} {
     error "scan: $unstitched scan flops are on no chain (clock domains not listed in the settings)"
   }
+}
+
+# Flops of a chain in shift order, walked back from its scan-out port through buffers, with the net
+# at its head and the buffers passed. Returns "" where an inverter or another cell stands in the way.
+proc chain_flops {tail_port} {
+  set net [[[ord::get_db_block] findBTerm $tail_port] getNet]
+  set flops {}
+  set buffers {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst] && [[$driver getMTerm] getName] eq "QN"} {
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^(INV|HB)} [[$inst getMaster] getName]] || [is_scan_flop $inst]} {
+      return ""
+    } else {
+      break
+    }
+  }
+  return [list $net $flops $buffers]
+}
+
+# Restitch each chain so that the flops on one leaf of the clock tree follow each other, leaves in the
+# order the chain first reaches them. Along a leaf the clock skew is nil, so hold padding is left only
+# where a chain passes from one leaf to the next.
+proc restitch_by_leaf {} {
+  set block [ord::get_db_block]
+  set flops {}
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      lappend flops $inst
+      dict set domains $inst [clock_root $inst]
+    }
+  }
+  set followers {}
+  foreach flop [sync_first_stages $flops $domains] {
+    dict set followers $flop [next_stage $flop]
+  }
+
+  set report [open [file join $::report_dir scan_chains_by_leaf.txt] w]
+  set old_buffers {}
+  set before 0
+  set after 0
+  foreach {domain chains} $::scan_chains {
+    foreach chain $chains {
+      set tail_port [lindex $chain 0]
+      set walked [chain_flops $tail_port]
+      if {$walked eq ""} {
+        puts "scan: $tail_port passes an inverter or a flop's other pin, so its order is kept"
+        continue
+      }
+      lassign $walked head_net order buffers
+      foreach buffer $buffers {
+        lappend old_buffers [$buffer getName]
+      }
+
+      set by_leaf {}
+      set changes 0
+      set last ""
+      foreach flop $order {
+        set leaf [[$flop findITerm CLK] getNet]
+        dict lappend by_leaf $leaf $flop
+        if {$leaf ne $last} {
+          incr changes
+        }
+        set last $leaf
+      }
+      set new_order [order_sync_stages [concat {*}[dict values $by_leaf]] $followers]
+      wire_chain $head_net $new_order $tail_port
+      incr before $changes
+      incr after [dict size $by_leaf]
+      puts $report "chain $tail_port: [llength $new_order] flops, leaf changes $changes before and [dict size $by_leaf] after"
+    }
+  }
+  close $report
+
+  # Take out the buffers that drove scan inputs alone
+  foreach name $old_buffers {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      prune_unloaded $output
+    }
+  }
+  puts "scan: chains restitched by clock leaf, leaf changes along the chains $before before and $after after"
 }

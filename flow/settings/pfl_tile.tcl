@@ -36,6 +36,7 @@ set scan_exclude {}
 set scan_sync_first_patterns {}
 set async_inputs {}
 set scan_band_height 4.32
+set scan_restitch_by_leaf 0
 set scan_chains {
   clk {{scan_out[0] scan_in[0]} {scan_out[1] scan_in[1]} {scan_out[2] scan_in[2]} {scan_out[3] scan_in[3]}}
 }

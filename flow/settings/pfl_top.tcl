@@ -65,6 +65,10 @@ set scan_exclude {}
 set scan_sync_first_patterns {*stage1_reg*}
 set async_inputs {rst_n presetn}
 set scan_band_height 4.32
+# Once the tree is built, each chain is restitched so that flops on one clock leaf follow each other.
+# Stitched by place alone, the chains changed leaf at three hops in four, and the skew between leaves
+# cost some 4,200 hold buffers on the shift paths.
+set scan_restitch_by_leaf 1
 # Chains 0 to 15 start at the scan entry register that the RTL puts between each scan_in port and its
 # tile, pass through two of the tile's chains, and end with a segment of the top's own flops.
 set scan_chains [list clk {} pclk {{scan_out[16] scan_in[16]}}]
