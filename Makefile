@@ -157,16 +157,16 @@ ci-equivalence:
 	@echo "ci: equivalence needs the routed netlists, and CI_LAYOUT is 0"; exit 1
 endif
 
-# Full sign-off, one level at a time, then the project's own checks
+# Full sign-off, one level at a time with its record, then the project's own checks and reports
 # Every part runs even after another fails. The top runs on fewer cores, since each of its jobs
 # holds the whole level in memory.
 SIGNOFF_TOP_CORES ?= 4
 
 signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib
 	@status=0; \
-	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) || status=1; \
-	for check in equivalence scan-shift xcheck flat-timing check-targets; do \
+	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
+	for check in equivalence scan-shift xcheck flat-timing check-targets loops-tile cell-classes congestion-images; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
