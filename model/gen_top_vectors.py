@@ -61,6 +61,20 @@ FLAG_TIE_SECOND = 1 << 2
 # Lines between isolated regions, enough for a record to be written and sent
 ISOLATION_LINES = 200
 
+# Regions that start this far apart never meet in the drain, so each group of closer regions
+# starts into an empty drain
+DRAIN_GROUP_LINES = 300
+
+# A region handed this long after the previous one in its tile starts at once. This is the tile's
+# region interval with regions always waiting, 56 cycles in its bench at 14 tracks. The planned
+# schedule gives smaller sizes shorter intervals.
+TILE_INTERVAL_LINES = 56
+
+# Words of one expected drain beat in the drain file
+DRAIN_BEAT_WORDS = 4
+GROUP_START = 1 << 10
+GROUP_IN_CONTRACT = 1 << 11
+
 # Counter checks in the info file
 UNCHECKED = 0xFFFFFFFF
 BURST_DROPS = 0xFFFFFFFE
@@ -679,6 +693,17 @@ def build_drain(test):
             tl.ties.append((start, second))
             test.line = start + last_write + 1
             test.idle(ISOLATION_LINES)
+
+    # Rounds of one short region a tile on consecutive lines, one round every tile interval,
+    # keep the drain full, so that readers stall at record boundaries. A round that starts at
+    # tile 3 leaves column 0 the youngest records, and one that starts at tile 4 column 2.
+    for first_tile in (3, 4):
+        test.traffic((first_tile - regions_started(test)) % sm.NUM_TILES)
+        test.idle(ISOLATION_LINES)
+        for _ in range(4):
+            test.traffic(sm.NUM_TILES, tracks=1, calo_words=2, period=1)
+            test.idle(TILE_INTERVAL_LINES - sm.NUM_TILES)
+        test.idle(ISOLATION_LINES)
     test.traffic(16)
     test.finish(2)
 
@@ -782,6 +807,84 @@ def classify(test):
     return runs[0][0], regions, markers
 
 
+# Drain order
+
+def drain_groups(test, model_regions, regions):
+    """Split the accepted regions into groups that meet in the drain, and time the groups that can be timed.
+
+    A group can be timed when every region in it must come out, no hold, reset or burst falls
+    between its first and last start, and each region is handed to its tile at least a region
+    interval after the previous one. Its records then complete a fixed number of cycles after
+    their last element word is written, so the order in which the drain sends their beats
+    follows from the stream alone.
+    """
+    timeline = test.timeline
+    events = [line for line in range(len(timeline)) if timeline.ctrl[line] & CTRL_HOLD]
+    events += [line for reset in timeline.core_resets for line in reset] + timeline.model_resets
+    events += [line for burst in timeline.overdrive for line in burst]
+    accepted = {region.start_line: region for region in model_regions}
+
+    groups = []
+    for region, cls in sorted(regions, key=lambda item: item[0].start_line):
+        if not groups or region.start_line - groups[-1][-1][0].start_line >= DRAIN_GROUP_LINES:
+            groups.append([])
+        groups[-1].append((region, cls))
+
+    timed = []
+    for group in groups:
+        first = group[0][0].start_line
+        last = group[-1][0].start_line
+        ok = all(cls == MUST and region.start_line in accepted for region, cls in group)
+        ok = ok and not any(first < line <= last for line in events)
+        handed = {}
+        for region, _ in group:
+            region = accepted.get(region.start_line, region)
+            written = region.last_write(test.num_tracks)
+            if written is None:
+                ok = False
+                continue
+            if written - handed.get(region.tile, written - TILE_INTERVAL_LINES) < TILE_INTERVAL_LINES:
+                ok = False
+            handed[region.tile] = written
+        if ok:
+            timed.append([accepted[region.start_line] for region, _ in group])
+    return len(groups), timed
+
+
+def in_contract(test, group):
+    """True when a group's regions keep the input contract's rate and sizes."""
+    starts = [region.start_line for region in group]
+    track_beats = -(-test.num_tracks // 2)
+    return (all(later - earlier >= REGION_PERIOD for earlier, later in zip(starts, starts[1:]))
+            and all(len(set(region.track_lines)) <= track_beats and len(set(region.calo_lines)) <= 5
+                    for region in group))
+
+
+def drain_expectation(test, model_regions, regions, region_index):
+    """Expected beats of the timed groups, as lines of the drain file."""
+    n = test.num_tracks
+    record_words = pm.record_words(n)
+    count, timed = drain_groups(test, model_regions, regions)
+    lines = []
+    for group in timed:
+        # The middle feed stage delays the stores of the two east columns by one cycle
+        completions = [(region.last_write(n) + (region.tile >= sm.NUM_TILES // 2), region.tile,
+                        region.start_line) for region in group]
+        done = {key: cycle for cycle, _, key in completions}
+        schedule = sm.drain_schedule(completions, record_words)
+        anchor = schedule[0][0]
+        bounded = GROUP_IN_CONTRACT if in_contract(test, group) else 0
+        for index, (cycle, key, beat, first, last) in enumerate(schedule):
+            tag = next(region.tag for region in group if region.start_line == key)
+            flags = tag | first << 8 | last << 9 | (GROUP_START if index == 0 else 0) | bounded
+            lines += [cycle - anchor, flags, (done[key] - anchor) & 0xFFFFFFFF, region_index[key]]
+    beats = len(lines) // DRAIN_BEAT_WORDS
+    bounded = sum(1 for group in timed if in_contract(test, group))
+    print(f"    {test.name}: {len(timed)} of {count} drain groups timed, {bounded} of them in the input contract, "
+          f"{beats} beats expected")
+    return lines, beats
+
+
 # Files
 
 def header(num_tracks, what):
@@ -856,10 +959,13 @@ def write_test(test, folder):
             record = model.expected_record(region, test.configs[config])
             expect_lines += [f"{word:016x}" for word in record]
 
+    region_index = {region.start_line: index for index, (region, _) in enumerate(regions)}
+    drain_lines, drain_beats = drain_expectation(test, model.regions, regions, region_index)
+
     entries = stream_entries(timeline)
     info = [0] * (64 + MAX_MARKERS * 8)
-    info[0:7] = [n, record_words, len(regions), len(test.configs), len(entries), test.regions_per_event,
-                 int(test.uniform)]
+    info[0:8] = [n, record_words, len(regions), len(test.configs), len(entries), test.regions_per_event,
+                 int(test.uniform), drain_beats]
     for index, cfg in enumerate(test.configs):
         info[8 + 4 * index:12 + 4 * index] = [cfg.thr_em, cfg.thr_had, cfg.thr_mu, cfg.thr_neutral]
     for marker, values in markers.items():
@@ -870,6 +976,7 @@ def write_test(test, folder):
         "stream": (f"{test.name} input stream, one entry a cycle or a run of idle cycles", entries),
         "regions": (f"{test.name} accepted regions", region_lines),
         "expect": (f"{test.name} expected records", expect_lines),
+        "drain": (f"{test.name} expected drain beats of the timed groups", [f"{v:08x}" for v in drain_lines]),
     }
     for kind, (what, lines) in files.items():
         path = folder / f"{test.name}_{kind}.hex"
