@@ -157,11 +157,8 @@ at 6, 12 and 14 tracks).
 * ``cand_first`` is 1 on the beat that carries word 0 and ``cand_last`` on the beat that
   carries word R-1. ``cand_region`` carries the header tag on every beat of the region.
 * Beats of one region leave in order, but they need not be on consecutive cycles, and
-  beats of other regions may come between them. The order between regions is free for
-  the consumer.
-* When several regions have a beat ready, the drain sends the beat of the region whose
-  record completed earliest. Of records that completed in the same cycle, the one from
-  the lower tile index goes first.
+  beats of other regions may come between them. The order between regions follows the
+  rules of `Order of beats`_.
 * Every word is sent as it was read, including one with bad parity.
 
 ``cand_error`` is asserted on every beat of a region from the first beat in which a
@@ -172,6 +169,76 @@ counts one for each word that failed parity.
 
 Two regions with the same tag must not be on the stream at the same time, because the
 consumer tells interleaved regions apart by ``cand_region``.
+
+Order of beats
+--------------
+
+The drain has one reader for each tile's output buffer and a chain of four merge points,
+one for each column of two tiles. Column c holds tile 2c above the spine and tile 2c+1
+below it. The merge point of column 0 takes the beats of tiles 0 and 1. The merge point
+of each further column takes the beats of its two tiles and the beats that the column to
+its west passes on, which wait in a queue of two beats. Column 3 drives the output
+registers. A record's completion time is the cycle of its tile's ``record_valid`` pulse,
+and a record is older than another when it completed in an earlier cycle. Each beat
+carries the completion time of its record.
+
+.. table:: Reader of one output buffer, for a record whose ``record_valid`` is in cycle k
+
+   ==============================  ===========================================================
+   Event                           Cycle
+   ==============================  ===========================================================
+   Read of word 0 at the SRAM      k + 4, or 2 cycles after the read of the previous record's
+                                   last word if that is later
+   Read of each further word       1 cycle after the previous word, but the first word of a
+                                   beat no earlier than 2 cycles after the beat two before it
+                                   was taken
+   Beat ready at its merge point   3 cycles after the read of its last word
+   ==============================  ===========================================================
+
+A reader reads its tile's records in the order they complete. It has two beat buffers,
+so it holds at most two beats, and a ready beat waits in its buffer until its merge
+point takes it. In every cycle, each merge point takes at most one beat by these rules.
+
+.. table:: The beat a merge point takes
+
+   ======================================  ======================================================
+   Case                                    Beat taken
+   ======================================  ======================================================
+   Column 0                                Tile 1's beat if its record is older than tile 0's,
+                                           else tile 0's beat, else tile 1's beat
+   Columns 1 to 3, queue empty, or its     Tile 2c+1's beat if its record is older than tile
+   head entered the queue at the edge      2c's, else tile 2c's beat, else tile 2c+1's beat, and
+   that began this cycle                   the head only when neither tile has a beat ready
+   Columns 1 to 3, the head has waited     The beat of the oldest record among the head and both
+   at least one cycle                      tiles. Among records that completed in the same
+                                           cycle, the head goes first, then tile 2c, then tile
+                                           2c+1.
+   Any column but 3, the next column's     None
+   queue holds two beats at the start of
+   the cycle
+   ======================================  ======================================================
+
+A beat taken at column c in cycle t is in the queue of column c+1 from cycle t+1, and a
+beat taken at column 3 in cycle t is on the stream in cycle t+1. Column 3 takes a beat
+in every cycle in which it has one. With the drain otherwise empty, beat b of a record
+of column c is therefore on the stream in cycle k + 14 - c + 4b.
+
+The drain compares completion times as 10-bit counts, which orders records correctly
+while they completed less than 512 cycles apart. The waits below keep every record in
+the drain well within that.
+
+.. table:: Waits on the stream while the traffic keeps the input contract
+
+   =========================================================  =========
+   Wait                                                       Bound
+   =========================================================  =========
+   From a record's ``record_valid`` to its first beat         44 cycles
+   From one beat of a record to its next beat                 28 cycles
+   =========================================================  =========
+
+The bounds are derived for 6, 12 and 14 tracks in *PFL Partition Specification*,
+section "Drain waits". Outside the contract, for example when regions arrive faster than
+one every 8 cycles, the rules still hold but the waits can be longer.
 
 
 APB port
@@ -519,8 +586,9 @@ APB reset with an injection or snapshot pending        An injection whose class 
                                                        whose ``req`` had risen has been taken.
                                                        Neither changes the counters.
 Two records complete in one cycle at the drain         Both are sent and their beats interleave.
-                                                       The lower tile index wins each cycle in
-                                                       which both have a beat ready.
+                                                       At each merge point the beat from the
+                                                       west goes first, then tile 2c, then tile
+                                                       2c+1 (`Order of beats`_).
 Several counter events in one cycle                    All are counted. The counters add the
                                                        number of events.
 =====================================================  =========================================

@@ -319,10 +319,16 @@ region may load as soon as the record writer has taken the results.
 
 The drain reads all eight output buffers at once, one word a cycle from each. It packs
 four words into a beat, checks the parity of each word, and sends at most one beat a
-cycle. The beat comes from the reader with a beat ready whose record completed
-earliest, with the lower tile index first on a tie. Beats of one region stay in order,
-but beats of different regions interleave. The drain releases a record slot to its
-tile after reading the record's last word.
+cycle. Each beat carries the cycle in which its record completed. The beats meet in a
+chain of merge points, one for each column, from the west column to the east column,
+and a beat moves one column east a cycle. At each merge point the beat of the record
+that completed first goes on, and on a tie the beat from the west goes first, then the
+tile above the spine, then the tile below it. A beat that has just reached a merge
+point from the west waits one cycle before it is compared, and it goes on at once only
+when neither tile of that column has a beat. Beats of one region stay in order, but
+beats of different regions interleave. The drain releases a record slot to its tile
+after reading the record's last word. The exact rules, the cycles and the bounds on the
+waits are given in *PFL Partition Interface*, section "Candidate stream".
 
 Input contract
 --------------
@@ -760,6 +766,43 @@ A region holds its element slot from its first write until the tile has read it,
 each tile receives one region every 64 cycles at most. With a region interval of at
 most 64 cycles no more than two slots of a tile are in use at once, which leaves two
 slots of margin for uneven region sizes.
+
+Drain waits
+-----------
+
+A record reaches the stream after a fixed pipeline and a wait behind other records. The
+pipeline follows from the drain's registers. For a record whose ``record_valid`` is in
+cycle k, the reader registers the pulse, starts the record in the next cycle and issues
+word 0 in cycle k+3. Each word then passes the address register, the SRAM and the
+landing register, so the fourth word of the first beat lands in cycle k+9 and the beat
+is ready in cycle k+10. Each merge point east of the tile's own column adds a cycle, and
+so do the output registers. With the drain otherwise empty, the first beat is on the
+stream 14 cycles after ``record_valid`` in column 0 and 11 cycles after it in column 3,
+and a reader makes a beat every 4 cycles.
+
+The wait comes from the schedule. Under the input contract a region starts every 8
+cycles or later and goes to the tiles in turn. A record completes a fixed time after its
+last element word is written, and that word is written 0 to 13 cycles after the first
+at 14 tracks, one cycle later for the two east columns, so records of consecutive
+regions can complete up to 14 cycles closer together than their starts. Seven beats a
+region every 8 cycles load the stream to 0.875, so such bunching makes records queue.
+
+The bounds were found with the reference model's drain
+(``model/drain_bound.py``), which hill-climbs the completion offsets of 96 regions, one
+every 8 cycles, towards the longest wait of each kind. Because this is a search and not
+a proof, the bounds add about 20% to the longest waits that it found.
+
+.. table:: Longest drain waits found (``drain_bound.py`` of commit 5cd68e5, 3,000 steps from two seeds at each size)
+
+   ==========================================  ========  =========  =========  =====
+   Wait                                        6 tracks  12 tracks  14 tracks  Bound
+   ==========================================  ========  =========  =========  =====
+   ``record_valid`` to the first beat          18        34         37         44
+   One beat of a record to its next beat       8         23         23         28
+   ==========================================  ========  =========  =========  =====
+
+The bounds are given in *PFL Partition Interface*, section "Candidate stream". The top
+testbench checks them on every record of a timed group whose traffic keeps the contract.
 
 
 Implementation figures
