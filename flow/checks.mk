@@ -25,3 +25,21 @@ flat-timing:
 check-targets:
 	$(PYTHON) scripts/check_targets.py --arrivals '$(CHECKS_DIR)/flat_timing/func_{corner}.arrivals.tsv' \
 	  $(CHECK_TARGETS_ARGS)
+
+# Proof that the tile reads its track ranks only two or more cycles after a sort start, with no
+# element written since, so that a sort started in every cycle gives the same reads
+SORT_WINDOW_DIR := $(CHECKS_DIR)/sort_window
+
+.PHONY: prove-sort-window prove-sort-window-selftest
+
+prove-sort-window:
+	sby -f -d $(SORT_WINDOW_DIR)/proof tb/formal/pfl_sort_window.sby proof
+
+# The same proof with the sort start held low must fail
+prove-sort-window-selftest:
+	@status=0; \
+	sby -f -d $(SORT_WINDOW_DIR)/stuck_low tb/formal/pfl_sort_window.sby stuck_low || status=$$?; \
+	if [ $$status -ne 2 ]; then \
+	  echo "prove-sort-window-selftest: FAIL, the held sort start was not refuted (exit $$status)"; exit 1; \
+	fi; \
+	echo "prove-sort-window-selftest: PASS, the held sort start breaks the property"
