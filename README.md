@@ -45,7 +45,7 @@ and 12141ed passed in 30 minutes each.
 | Skew, tile port register to its SRAM clock pin | <= 30 ps | | 23.4 ps at SS, 17.0 ps at FF | target check, 01dbb84 |
 | Scan chains shifted | every chain | 4 of 4 | 17 of 17 | scan shift, 01dbb84 |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved | equivalence, CI run 31c16a5 |
-| Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 27 / 16 | tile sign-off, top sign-off |
+| Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 28 / 20 | tile sign-off; top mutant run of 0f2b470 (`runs/mutants.rst`) |
 | Line and branch coverage | >= 90% | 100% / 100% | 99.8% / 97.8% | tile sign-off, top sign-off |
 | Static IR drop | <= 0.5% tile, 2.5% top | 0.264% | 1.09% | tile sign-off, top sign-off |
 | DRC, LVS | clean | pass, pass | pass, pass | tile sign-off, top sign-off |
@@ -73,6 +73,7 @@ routed netlist equal to its RTL.
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/handoff/` |
 | `make bench`, `make bench-sizes` | the benches through the sign-off command, and at other track counts |
 | `make scan-shift`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks |
+| `make prove-sort-window`, `make prove-sort-window-selftest` | proof that the tile reads its track ranks only from a settled sort, and a run with the sort start held low that must fail |
 | `make equivalence`, `make equivalence-selftest` | proof that each level's routed netlist equals its RTL, and a run that must find a changed gate |
 | `make loops-tile` | the worst path of each half of the label network's round, with cell and wire delay |
 | `make signoff` | the hand-off views, the whole sign-off of each level, then the project's own checks |
@@ -82,8 +83,8 @@ The project needs these tools:
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as signed off.
 - The team's synthesis, place-and-route, simulation and equivalence tools. `tools/README.rst` names them,
   with their versions and the steps they run.
-- Verilator, OpenROAD (for pictures), Yosys (for cell models in the scan simulation), and Python 3 with
-  pytest.
+- Verilator, OpenROAD (for pictures), Yosys (for cell models in the scan simulation), SymbiYosys with the
+  Yosys slang front end (for the sort proof), and Python 3 with pytest.
 - The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 `build/` may be a link to a folder outside the checkout. Every result rebuilds from the committed files.
@@ -104,8 +105,10 @@ Open:
   other on the build of 01dbb84: the tile's whole run, the top's whole run, and each own check.
 - `signoff/pending`: the top's global-route overflow, 64 gcell edges by one to three tracks, where the
   middle channel meets the spine. Detailed routing is clean.
-- Seven mutants survive at the top, three of the 30 over all modules and four of the 20 in control logic:
-  one bit that no input reaches, one taken as equivalent without a proof, and five in the drain's ordering
-  of words, which the specification leaves free. The bench does not pin that order (`runs/mutants.rst`).
+- Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
+  held high, which is equivalent by a proof of the tile's rank reads (`make prove-sort-window`) and an
+  argument about the sort itself that was not proved (`runs/mutants.rst`).
+- The top bench checks the drain's order only in timed groups of regions. The `apply`, `apb_reset` and
+  `core_reset` runs have none, and the wait bounds come from a search with the model, not a proof.
 - The own equivalence proof holds `scan_en` low, leaves out the scan outputs and, at the top, does not look
   at glitches or clock-domain crossings; the scan shift simulation covers the chains.
