@@ -81,8 +81,10 @@ proc mean_arrival {pins} {
 
 # Give each macro with detached clock pins a buffer of its own beside them, fed from the net into
 # the nearest leaf buffer of the register tree or the net above it, whichever, with the buffer size
-# chosen alongside, brings the macro's arrival closest to that of the leaf's registers. The macro is
-# then clocked like the registers around it, rather than early on a macro tree of its own.
+# chosen alongside, brings the macro's arrival closest to the mean of the level's registers. The tree
+# balances the blocks' port registers to that mean too, so each SRAM is clocked with the tile that
+# reads and writes it. Aimed at its nearest leaf instead, an SRAM beside a late leaf was clocked
+# 33.6 ps after its tile's port registers.
 proc hang_clock_pins {detached} {
   if {[llength $detached] == 0} {
     return
@@ -95,6 +97,14 @@ proc hang_clock_pins {detached} {
     dict set port_of [[$iterm getInst] getName] $port
   }
   estimate_parasitics -placement
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_flop $inst]} {
+      lappend registers [get_pins "[$inst getName]/CLK"]
+    }
+  }
+  set target [mean_arrival $registers]
+  puts [format "cts: macro clock pins aimed at %.1f ps, the mean arrival of %d registers" $target [llength $registers]]
   set count 0
   set out [open [file join $::report_dir 4_cts.macro_clocks.txt] w]
   dict for {inst_name iterms} $by_inst {
@@ -108,7 +118,7 @@ proc hang_clock_pins {detached} {
     set x [expr {$sum_x / [llength $iterms]}]
     set y [expr {$sum_y / [llength $iterms]}]
 
-    # Nearest leaf buffer, the arrival at its registers, and the nets above it
+    # Nearest leaf buffer and the nets above it
     set leaf ""
     set leaf_distance ""
     foreach candidate $leaves {
@@ -125,13 +135,6 @@ proc hang_clock_pins {detached} {
     if {$leaf eq ""} {
       error "cts: no leaf of the register tree for $inst_name"
     }
-    set sinks {}
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    set target [mean_arrival $sinks]
     set feeds {}
     set net $leaf
     for {set level 0} {$level < 2} {incr level} {
@@ -171,8 +174,8 @@ proc hang_clock_pins {detached} {
     $input disconnect
     $input connect $feed
     replace_cell $buffer_name $master
-    puts $out [format "%s: %s on %s, %+.1f ps from the registers of %s" \
-      $inst_name $master [$feed getName] $gap [$leaf getName]]
+    puts $out [format "%s: %s on %s beside %s, %+.1f ps from the registers' mean" \
+      $inst_name $master [$feed getName] [$leaf getName] $gap]
   }
   close $out
   estimate_parasitics -placement
