@@ -1,556 +1,556 @@
 # Bump feed points of the supply mesh on M9, from the power grid stage of the flow
 [power]
 sources.VDD = [
-  ["M9", 431.080, 10.000],
-  ["M9", 431.080, 14.000],
-  ["M9", 431.080, 18.000],
-  ["M9", 431.080, 22.000],
-  ["M9", 431.080, 26.000],
-  ["M9", 431.080, 50.000],
-  ["M9", 431.080, 54.000],
-  ["M9", 431.080, 58.000],
-  ["M9", 431.080, 62.000],
-  ["M9", 431.080, 66.000],
-  ["M9", 431.080, 90.000],
-  ["M9", 431.080, 94.000],
-  ["M9", 431.080, 98.000],
-  ["M9", 431.080, 102.000],
-  ["M9", 431.080, 106.000],
-  ["M9", 431.080, 130.000],
-  ["M9", 431.080, 134.000],
-  ["M9", 431.080, 138.000],
-  ["M9", 431.080, 142.000],
-  ["M9", 431.080, 146.000],
-  ["M9", 431.080, 170.000],
-  ["M9", 431.080, 174.000],
-  ["M9", 431.080, 178.000],
-  ["M9", 431.080, 182.000],
-  ["M9", 431.080, 186.000],
-  ["M9", 391.080, 10.000],
-  ["M9", 391.080, 14.000],
-  ["M9", 391.080, 18.000],
-  ["M9", 391.080, 22.000],
-  ["M9", 391.080, 26.000],
-  ["M9", 391.080, 50.000],
-  ["M9", 391.080, 54.000],
-  ["M9", 391.080, 58.000],
-  ["M9", 391.080, 62.000],
-  ["M9", 391.080, 66.000],
-  ["M9", 391.080, 90.000],
-  ["M9", 391.080, 94.000],
-  ["M9", 391.080, 98.000],
-  ["M9", 391.080, 102.000],
-  ["M9", 391.080, 106.000],
-  ["M9", 391.080, 130.000],
-  ["M9", 391.080, 134.000],
-  ["M9", 391.080, 138.000],
-  ["M9", 391.080, 142.000],
-  ["M9", 391.080, 146.000],
-  ["M9", 391.080, 170.000],
-  ["M9", 391.080, 174.000],
-  ["M9", 391.080, 178.000],
-  ["M9", 391.080, 182.000],
-  ["M9", 391.080, 186.000],
-  ["M9", 351.080, 10.000],
-  ["M9", 351.080, 14.000],
-  ["M9", 351.080, 18.000],
-  ["M9", 351.080, 22.000],
-  ["M9", 351.080, 26.000],
-  ["M9", 351.080, 50.000],
-  ["M9", 351.080, 54.000],
-  ["M9", 351.080, 58.000],
-  ["M9", 351.080, 62.000],
-  ["M9", 351.080, 66.000],
-  ["M9", 351.080, 90.000],
-  ["M9", 351.080, 94.000],
-  ["M9", 351.080, 98.000],
-  ["M9", 351.080, 102.000],
-  ["M9", 351.080, 106.000],
-  ["M9", 351.080, 130.000],
-  ["M9", 351.080, 134.000],
-  ["M9", 351.080, 138.000],
-  ["M9", 351.080, 142.000],
-  ["M9", 351.080, 146.000],
-  ["M9", 351.080, 170.000],
-  ["M9", 351.080, 174.000],
-  ["M9", 351.080, 178.000],
-  ["M9", 351.080, 182.000],
-  ["M9", 351.080, 186.000],
-  ["M9", 311.080, 10.000],
-  ["M9", 311.080, 14.000],
-  ["M9", 311.080, 18.000],
-  ["M9", 311.080, 22.000],
-  ["M9", 311.080, 26.000],
-  ["M9", 311.080, 50.000],
-  ["M9", 311.080, 54.000],
-  ["M9", 311.080, 58.000],
-  ["M9", 311.080, 62.000],
-  ["M9", 311.080, 66.000],
-  ["M9", 311.080, 90.000],
-  ["M9", 311.080, 94.000],
-  ["M9", 311.080, 98.000],
-  ["M9", 311.080, 102.000],
-  ["M9", 311.080, 106.000],
-  ["M9", 311.080, 130.000],
-  ["M9", 311.080, 134.000],
-  ["M9", 311.080, 138.000],
-  ["M9", 311.080, 142.000],
-  ["M9", 311.080, 146.000],
-  ["M9", 311.080, 170.000],
-  ["M9", 311.080, 174.000],
-  ["M9", 311.080, 178.000],
-  ["M9", 311.080, 182.000],
-  ["M9", 311.080, 186.000],
-  ["M9", 271.080, 10.000],
-  ["M9", 271.080, 14.000],
-  ["M9", 271.080, 18.000],
-  ["M9", 271.080, 22.000],
-  ["M9", 271.080, 26.000],
-  ["M9", 271.080, 50.000],
-  ["M9", 271.080, 54.000],
-  ["M9", 271.080, 58.000],
-  ["M9", 271.080, 62.000],
-  ["M9", 271.080, 66.000],
-  ["M9", 271.080, 90.000],
-  ["M9", 271.080, 94.000],
-  ["M9", 271.080, 98.000],
-  ["M9", 271.080, 102.000],
-  ["M9", 271.080, 106.000],
-  ["M9", 271.080, 130.000],
-  ["M9", 271.080, 134.000],
-  ["M9", 271.080, 138.000],
-  ["M9", 271.080, 142.000],
-  ["M9", 271.080, 146.000],
-  ["M9", 271.080, 170.000],
-  ["M9", 271.080, 174.000],
-  ["M9", 271.080, 178.000],
-  ["M9", 271.080, 182.000],
-  ["M9", 271.080, 186.000],
-  ["M9", 231.080, 10.000],
-  ["M9", 231.080, 14.000],
-  ["M9", 231.080, 18.000],
-  ["M9", 231.080, 22.000],
-  ["M9", 231.080, 26.000],
-  ["M9", 231.080, 50.000],
-  ["M9", 231.080, 54.000],
-  ["M9", 231.080, 58.000],
-  ["M9", 231.080, 62.000],
-  ["M9", 231.080, 66.000],
-  ["M9", 231.080, 90.000],
-  ["M9", 231.080, 94.000],
-  ["M9", 231.080, 98.000],
-  ["M9", 231.080, 102.000],
-  ["M9", 231.080, 106.000],
-  ["M9", 231.080, 130.000],
-  ["M9", 231.080, 134.000],
-  ["M9", 231.080, 138.000],
-  ["M9", 231.080, 142.000],
-  ["M9", 231.080, 146.000],
-  ["M9", 231.080, 170.000],
-  ["M9", 231.080, 174.000],
-  ["M9", 231.080, 178.000],
-  ["M9", 231.080, 182.000],
-  ["M9", 231.080, 186.000],
-  ["M9", 191.080, 10.000],
-  ["M9", 191.080, 14.000],
-  ["M9", 191.080, 18.000],
-  ["M9", 191.080, 22.000],
-  ["M9", 191.080, 26.000],
-  ["M9", 191.080, 50.000],
-  ["M9", 191.080, 54.000],
-  ["M9", 191.080, 58.000],
-  ["M9", 191.080, 62.000],
-  ["M9", 191.080, 66.000],
-  ["M9", 191.080, 90.000],
-  ["M9", 191.080, 94.000],
-  ["M9", 191.080, 98.000],
-  ["M9", 191.080, 102.000],
-  ["M9", 191.080, 106.000],
-  ["M9", 191.080, 130.000],
-  ["M9", 191.080, 134.000],
-  ["M9", 191.080, 138.000],
-  ["M9", 191.080, 142.000],
-  ["M9", 191.080, 146.000],
-  ["M9", 191.080, 170.000],
-  ["M9", 191.080, 174.000],
-  ["M9", 191.080, 178.000],
-  ["M9", 191.080, 182.000],
-  ["M9", 191.080, 186.000],
-  ["M9", 151.080, 10.000],
-  ["M9", 151.080, 14.000],
-  ["M9", 151.080, 18.000],
-  ["M9", 151.080, 22.000],
-  ["M9", 151.080, 26.000],
-  ["M9", 151.080, 50.000],
-  ["M9", 151.080, 54.000],
-  ["M9", 151.080, 58.000],
-  ["M9", 151.080, 62.000],
-  ["M9", 151.080, 66.000],
-  ["M9", 151.080, 90.000],
-  ["M9", 151.080, 94.000],
-  ["M9", 151.080, 98.000],
-  ["M9", 151.080, 102.000],
-  ["M9", 151.080, 106.000],
-  ["M9", 151.080, 130.000],
-  ["M9", 151.080, 134.000],
-  ["M9", 151.080, 138.000],
-  ["M9", 151.080, 142.000],
-  ["M9", 151.080, 146.000],
-  ["M9", 151.080, 170.000],
-  ["M9", 151.080, 174.000],
-  ["M9", 151.080, 178.000],
-  ["M9", 151.080, 182.000],
-  ["M9", 151.080, 186.000],
-  ["M9", 111.080, 10.000],
-  ["M9", 111.080, 14.000],
-  ["M9", 111.080, 18.000],
-  ["M9", 111.080, 22.000],
-  ["M9", 111.080, 26.000],
-  ["M9", 111.080, 50.000],
-  ["M9", 111.080, 54.000],
-  ["M9", 111.080, 58.000],
-  ["M9", 111.080, 62.000],
-  ["M9", 111.080, 66.000],
-  ["M9", 111.080, 90.000],
-  ["M9", 111.080, 94.000],
-  ["M9", 111.080, 98.000],
-  ["M9", 111.080, 102.000],
-  ["M9", 111.080, 106.000],
-  ["M9", 111.080, 130.000],
-  ["M9", 111.080, 134.000],
-  ["M9", 111.080, 138.000],
-  ["M9", 111.080, 142.000],
-  ["M9", 111.080, 146.000],
-  ["M9", 111.080, 170.000],
-  ["M9", 111.080, 174.000],
-  ["M9", 111.080, 178.000],
-  ["M9", 111.080, 182.000],
-  ["M9", 111.080, 186.000],
-  ["M9", 71.080, 10.000],
-  ["M9", 71.080, 14.000],
-  ["M9", 71.080, 18.000],
-  ["M9", 71.080, 22.000],
-  ["M9", 71.080, 26.000],
-  ["M9", 71.080, 50.000],
-  ["M9", 71.080, 54.000],
-  ["M9", 71.080, 58.000],
-  ["M9", 71.080, 62.000],
-  ["M9", 71.080, 66.000],
-  ["M9", 71.080, 90.000],
-  ["M9", 71.080, 94.000],
-  ["M9", 71.080, 98.000],
-  ["M9", 71.080, 102.000],
-  ["M9", 71.080, 106.000],
-  ["M9", 71.080, 130.000],
-  ["M9", 71.080, 134.000],
-  ["M9", 71.080, 138.000],
-  ["M9", 71.080, 142.000],
-  ["M9", 71.080, 146.000],
-  ["M9", 71.080, 170.000],
-  ["M9", 71.080, 174.000],
-  ["M9", 71.080, 178.000],
-  ["M9", 71.080, 182.000],
-  ["M9", 71.080, 186.000],
-  ["M9", 31.080, 10.000],
-  ["M9", 31.080, 14.000],
-  ["M9", 31.080, 18.000],
-  ["M9", 31.080, 22.000],
-  ["M9", 31.080, 26.000],
-  ["M9", 31.080, 50.000],
-  ["M9", 31.080, 54.000],
-  ["M9", 31.080, 58.000],
-  ["M9", 31.080, 62.000],
-  ["M9", 31.080, 66.000],
-  ["M9", 31.080, 90.000],
-  ["M9", 31.080, 94.000],
-  ["M9", 31.080, 98.000],
-  ["M9", 31.080, 102.000],
-  ["M9", 31.080, 106.000],
-  ["M9", 31.080, 130.000],
-  ["M9", 31.080, 134.000],
-  ["M9", 31.080, 138.000],
-  ["M9", 31.080, 142.000],
-  ["M9", 31.080, 146.000],
-  ["M9", 31.080, 170.000],
-  ["M9", 31.080, 174.000],
-  ["M9", 31.080, 178.000],
-  ["M9", 31.080, 182.000],
-  ["M9", 31.080, 186.000]
+  ["M9", 431.080, 11.080],
+  ["M9", 431.080, 15.080],
+  ["M9", 431.080, 19.080],
+  ["M9", 431.080, 23.080],
+  ["M9", 431.080, 27.080],
+  ["M9", 431.080, 51.080],
+  ["M9", 431.080, 55.080],
+  ["M9", 431.080, 59.080],
+  ["M9", 431.080, 63.080],
+  ["M9", 431.080, 67.080],
+  ["M9", 431.080, 91.080],
+  ["M9", 431.080, 95.080],
+  ["M9", 431.080, 99.080],
+  ["M9", 431.080, 103.080],
+  ["M9", 431.080, 107.080],
+  ["M9", 431.080, 131.080],
+  ["M9", 431.080, 135.080],
+  ["M9", 431.080, 139.080],
+  ["M9", 431.080, 143.080],
+  ["M9", 431.080, 147.080],
+  ["M9", 431.080, 171.080],
+  ["M9", 431.080, 175.080],
+  ["M9", 431.080, 179.080],
+  ["M9", 431.080, 183.080],
+  ["M9", 431.080, 187.080],
+  ["M9", 391.080, 11.080],
+  ["M9", 391.080, 15.080],
+  ["M9", 391.080, 19.080],
+  ["M9", 391.080, 23.080],
+  ["M9", 391.080, 27.080],
+  ["M9", 391.080, 51.080],
+  ["M9", 391.080, 55.080],
+  ["M9", 391.080, 59.080],
+  ["M9", 391.080, 63.080],
+  ["M9", 391.080, 67.080],
+  ["M9", 391.080, 91.080],
+  ["M9", 391.080, 95.080],
+  ["M9", 391.080, 99.080],
+  ["M9", 391.080, 103.080],
+  ["M9", 391.080, 107.080],
+  ["M9", 391.080, 131.080],
+  ["M9", 391.080, 135.080],
+  ["M9", 391.080, 139.080],
+  ["M9", 391.080, 143.080],
+  ["M9", 391.080, 147.080],
+  ["M9", 391.080, 171.080],
+  ["M9", 391.080, 175.080],
+  ["M9", 391.080, 179.080],
+  ["M9", 391.080, 183.080],
+  ["M9", 391.080, 187.080],
+  ["M9", 351.080, 11.080],
+  ["M9", 351.080, 15.080],
+  ["M9", 351.080, 19.080],
+  ["M9", 351.080, 23.080],
+  ["M9", 351.080, 27.080],
+  ["M9", 351.080, 51.080],
+  ["M9", 351.080, 55.080],
+  ["M9", 351.080, 59.080],
+  ["M9", 351.080, 63.080],
+  ["M9", 351.080, 67.080],
+  ["M9", 351.080, 91.080],
+  ["M9", 351.080, 95.080],
+  ["M9", 351.080, 99.080],
+  ["M9", 351.080, 103.080],
+  ["M9", 351.080, 107.080],
+  ["M9", 351.080, 131.080],
+  ["M9", 351.080, 135.080],
+  ["M9", 351.080, 139.080],
+  ["M9", 351.080, 143.080],
+  ["M9", 351.080, 147.080],
+  ["M9", 351.080, 171.080],
+  ["M9", 351.080, 175.080],
+  ["M9", 351.080, 179.080],
+  ["M9", 351.080, 183.080],
+  ["M9", 351.080, 187.080],
+  ["M9", 311.080, 11.080],
+  ["M9", 311.080, 15.080],
+  ["M9", 311.080, 19.080],
+  ["M9", 311.080, 23.080],
+  ["M9", 311.080, 27.080],
+  ["M9", 311.080, 51.080],
+  ["M9", 311.080, 55.080],
+  ["M9", 311.080, 59.080],
+  ["M9", 311.080, 63.080],
+  ["M9", 311.080, 67.080],
+  ["M9", 311.080, 91.080],
+  ["M9", 311.080, 95.080],
+  ["M9", 311.080, 99.080],
+  ["M9", 311.080, 103.080],
+  ["M9", 311.080, 107.080],
+  ["M9", 311.080, 131.080],
+  ["M9", 311.080, 135.080],
+  ["M9", 311.080, 139.080],
+  ["M9", 311.080, 143.080],
+  ["M9", 311.080, 147.080],
+  ["M9", 311.080, 171.080],
+  ["M9", 311.080, 175.080],
+  ["M9", 311.080, 179.080],
+  ["M9", 311.080, 183.080],
+  ["M9", 311.080, 187.080],
+  ["M9", 271.080, 11.080],
+  ["M9", 271.080, 15.080],
+  ["M9", 271.080, 19.080],
+  ["M9", 271.080, 23.080],
+  ["M9", 271.080, 27.080],
+  ["M9", 271.080, 51.080],
+  ["M9", 271.080, 55.080],
+  ["M9", 271.080, 59.080],
+  ["M9", 271.080, 63.080],
+  ["M9", 271.080, 67.080],
+  ["M9", 271.080, 91.080],
+  ["M9", 271.080, 95.080],
+  ["M9", 271.080, 99.080],
+  ["M9", 271.080, 103.080],
+  ["M9", 271.080, 107.080],
+  ["M9", 271.080, 131.080],
+  ["M9", 271.080, 135.080],
+  ["M9", 271.080, 139.080],
+  ["M9", 271.080, 143.080],
+  ["M9", 271.080, 147.080],
+  ["M9", 271.080, 171.080],
+  ["M9", 271.080, 175.080],
+  ["M9", 271.080, 179.080],
+  ["M9", 271.080, 183.080],
+  ["M9", 271.080, 187.080],
+  ["M9", 231.080, 11.080],
+  ["M9", 231.080, 15.080],
+  ["M9", 231.080, 19.080],
+  ["M9", 231.080, 23.080],
+  ["M9", 231.080, 27.080],
+  ["M9", 231.080, 51.080],
+  ["M9", 231.080, 55.080],
+  ["M9", 231.080, 59.080],
+  ["M9", 231.080, 63.080],
+  ["M9", 231.080, 67.080],
+  ["M9", 231.080, 91.080],
+  ["M9", 231.080, 95.080],
+  ["M9", 231.080, 99.080],
+  ["M9", 231.080, 103.080],
+  ["M9", 231.080, 107.080],
+  ["M9", 231.080, 131.080],
+  ["M9", 231.080, 135.080],
+  ["M9", 231.080, 139.080],
+  ["M9", 231.080, 143.080],
+  ["M9", 231.080, 147.080],
+  ["M9", 231.080, 171.080],
+  ["M9", 231.080, 175.080],
+  ["M9", 231.080, 179.080],
+  ["M9", 231.080, 183.080],
+  ["M9", 231.080, 187.080],
+  ["M9", 191.080, 11.080],
+  ["M9", 191.080, 15.080],
+  ["M9", 191.080, 19.080],
+  ["M9", 191.080, 23.080],
+  ["M9", 191.080, 27.080],
+  ["M9", 191.080, 51.080],
+  ["M9", 191.080, 55.080],
+  ["M9", 191.080, 59.080],
+  ["M9", 191.080, 63.080],
+  ["M9", 191.080, 67.080],
+  ["M9", 191.080, 91.080],
+  ["M9", 191.080, 95.080],
+  ["M9", 191.080, 99.080],
+  ["M9", 191.080, 103.080],
+  ["M9", 191.080, 107.080],
+  ["M9", 191.080, 131.080],
+  ["M9", 191.080, 135.080],
+  ["M9", 191.080, 139.080],
+  ["M9", 191.080, 143.080],
+  ["M9", 191.080, 147.080],
+  ["M9", 191.080, 171.080],
+  ["M9", 191.080, 175.080],
+  ["M9", 191.080, 179.080],
+  ["M9", 191.080, 183.080],
+  ["M9", 191.080, 187.080],
+  ["M9", 151.080, 11.080],
+  ["M9", 151.080, 15.080],
+  ["M9", 151.080, 19.080],
+  ["M9", 151.080, 23.080],
+  ["M9", 151.080, 27.080],
+  ["M9", 151.080, 51.080],
+  ["M9", 151.080, 55.080],
+  ["M9", 151.080, 59.080],
+  ["M9", 151.080, 63.080],
+  ["M9", 151.080, 67.080],
+  ["M9", 151.080, 91.080],
+  ["M9", 151.080, 95.080],
+  ["M9", 151.080, 99.080],
+  ["M9", 151.080, 103.080],
+  ["M9", 151.080, 107.080],
+  ["M9", 151.080, 131.080],
+  ["M9", 151.080, 135.080],
+  ["M9", 151.080, 139.080],
+  ["M9", 151.080, 143.080],
+  ["M9", 151.080, 147.080],
+  ["M9", 151.080, 171.080],
+  ["M9", 151.080, 175.080],
+  ["M9", 151.080, 179.080],
+  ["M9", 151.080, 183.080],
+  ["M9", 151.080, 187.080],
+  ["M9", 111.080, 11.080],
+  ["M9", 111.080, 15.080],
+  ["M9", 111.080, 19.080],
+  ["M9", 111.080, 23.080],
+  ["M9", 111.080, 27.080],
+  ["M9", 111.080, 51.080],
+  ["M9", 111.080, 55.080],
+  ["M9", 111.080, 59.080],
+  ["M9", 111.080, 63.080],
+  ["M9", 111.080, 67.080],
+  ["M9", 111.080, 91.080],
+  ["M9", 111.080, 95.080],
+  ["M9", 111.080, 99.080],
+  ["M9", 111.080, 103.080],
+  ["M9", 111.080, 107.080],
+  ["M9", 111.080, 131.080],
+  ["M9", 111.080, 135.080],
+  ["M9", 111.080, 139.080],
+  ["M9", 111.080, 143.080],
+  ["M9", 111.080, 147.080],
+  ["M9", 111.080, 171.080],
+  ["M9", 111.080, 175.080],
+  ["M9", 111.080, 179.080],
+  ["M9", 111.080, 183.080],
+  ["M9", 111.080, 187.080],
+  ["M9", 71.080, 11.080],
+  ["M9", 71.080, 15.080],
+  ["M9", 71.080, 19.080],
+  ["M9", 71.080, 23.080],
+  ["M9", 71.080, 27.080],
+  ["M9", 71.080, 51.080],
+  ["M9", 71.080, 55.080],
+  ["M9", 71.080, 59.080],
+  ["M9", 71.080, 63.080],
+  ["M9", 71.080, 67.080],
+  ["M9", 71.080, 91.080],
+  ["M9", 71.080, 95.080],
+  ["M9", 71.080, 99.080],
+  ["M9", 71.080, 103.080],
+  ["M9", 71.080, 107.080],
+  ["M9", 71.080, 131.080],
+  ["M9", 71.080, 135.080],
+  ["M9", 71.080, 139.080],
+  ["M9", 71.080, 143.080],
+  ["M9", 71.080, 147.080],
+  ["M9", 71.080, 171.080],
+  ["M9", 71.080, 175.080],
+  ["M9", 71.080, 179.080],
+  ["M9", 71.080, 183.080],
+  ["M9", 71.080, 187.080],
+  ["M9", 31.080, 11.080],
+  ["M9", 31.080, 15.080],
+  ["M9", 31.080, 19.080],
+  ["M9", 31.080, 23.080],
+  ["M9", 31.080, 27.080],
+  ["M9", 31.080, 51.080],
+  ["M9", 31.080, 55.080],
+  ["M9", 31.080, 59.080],
+  ["M9", 31.080, 63.080],
+  ["M9", 31.080, 67.080],
+  ["M9", 31.080, 91.080],
+  ["M9", 31.080, 95.080],
+  ["M9", 31.080, 99.080],
+  ["M9", 31.080, 103.080],
+  ["M9", 31.080, 107.080],
+  ["M9", 31.080, 131.080],
+  ["M9", 31.080, 135.080],
+  ["M9", 31.080, 139.080],
+  ["M9", 31.080, 143.080],
+  ["M9", 31.080, 147.080],
+  ["M9", 31.080, 171.080],
+  ["M9", 31.080, 175.080],
+  ["M9", 31.080, 179.080],
+  ["M9", 31.080, 183.080],
+  ["M9", 31.080, 187.080]
 ]
 sources.VSS = [
-  ["M9", 411.080, 30.000],
-  ["M9", 411.080, 34.000],
-  ["M9", 411.080, 38.000],
-  ["M9", 411.080, 42.000],
-  ["M9", 411.080, 46.000],
-  ["M9", 411.080, 70.000],
-  ["M9", 411.080, 74.000],
-  ["M9", 411.080, 78.000],
-  ["M9", 411.080, 82.000],
-  ["M9", 411.080, 86.000],
-  ["M9", 411.080, 110.000],
-  ["M9", 411.080, 114.000],
-  ["M9", 411.080, 118.000],
-  ["M9", 411.080, 122.000],
-  ["M9", 411.080, 126.000],
-  ["M9", 411.080, 150.000],
-  ["M9", 411.080, 154.000],
-  ["M9", 411.080, 158.000],
-  ["M9", 411.080, 162.000],
-  ["M9", 411.080, 166.000],
-  ["M9", 411.080, 190.000],
-  ["M9", 411.080, 194.000],
-  ["M9", 411.080, 198.000],
-  ["M9", 411.080, 202.000],
-  ["M9", 411.080, 206.000],
-  ["M9", 371.080, 30.000],
-  ["M9", 371.080, 34.000],
-  ["M9", 371.080, 38.000],
-  ["M9", 371.080, 42.000],
-  ["M9", 371.080, 46.000],
-  ["M9", 371.080, 70.000],
-  ["M9", 371.080, 74.000],
-  ["M9", 371.080, 78.000],
-  ["M9", 371.080, 82.000],
-  ["M9", 371.080, 86.000],
-  ["M9", 371.080, 110.000],
-  ["M9", 371.080, 114.000],
-  ["M9", 371.080, 118.000],
-  ["M9", 371.080, 122.000],
-  ["M9", 371.080, 126.000],
-  ["M9", 371.080, 150.000],
-  ["M9", 371.080, 154.000],
-  ["M9", 371.080, 158.000],
-  ["M9", 371.080, 162.000],
-  ["M9", 371.080, 166.000],
-  ["M9", 371.080, 190.000],
-  ["M9", 371.080, 194.000],
-  ["M9", 371.080, 198.000],
-  ["M9", 371.080, 202.000],
-  ["M9", 371.080, 206.000],
-  ["M9", 331.080, 30.000],
-  ["M9", 331.080, 34.000],
-  ["M9", 331.080, 38.000],
-  ["M9", 331.080, 42.000],
-  ["M9", 331.080, 46.000],
-  ["M9", 331.080, 70.000],
-  ["M9", 331.080, 74.000],
-  ["M9", 331.080, 78.000],
-  ["M9", 331.080, 82.000],
-  ["M9", 331.080, 86.000],
-  ["M9", 331.080, 110.000],
-  ["M9", 331.080, 114.000],
-  ["M9", 331.080, 118.000],
-  ["M9", 331.080, 122.000],
-  ["M9", 331.080, 126.000],
-  ["M9", 331.080, 150.000],
-  ["M9", 331.080, 154.000],
-  ["M9", 331.080, 158.000],
-  ["M9", 331.080, 162.000],
-  ["M9", 331.080, 166.000],
-  ["M9", 331.080, 190.000],
-  ["M9", 331.080, 194.000],
-  ["M9", 331.080, 198.000],
-  ["M9", 331.080, 202.000],
-  ["M9", 331.080, 206.000],
-  ["M9", 291.080, 30.000],
-  ["M9", 291.080, 34.000],
-  ["M9", 291.080, 38.000],
-  ["M9", 291.080, 42.000],
-  ["M9", 291.080, 46.000],
-  ["M9", 291.080, 70.000],
-  ["M9", 291.080, 74.000],
-  ["M9", 291.080, 78.000],
-  ["M9", 291.080, 82.000],
-  ["M9", 291.080, 86.000],
-  ["M9", 291.080, 110.000],
-  ["M9", 291.080, 114.000],
-  ["M9", 291.080, 118.000],
-  ["M9", 291.080, 122.000],
-  ["M9", 291.080, 126.000],
-  ["M9", 291.080, 150.000],
-  ["M9", 291.080, 154.000],
-  ["M9", 291.080, 158.000],
-  ["M9", 291.080, 162.000],
-  ["M9", 291.080, 166.000],
-  ["M9", 291.080, 190.000],
-  ["M9", 291.080, 194.000],
-  ["M9", 291.080, 198.000],
-  ["M9", 291.080, 202.000],
-  ["M9", 291.080, 206.000],
-  ["M9", 251.080, 30.000],
-  ["M9", 251.080, 34.000],
-  ["M9", 251.080, 38.000],
-  ["M9", 251.080, 42.000],
-  ["M9", 251.080, 46.000],
-  ["M9", 251.080, 70.000],
-  ["M9", 251.080, 74.000],
-  ["M9", 251.080, 78.000],
-  ["M9", 251.080, 82.000],
-  ["M9", 251.080, 86.000],
-  ["M9", 251.080, 110.000],
-  ["M9", 251.080, 114.000],
-  ["M9", 251.080, 118.000],
-  ["M9", 251.080, 122.000],
-  ["M9", 251.080, 126.000],
-  ["M9", 251.080, 150.000],
-  ["M9", 251.080, 154.000],
-  ["M9", 251.080, 158.000],
-  ["M9", 251.080, 162.000],
-  ["M9", 251.080, 166.000],
-  ["M9", 251.080, 190.000],
-  ["M9", 251.080, 194.000],
-  ["M9", 251.080, 198.000],
-  ["M9", 251.080, 202.000],
-  ["M9", 251.080, 206.000],
-  ["M9", 211.080, 30.000],
-  ["M9", 211.080, 34.000],
-  ["M9", 211.080, 38.000],
-  ["M9", 211.080, 42.000],
-  ["M9", 211.080, 46.000],
-  ["M9", 211.080, 70.000],
-  ["M9", 211.080, 74.000],
-  ["M9", 211.080, 78.000],
-  ["M9", 211.080, 82.000],
-  ["M9", 211.080, 86.000],
-  ["M9", 211.080, 110.000],
-  ["M9", 211.080, 114.000],
-  ["M9", 211.080, 118.000],
-  ["M9", 211.080, 122.000],
-  ["M9", 211.080, 126.000],
-  ["M9", 211.080, 150.000],
-  ["M9", 211.080, 154.000],
-  ["M9", 211.080, 158.000],
-  ["M9", 211.080, 162.000],
-  ["M9", 211.080, 166.000],
-  ["M9", 211.080, 190.000],
-  ["M9", 211.080, 194.000],
-  ["M9", 211.080, 198.000],
-  ["M9", 211.080, 202.000],
-  ["M9", 211.080, 206.000],
-  ["M9", 171.080, 30.000],
-  ["M9", 171.080, 34.000],
-  ["M9", 171.080, 38.000],
-  ["M9", 171.080, 42.000],
-  ["M9", 171.080, 46.000],
-  ["M9", 171.080, 70.000],
-  ["M9", 171.080, 74.000],
-  ["M9", 171.080, 78.000],
-  ["M9", 171.080, 82.000],
-  ["M9", 171.080, 86.000],
-  ["M9", 171.080, 110.000],
-  ["M9", 171.080, 114.000],
-  ["M9", 171.080, 118.000],
-  ["M9", 171.080, 122.000],
-  ["M9", 171.080, 126.000],
-  ["M9", 171.080, 150.000],
-  ["M9", 171.080, 154.000],
-  ["M9", 171.080, 158.000],
-  ["M9", 171.080, 162.000],
-  ["M9", 171.080, 166.000],
-  ["M9", 171.080, 190.000],
-  ["M9", 171.080, 194.000],
-  ["M9", 171.080, 198.000],
-  ["M9", 171.080, 202.000],
-  ["M9", 171.080, 206.000],
-  ["M9", 131.080, 30.000],
-  ["M9", 131.080, 34.000],
-  ["M9", 131.080, 38.000],
-  ["M9", 131.080, 42.000],
-  ["M9", 131.080, 46.000],
-  ["M9", 131.080, 70.000],
-  ["M9", 131.080, 74.000],
-  ["M9", 131.080, 78.000],
-  ["M9", 131.080, 82.000],
-  ["M9", 131.080, 86.000],
-  ["M9", 131.080, 110.000],
-  ["M9", 131.080, 114.000],
-  ["M9", 131.080, 118.000],
-  ["M9", 131.080, 122.000],
-  ["M9", 131.080, 126.000],
-  ["M9", 131.080, 150.000],
-  ["M9", 131.080, 154.000],
-  ["M9", 131.080, 158.000],
-  ["M9", 131.080, 162.000],
-  ["M9", 131.080, 166.000],
-  ["M9", 131.080, 190.000],
-  ["M9", 131.080, 194.000],
-  ["M9", 131.080, 198.000],
-  ["M9", 131.080, 202.000],
-  ["M9", 131.080, 206.000],
-  ["M9", 91.080, 30.000],
-  ["M9", 91.080, 34.000],
-  ["M9", 91.080, 38.000],
-  ["M9", 91.080, 42.000],
-  ["M9", 91.080, 46.000],
-  ["M9", 91.080, 70.000],
-  ["M9", 91.080, 74.000],
-  ["M9", 91.080, 78.000],
-  ["M9", 91.080, 82.000],
-  ["M9", 91.080, 86.000],
-  ["M9", 91.080, 110.000],
-  ["M9", 91.080, 114.000],
-  ["M9", 91.080, 118.000],
-  ["M9", 91.080, 122.000],
-  ["M9", 91.080, 126.000],
-  ["M9", 91.080, 150.000],
-  ["M9", 91.080, 154.000],
-  ["M9", 91.080, 158.000],
-  ["M9", 91.080, 162.000],
-  ["M9", 91.080, 166.000],
-  ["M9", 91.080, 190.000],
-  ["M9", 91.080, 194.000],
-  ["M9", 91.080, 198.000],
-  ["M9", 91.080, 202.000],
-  ["M9", 91.080, 206.000],
-  ["M9", 51.080, 30.000],
-  ["M9", 51.080, 34.000],
-  ["M9", 51.080, 38.000],
-  ["M9", 51.080, 42.000],
-  ["M9", 51.080, 46.000],
-  ["M9", 51.080, 70.000],
-  ["M9", 51.080, 74.000],
-  ["M9", 51.080, 78.000],
-  ["M9", 51.080, 82.000],
-  ["M9", 51.080, 86.000],
-  ["M9", 51.080, 110.000],
-  ["M9", 51.080, 114.000],
-  ["M9", 51.080, 118.000],
-  ["M9", 51.080, 122.000],
-  ["M9", 51.080, 126.000],
-  ["M9", 51.080, 150.000],
-  ["M9", 51.080, 154.000],
-  ["M9", 51.080, 158.000],
-  ["M9", 51.080, 162.000],
-  ["M9", 51.080, 166.000],
-  ["M9", 51.080, 190.000],
-  ["M9", 51.080, 194.000],
-  ["M9", 51.080, 198.000],
-  ["M9", 51.080, 202.000],
-  ["M9", 51.080, 206.000],
-  ["M9", 11.080, 30.000],
-  ["M9", 11.080, 34.000],
-  ["M9", 11.080, 38.000],
-  ["M9", 11.080, 42.000],
-  ["M9", 11.080, 46.000],
-  ["M9", 11.080, 70.000],
-  ["M9", 11.080, 74.000],
-  ["M9", 11.080, 78.000],
-  ["M9", 11.080, 82.000],
-  ["M9", 11.080, 86.000],
-  ["M9", 11.080, 110.000],
-  ["M9", 11.080, 114.000],
-  ["M9", 11.080, 118.000],
-  ["M9", 11.080, 122.000],
-  ["M9", 11.080, 126.000],
-  ["M9", 11.080, 150.000],
-  ["M9", 11.080, 154.000],
-  ["M9", 11.080, 158.000],
-  ["M9", 11.080, 162.000],
-  ["M9", 11.080, 166.000],
-  ["M9", 11.080, 190.000],
-  ["M9", 11.080, 194.000],
-  ["M9", 11.080, 198.000],
-  ["M9", 11.080, 202.000],
-  ["M9", 11.080, 206.000]
+  ["M9", 411.080, 31.080],
+  ["M9", 411.080, 35.080],
+  ["M9", 411.080, 39.080],
+  ["M9", 411.080, 43.080],
+  ["M9", 411.080, 47.080],
+  ["M9", 411.080, 71.080],
+  ["M9", 411.080, 75.080],
+  ["M9", 411.080, 79.080],
+  ["M9", 411.080, 83.080],
+  ["M9", 411.080, 87.080],
+  ["M9", 411.080, 111.080],
+  ["M9", 411.080, 115.080],
+  ["M9", 411.080, 119.080],
+  ["M9", 411.080, 123.080],
+  ["M9", 411.080, 127.080],
+  ["M9", 411.080, 151.080],
+  ["M9", 411.080, 155.080],
+  ["M9", 411.080, 159.080],
+  ["M9", 411.080, 163.080],
+  ["M9", 411.080, 167.080],
+  ["M9", 411.080, 191.080],
+  ["M9", 411.080, 195.080],
+  ["M9", 411.080, 199.080],
+  ["M9", 411.080, 203.080],
+  ["M9", 411.080, 207.080],
+  ["M9", 371.080, 31.080],
+  ["M9", 371.080, 35.080],
+  ["M9", 371.080, 39.080],
+  ["M9", 371.080, 43.080],
+  ["M9", 371.080, 47.080],
+  ["M9", 371.080, 71.080],
+  ["M9", 371.080, 75.080],
+  ["M9", 371.080, 79.080],
+  ["M9", 371.080, 83.080],
+  ["M9", 371.080, 87.080],
+  ["M9", 371.080, 111.080],
+  ["M9", 371.080, 115.080],
+  ["M9", 371.080, 119.080],
+  ["M9", 371.080, 123.080],
+  ["M9", 371.080, 127.080],
+  ["M9", 371.080, 151.080],
+  ["M9", 371.080, 155.080],
+  ["M9", 371.080, 159.080],
+  ["M9", 371.080, 163.080],
+  ["M9", 371.080, 167.080],
+  ["M9", 371.080, 191.080],
+  ["M9", 371.080, 195.080],
+  ["M9", 371.080, 199.080],
+  ["M9", 371.080, 203.080],
+  ["M9", 371.080, 207.080],
+  ["M9", 331.080, 31.080],
+  ["M9", 331.080, 35.080],
+  ["M9", 331.080, 39.080],
+  ["M9", 331.080, 43.080],
+  ["M9", 331.080, 47.080],
+  ["M9", 331.080, 71.080],
+  ["M9", 331.080, 75.080],
+  ["M9", 331.080, 79.080],
+  ["M9", 331.080, 83.080],
+  ["M9", 331.080, 87.080],
+  ["M9", 331.080, 111.080],
+  ["M9", 331.080, 115.080],
+  ["M9", 331.080, 119.080],
+  ["M9", 331.080, 123.080],
+  ["M9", 331.080, 127.080],
+  ["M9", 331.080, 151.080],
+  ["M9", 331.080, 155.080],
+  ["M9", 331.080, 159.080],
+  ["M9", 331.080, 163.080],
+  ["M9", 331.080, 167.080],
+  ["M9", 331.080, 191.080],
+  ["M9", 331.080, 195.080],
+  ["M9", 331.080, 199.080],
+  ["M9", 331.080, 203.080],
+  ["M9", 331.080, 207.080],
+  ["M9", 291.080, 31.080],
+  ["M9", 291.080, 35.080],
+  ["M9", 291.080, 39.080],
+  ["M9", 291.080, 43.080],
+  ["M9", 291.080, 47.080],
+  ["M9", 291.080, 71.080],
+  ["M9", 291.080, 75.080],
+  ["M9", 291.080, 79.080],
+  ["M9", 291.080, 83.080],
+  ["M9", 291.080, 87.080],
+  ["M9", 291.080, 111.080],
+  ["M9", 291.080, 115.080],
+  ["M9", 291.080, 119.080],
+  ["M9", 291.080, 123.080],
+  ["M9", 291.080, 127.080],
+  ["M9", 291.080, 151.080],
+  ["M9", 291.080, 155.080],
+  ["M9", 291.080, 159.080],
+  ["M9", 291.080, 163.080],
+  ["M9", 291.080, 167.080],
+  ["M9", 291.080, 191.080],
+  ["M9", 291.080, 195.080],
+  ["M9", 291.080, 199.080],
+  ["M9", 291.080, 203.080],
+  ["M9", 291.080, 207.080],
+  ["M9", 251.080, 31.080],
+  ["M9", 251.080, 35.080],
+  ["M9", 251.080, 39.080],
+  ["M9", 251.080, 43.080],
+  ["M9", 251.080, 47.080],
+  ["M9", 251.080, 71.080],
+  ["M9", 251.080, 75.080],
+  ["M9", 251.080, 79.080],
+  ["M9", 251.080, 83.080],
+  ["M9", 251.080, 87.080],
+  ["M9", 251.080, 111.080],
+  ["M9", 251.080, 115.080],
+  ["M9", 251.080, 119.080],
+  ["M9", 251.080, 123.080],
+  ["M9", 251.080, 127.080],
+  ["M9", 251.080, 151.080],
+  ["M9", 251.080, 155.080],
+  ["M9", 251.080, 159.080],
+  ["M9", 251.080, 163.080],
+  ["M9", 251.080, 167.080],
+  ["M9", 251.080, 191.080],
+  ["M9", 251.080, 195.080],
+  ["M9", 251.080, 199.080],
+  ["M9", 251.080, 203.080],
+  ["M9", 251.080, 207.080],
+  ["M9", 211.080, 31.080],
+  ["M9", 211.080, 35.080],
+  ["M9", 211.080, 39.080],
+  ["M9", 211.080, 43.080],
+  ["M9", 211.080, 47.080],
+  ["M9", 211.080, 71.080],
+  ["M9", 211.080, 75.080],
+  ["M9", 211.080, 79.080],
+  ["M9", 211.080, 83.080],
+  ["M9", 211.080, 87.080],
+  ["M9", 211.080, 111.080],
+  ["M9", 211.080, 115.080],
+  ["M9", 211.080, 119.080],
+  ["M9", 211.080, 123.080],
+  ["M9", 211.080, 127.080],
+  ["M9", 211.080, 151.080],
+  ["M9", 211.080, 155.080],
+  ["M9", 211.080, 159.080],
+  ["M9", 211.080, 163.080],
+  ["M9", 211.080, 167.080],
+  ["M9", 211.080, 191.080],
+  ["M9", 211.080, 195.080],
+  ["M9", 211.080, 199.080],
+  ["M9", 211.080, 203.080],
+  ["M9", 211.080, 207.080],
+  ["M9", 171.080, 31.080],
+  ["M9", 171.080, 35.080],
+  ["M9", 171.080, 39.080],
+  ["M9", 171.080, 43.080],
+  ["M9", 171.080, 47.080],
+  ["M9", 171.080, 71.080],
+  ["M9", 171.080, 75.080],
+  ["M9", 171.080, 79.080],
+  ["M9", 171.080, 83.080],
+  ["M9", 171.080, 87.080],
+  ["M9", 171.080, 111.080],
+  ["M9", 171.080, 115.080],
+  ["M9", 171.080, 119.080],
+  ["M9", 171.080, 123.080],
+  ["M9", 171.080, 127.080],
+  ["M9", 171.080, 151.080],
+  ["M9", 171.080, 155.080],
+  ["M9", 171.080, 159.080],
+  ["M9", 171.080, 163.080],
+  ["M9", 171.080, 167.080],
+  ["M9", 171.080, 191.080],
+  ["M9", 171.080, 195.080],
+  ["M9", 171.080, 199.080],
+  ["M9", 171.080, 203.080],
+  ["M9", 171.080, 207.080],
+  ["M9", 131.080, 31.080],
+  ["M9", 131.080, 35.080],
+  ["M9", 131.080, 39.080],
+  ["M9", 131.080, 43.080],
+  ["M9", 131.080, 47.080],
+  ["M9", 131.080, 71.080],
+  ["M9", 131.080, 75.080],
+  ["M9", 131.080, 79.080],
+  ["M9", 131.080, 83.080],
+  ["M9", 131.080, 87.080],
+  ["M9", 131.080, 111.080],
+  ["M9", 131.080, 115.080],
+  ["M9", 131.080, 119.080],
+  ["M9", 131.080, 123.080],
+  ["M9", 131.080, 127.080],
+  ["M9", 131.080, 151.080],
+  ["M9", 131.080, 155.080],
+  ["M9", 131.080, 159.080],
+  ["M9", 131.080, 163.080],
+  ["M9", 131.080, 167.080],
+  ["M9", 131.080, 191.080],
+  ["M9", 131.080, 195.080],
+  ["M9", 131.080, 199.080],
+  ["M9", 131.080, 203.080],
+  ["M9", 131.080, 207.080],
+  ["M9", 91.080, 31.080],
+  ["M9", 91.080, 35.080],
+  ["M9", 91.080, 39.080],
+  ["M9", 91.080, 43.080],
+  ["M9", 91.080, 47.080],
+  ["M9", 91.080, 71.080],
+  ["M9", 91.080, 75.080],
+  ["M9", 91.080, 79.080],
+  ["M9", 91.080, 83.080],
+  ["M9", 91.080, 87.080],
+  ["M9", 91.080, 111.080],
+  ["M9", 91.080, 115.080],
+  ["M9", 91.080, 119.080],
+  ["M9", 91.080, 123.080],
+  ["M9", 91.080, 127.080],
+  ["M9", 91.080, 151.080],
+  ["M9", 91.080, 155.080],
+  ["M9", 91.080, 159.080],
+  ["M9", 91.080, 163.080],
+  ["M9", 91.080, 167.080],
+  ["M9", 91.080, 191.080],
+  ["M9", 91.080, 195.080],
+  ["M9", 91.080, 199.080],
+  ["M9", 91.080, 203.080],
+  ["M9", 91.080, 207.080],
+  ["M9", 51.080, 31.080],
+  ["M9", 51.080, 35.080],
+  ["M9", 51.080, 39.080],
+  ["M9", 51.080, 43.080],
+  ["M9", 51.080, 47.080],
+  ["M9", 51.080, 71.080],
+  ["M9", 51.080, 75.080],
+  ["M9", 51.080, 79.080],
+  ["M9", 51.080, 83.080],
+  ["M9", 51.080, 87.080],
+  ["M9", 51.080, 111.080],
+  ["M9", 51.080, 115.080],
+  ["M9", 51.080, 119.080],
+  ["M9", 51.080, 123.080],
+  ["M9", 51.080, 127.080],
+  ["M9", 51.080, 151.080],
+  ["M9", 51.080, 155.080],
+  ["M9", 51.080, 159.080],
+  ["M9", 51.080, 163.080],
+  ["M9", 51.080, 167.080],
+  ["M9", 51.080, 191.080],
+  ["M9", 51.080, 195.080],
+  ["M9", 51.080, 199.080],
+  ["M9", 51.080, 203.080],
+  ["M9", 51.080, 207.080],
+  ["M9", 11.080, 31.080],
+  ["M9", 11.080, 35.080],
+  ["M9", 11.080, 39.080],
+  ["M9", 11.080, 43.080],
+  ["M9", 11.080, 47.080],
+  ["M9", 11.080, 71.080],
+  ["M9", 11.080, 75.080],
+  ["M9", 11.080, 79.080],
+  ["M9", 11.080, 83.080],
+  ["M9", 11.080, 87.080],
+  ["M9", 11.080, 111.080],
+  ["M9", 11.080, 115.080],
+  ["M9", 11.080, 119.080],
+  ["M9", 11.080, 123.080],
+  ["M9", 11.080, 127.080],
+  ["M9", 11.080, 151.080],
+  ["M9", 11.080, 155.080],
+  ["M9", 11.080, 159.080],
+  ["M9", 11.080, 163.080],
+  ["M9", 11.080, 167.080],
+  ["M9", 11.080, 191.080],
+  ["M9", 11.080, 195.080],
+  ["M9", 11.080, 199.080],
+  ["M9", 11.080, 203.080],
+  ["M9", 11.080, 207.080]
 ]
