@@ -67,7 +67,8 @@ def read_def(path):
         masters[name.replace("\\", "")] = master
     net_pins = []
     for body in components_split(nets.group(1)):
-        pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+        connections = re.split(r"\s\+\s", body)[0]
+        pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         net_pins.append([pin for pin in pins if pin[0] != "PIN"])
     return masters, net_pins
 

@@ -15,7 +15,8 @@ NETS 4 ;
 - a ( input1 Y ) ( _101_ A ) ;
 - b ( _101_ Y ) ( u_core.state_q$_DFF_P_ D ) ;
 - c ( u_core.state_q$_DFF_P_ QN ) ( hold1 A ) ( hold2 A ) ;
-- d ( hold1 Y ) ( u_core.next_q$_DFF_P_ SI ) ;
+- d ( hold1 Y ) ( u_core.next_q$_DFF_P_ SI ) + USE SIGNAL
+  + ROUTED M2 ( 3100 1100 ) ( 3900 * ) ;
 - e ( hold2 Y ) ( u_core.next_q$_DFF_P_ D ) ;
 END NETS
 END DESIGN
