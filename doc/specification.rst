@@ -472,6 +472,13 @@ assembly registers and APB registers) is placed behind a clock-gate wrapper
 ``scan_en``. A group that has reset values ORs its active reset into the gate enable,
 because otherwise its gated clock would not tick during reset.
 
+At the top, the clock tree balances the tiles' clock pins by the insertion delay of
+the tile's timing view, so that the tiles' port registers arrive with the top's own
+registers. The SRAMs' clock pins are taken off the tree while it is built and each is
+then given a buffer of its own on a leaf near it, sized and placed to arrive at the
+mean of the top's registers, so that an SRAM is clocked with the tile that reads and
+writes it (at most 30 ps apart).
+
 Resets
 ------
 
@@ -535,7 +542,9 @@ registers ``scan_in[2t]`` and ``scan_in[2t+1]`` on ``clk`` ahead of tile t, beca
 top's scan input budget and the tile's each take half the cycle, which leaves nothing
 for a wire from a top port straight into a tile. The RTL carries the scan ports with ``scan_out`` tied to
 0, and the flow swaps in scan flops and stitches the chains by location after the first
-global placement. No chain ends on the first stage of a synchronizer. The kit's scan
+global placement. Once the clock tree is built, each top chain is stitched again so that
+the flops on one leaf of the tree follow each other, which leaves clock skew, and hold
+buffers, only on the hops between leaves. No chain ends on the first stage of a synchronizer. The kit's scan
 flop has only an inverting output, so a chain inverts the shifted data once per
 flop unless the flow corrects it, and the scan shift simulation takes the chain's
 polarity from the stitched netlist.
@@ -576,10 +585,14 @@ The 24 SRAMs (8.36 x 33.6 µm, all signal pins on one 33.6 µm edge on M4, M1 to
 obstructed) stand in one row along the spine, six under each column of two tiles. They
 are placed in mirrored pairs (R0 and MY) whose pin edges face one shared channel of
 about 18 µm, which is wide enough for tap rows. In each column the pair of track buffers
-(for the tile above and the tile below) shares the channel that holds both feeder track
-stores, the calo buffers share the next, and the output buffers share the third, which
-holds the drain readers. Logic bands above and below the SRAM row hold the tile-side
-registers.
+(for the tile above and the tile below) shares one channel, the calo buffers the next,
+and the output buffers the third. The channels hold the SRAMs' wires and the buffers
+on them. Logic bands above and below the SRAM row hold the feeders, the readers, the
+drain and the APB block. The placer keeps each unit beside its widest bus: a feeder
+beside the stream bus it reads, and a reader beside the drain stage it writes beats
+into, so the SRAM buses of some columns cross the middle of the spine (run record
+*Global-route overflow of pfl_top*). The spine is sized for 45% logic density and
+is 73.44 µm high, which makes the die 438.912 x 218.160 µm.
 
 The element streams enter at the west edge and run east in the logic bands and on M6
 over the SRAMs, because M6 is the only horizontal signal layer that the SRAM
