@@ -82,7 +82,7 @@ bench-sizes:
 early-tile: $(TILE_PLACED)
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --early $(TILE_PLACED)
 
-early-top: $(TOP_PLACED)
+early-top: $(TOP_PLACED) $(MACRO_VIEWS)/fakeregfile_128x64.lib
 	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_CORES) --early $(TOP_PLACED)
 
 # Constraints on the synthesized netlists, where no layout is run
