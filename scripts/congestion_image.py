@@ -102,6 +102,7 @@ def main():
                 at = 3 * (row * width + column)
                 pixels[at:at + 3] = bytes(outline if outline and edge else color)
 
+    fill((x0, y0, x1, y1), WHITE, EDGE)
     for master, *box in macros:
         fill(box, MACRO if "fakeregfile" in master else BLOCK, EDGE)
     for capacity, usage, *box in sorted(entries, key=lambda entry: entry[1] > entry[0]):
