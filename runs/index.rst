@@ -328,3 +328,102 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 52,200
      - label_loop.rst
+   * - global route, feeders held in regions (overflow attempt 1)
+     - working tree after 0e2f210
+     - pfl_top
+     - global route
+     - -12.2
+     - -28.2
+     - +5.9
+     - 179
+     - n/a
+     - 81,697
+     - top_congestion.rst
+   * - global route, feed stage held, chains restitched (attempt 2)
+     - working tree after 0e2f210
+     - pfl_top
+     - global route
+     - +32.5
+     - 0
+     - +6.9
+     - 103
+     - n/a
+     - 74,350
+     - top_congestion.rst
+   * - global route, input registers, chains restitched (attempt 3)
+     - working tree after 0e2f210
+     - pfl_top
+     - global route
+     - +21.2
+     - 0
+     - +7.4
+     - 82
+     - n/a
+     - 76,964
+     - top_congestion.rst
+   * - global route, input registers, chains as placed
+     - working tree after 0e2f210
+     - pfl_top
+     - global route
+     - +9.7
+     - 0
+     - +6.1
+     - 58
+     - n/a
+     - 78,929
+     - top_congestion.rst
+   * - route, full global route after repair (run 4)
+     - a0b892d
+     - pfl_top
+     - detailed route
+     - +39.8
+     - 0
+     - +7.4
+     - 15
+     - 0
+     - 156,568
+     - top_congestion.rst
+   * - global route, drain stages held (attempt 5)
+     - working tree after a0b892d
+     - pfl_top
+     - global route
+     - +19.5
+     - 0
+     - +6.9
+     - 20
+     - n/a
+     - 75,404
+     - top_congestion.rst
+   * - clean make signoff, flow
+     - 6b86625
+     - pfl_tile
+     - detailed route
+     - +19.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 52,200
+     - cell_classes.rst
+   * - clean make signoff, flow
+     - 6b86625
+     - pfl_top
+     - detailed route
+     - +5.8
+     - 0
+     - +8.5
+     - 26
+     - 0
+     - 156,302
+     - top_congestion.rst
+   * - clean make signoff, whole sign-off, PASS
+     - 6b86625
+     - pfl_tile
+     - sign-off
+     - +26.8
+     - 0
+     - +8.5
+     - 0
+     - DRC pass
+     - 52,200
+     - clean_signoff.rst

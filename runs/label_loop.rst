@@ -181,3 +181,38 @@ simulation nor a whole sign-off was run on 76e649e.
 
 The loop is not the tile's worst path. The subtractor's carry to its residual
 register is, at +20.0 ps.
+
+Signed-off tile of the clean run
+--------------------------------
+
+The tile of the clean ``make signoff`` run of 6b86625 keeps the branches as
+they were at 913bcbd; its flow only routes every net again after the repairs
+at global route. ``make loops-tile`` on that layout (the same deterministic
+build, timed with the flow's extracted parasitics in ``6_final.spef``, one RC
+set for every corner, at SS with the 5% derates and 20 ps of setup
+uncertainty) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Path
+     - Slack
+     - Levels
+     - Cell delay
+     - Wire delay
+   * - labels to middle
+     - ``labels[5]`` to ``g_calo[3].middle_q[0]``
+     - +39.3 ps
+     - 10
+     - 552.9 ps
+     - 13.2 ps
+   * - middle to labels
+     - ``g_calo[5].middle_q[2]`` to ``labels[99]``
+     - +42.2 ps
+     - 10
+     - 556.8 ps
+     - 2.2 ps
+
+The worst half is +39.3 ps, and wires take 2% of it. The tile's whole
+sign-off in that run gave setup +26.8 ps and hold +8.5 ps.
