@@ -10,14 +10,11 @@ the views contain, where the pins and supplies are, how the block is clocked, re
 tested, and which figures are still estimates. The ports and registers are specified in
 *PFL Partition Interface*, and the design in *PFL Partition Specification*.
 
-Every figure below comes from one build, called the views build here: the layout of
-commit 913bcbd, built with ``make route-tile route-top THREADS=4``, followed by
-``make views`` at the commit that adds this guide and by the sign-off's clocks check
-alone on each level. The layout flow was not changed between the two commits. Each figure names the report it was read from, so you can renew it
-from a later build by running the same commands and reading the same files. The
-release build will come from a later commit, in which the top's input stage gains one
-register stage and the floorplan may change, so the figures here are those of the
-views build and not of the release.
+Every figure below comes from the clean ``make signoff`` run of 6b86625. That run
+built both levels from a clean checkout of commit 6b86625, wrote and read back the
+views, signed off each level whole and then ran the project's own checks, all as one
+command. Each figure names the report it was read from, so you can renew it from a
+later build by reading the same files.
 
 
 Views
@@ -95,8 +92,11 @@ These figures rest on views that are not the real ones:
   only.
 * The top's power and IR drop count each SRAM at the 3 mW that the specification gives,
   and each tile at the power of the top's workload, because neither view carries power
-  of its own at the top. The top sign-off on the layout of 01dbb84 read 122.0 mW, of
-  which 72.1 mW are the SRAMs and 32.1 mW the tiles, and a drop of 1.09%.
+  of its own at the top. The top's power and drop of the clean run are not given here,
+  because its whole sign-off had not written its report when these figures were read.
+  The last top sign-off, on the layout of 01dbb84, read 122.0 mW, of which 72.1 mW are
+  the SRAMs and 32.1 mW the tiles, and a drop of 1.09%. In the clean run the tile alone
+  reads 4.01 mW and a drop of 0.26% (``build/signoff/pfl_tile/report.json``).
 
 Read-back
 ---------
@@ -106,9 +106,9 @@ against the DIEAREA of ``build/LEVEL/6_final.def``. It links each LEF and Libert
 under a wrapper module in the router's timer, at each corner, and compares their pins.
 It links each netlist with the cell, SRAM and tile views of the corner, reads the SPEF
 and fails on any net with loads and no parasitics, and reads the SDC of each mode. The
-views build gave:
+clean ``make signoff`` run of 6b86625 gave:
 
-.. list-table:: Read-back of the views build (``build/handoff/check_views.log``)
+.. list-table:: Read-back of the clean make signoff run of 6b86625 (``build/handoff/check_views.log``)
    :header-rows: 1
 
    * - Figure
@@ -116,19 +116,19 @@ views build gave:
      - ``pfl_top``
    * - GDS top cell, bounding box (um)
      - ``pfl_tile``, 100.386 x 66.960
-     - ``pfl_top``, 438.912 x 216.000
+     - ``pfl_top``, 438.912 x 218.160
    * - Signal pins in the LEF and the Liberty
      - 340, 340
      - 667, 667
    * - Clock to output at SS / TT / FF (ps)
-     - 126.6 to 200.9 / 81.9 to 124.8 / 58.1 to 81.4
-     - 119.0 to 249.5 / 84.6 to 164.4 / 64.0 to 117.2
+     - 127.2 to 203.4 / 82.5 to 126.9 / 58.1 to 81.9
+     - 118.9 to 297.5 / 88.8 to 202.9 / 69.2 to 149.5
    * - Netlist instances, unlinked modules, nets without parasitics
      - 52,200, 0, 0
-     - 150,204, 0, 0
+     - 156,302, 0, 0
    * - Setup at SS / hold at FF under the func SDC (ps)
-     - +20.0 / +8.8
-     - +5.6 / +7.0
+     - +19.7 / +7.6
+     - +5.8 / +8.5
 
 The slack is that of the handed-off SDC in the router's timer, not the sign-off's. The
 check was seen to fail on a tile GDS whose top cell was renamed and on a SPEF with one
@@ -139,9 +139,9 @@ Pins
 ====
 
 The tables give each port group's edge, layers and span along the edge, from
-``scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL`` on the views build. Positions
-are in um from the lower-left corner of the block in R0, along x for the north and south
-edges and along y for the west and east edges.
+``scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL`` on the clean ``make signoff``
+run of 6b86625. Positions are in um from the lower-left corner of the block in R0, along
+x for the north and south edges and along y for the west and east edges.
 
 Tile
 ----
@@ -201,14 +201,14 @@ layers of their edge.
      - M4, M6
      - ``clk``, ``rst_n``, ``trk_*``
      - 141
-     - 94.608
-     - 108.048
+     - 95.760
+     - 109.200
    * - West
      - M4, M6
      - ``calo_*``
      - 139
-     - 108.060
-     - 121.308
+     - 109.212
+     - 122.460
    * - North
      - M5, M7
      - ``pclk``, ``presetn`` and the APB ports
@@ -219,8 +219,8 @@ layers of their edge.
      - M4, M6
      - ``cand_*``
      - 268
-     - 95.184
-     - 120.732
+     - 96.336
+     - 121.884
    * - South
      - M5, M7
      - ``scan_in[3:0]``, ``scan_out[3:0]``
@@ -247,8 +247,8 @@ layers of their edge.
      - 328.764
      - 329.360
 
-The west and east groups face the spine, which lies between y = 73.44 and 144.72 um
-(``build/pfl_top/logs/1_floorplan.log``).
+The west and east groups face the spine, which is 73.44 um high and lies between
+y = 73.44 and 146.88 um (``build/pfl_top/logs/1_floorplan.log``).
 The north group comes down the channel between tile columns 1 and 2, and each south
 group lies in the gap west of the tile column whose chains it carries.
 
@@ -297,11 +297,12 @@ in ``build/handoff/pfl_top/pfl_top.lef``, at its lower or left edge.
 
 You must feed the top from bumps on its M9 straps. The sign-off's drop analysis uses
 110 bumps at a pitch of 40 um with 16 um pads (``build/pfl_top/logs/2_pdn.log``): VDD on
-the straps centred at x = 31.08 + 40k um in rows at y = 18, 58, 98, 138 and 178 um, and
-VSS on the straps centred at x = 11.08 + 40k um in the rows halfway between. The feed
-points are listed in ``signoff/pfl_top.bumps.toml``, which is rebuilt from the power grid
-stage and equals the views build's ``build/pfl_top/bumps.toml``. The pitch must stay at
-40 um or less, which the specification derives from the top's 2.5% share of the drop.
+the straps centred at x = 31.08 + 40k um in rows at y = 19.08, 59.08, 99.08, 139.08 and
+179.08 um, and VSS on the straps centred at x = 11.08 + 40k um in the rows halfway
+between. The feed points are listed in ``signoff/pfl_top.bumps.toml``, which is rebuilt
+from the power grid stage and equals the clean run's ``build/pfl_top/bumps.toml``. The
+pitch must stay at 40 um or less, which the specification derives from the top's 2.5%
+share of the drop.
 
 Note that the top's LEF gives as ``VDD`` and ``VSS`` pin shapes only the ends of the
 straps at the die edge (M7 and M9 on the north and south edges, M8 on the west and east
@@ -318,7 +319,7 @@ The tile's routing uses M1 to M6, so the top crosses the tiles on M7 alone.
 
 The top's LEF lists every shape of its layout on M1 to M9 as an obstruction, and also
 the cells' threshold implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP), which the
-router can ignore. No shapes are merged, so the file is 73,665 lines. Treat the top as
+router can ignore. No shapes are merged, so the file is 72,883 lines. Treat the top as
 closed on M1 to M9 except at its pins. Its signals use M2 to M7, and M8 and M9 carry
 only the supply mesh.
 
@@ -327,16 +328,21 @@ Clocks
 ======
 
 ``clk`` (680 ps) enters on the west edge and ``pclk`` (10 ns) on the north edge. Each
-drives its own tree, built from the port. The SRAM clock pins are hung on the nearest
-leaf of the register tree. The tile's tree starts at its own ``clk`` pin, and the top
-balances the tile pins by the insertion delay of the tile's view.
+drives its own tree, built from the port. The tile's tree starts at its own ``clk`` pin,
+and the top balances the tile pins by the insertion delay of the tile's view. The SRAM
+clock pins are taken off the tree while it is built. Each SRAM then gets a buffer of its
+own on a leaf near it, sized and placed to arrive at the mean arrival of the top's
+registers, so that it is clocked with the tile that reads and writes it (*PFL Partition
+Specification*, section "Clocks"). With the estimated wires of the clock tree stage, the
+24 SRAMs of the clean run arrive between 7.5 ps before and 8.1 ps after that mean
+(``build/pfl_top/reports/4_cts.macro_clocks.txt``).
 
 The insertion delay that the port budgets count from is the mean clock arrival at the
-level's own registers. The sign-off's clocks check, run alone on the views build
-(``signoff run signoff/LEVEL.toml --only clocks --out build/signoff_clocks/LEVEL``),
-gives it in ``build/signoff_clocks/LEVEL/report.json``:
+level's own registers. The whole sign-off of each level in the clean run gives it in
+``build/signoff/LEVEL/report.json``. The top's whole sign-off had not written its report
+when these figures were read, so its rows are still open:
 
-.. list-table:: Clock arrival and skew of the views build (sign-off clocks check)
+.. list-table:: Clock arrival and skew of the clean make signoff run of 6b86625 (sign-off)
    :header-rows: 1
 
    * - Level
@@ -347,29 +353,29 @@ gives it in ``build/signoff_clocks/LEVEL/report.json``:
      - Clock slew (ps)
    * - ``pfl_tile``
      - ``clk``
-     - 146.9 / 111.0 / 91.7
-     - 14.7
-     - 7.5
+     - 147.1 / 111.2 / 92.0
+     - 14.1
+     - 6.6
      - 28.1
    * - ``pfl_top``
      - ``clk``
-     - 315.7 / 250.6 / 216.6
-     - 25.8 (both clocks)
-     - 12.2 (both clocks)
-     - 31.5 (both clocks)
+     - not read
+     - not read
+     - not read
+     - not read
    * - ``pfl_top``
      - ``pclk``
-     - 186.4 / 140.8 / 116.4
+     - not read
      -
      -
      -
 
 The skew at the ports is the largest distance of a port register's arrival from the
-mean. The flow's own report of the views build (``build/LEVEL/reports/6_final.skew.txt``)
-gives the spread of the rising edge from the port. In the tile it is 127.9 to 169.6 ps
-at SS and 78.1 to 106.2 ps at FF, and for ``pclk`` at the top 167.4 to 199.8 ps and 103.3
-to 127.1 ps. The top's ``clk`` reaches the tile clock pins from 149.5 ps at SS, ahead of
-its own registers, because the tile's insertion delay follows behind the pin.
+mean. The flow's own report (``build/LEVEL/reports/6_final.skew.txt``) gives the spread
+of the rising edge from the port. In the tile it is 128.5 to 169.8 ps at SS and 79.1 to
+106.4 ps at FF, and for ``pclk`` at the top 162.5 to 194.5 ps and 102.9 to 122.6 ps. The
+top's ``clk`` reaches the tile clock pins from 147.3 ps at SS, ahead of its own
+registers, because the tile's insertion delay follows behind the pin.
 
 The timing views hold the insertion delay in their clock-to-output and setup arcs, so
 you time the block from its clock pin with an ideal clock there.
@@ -456,11 +462,12 @@ of ``presetn`` through its own synchronizer, so it never acts on APB flops that 
 been reset. Once both domains are out of reset, the APB block applies the reset
 configuration by itself, and STATUS then shows generation 1 with the reset flag clear.
 An APPLY written before then fails with ``pslverr``, because the automatic apply is
-busy. Stream beats are taken from the fourth ``clk`` edge after ``rst_n`` rises, and the
-APB domain leaves its reset at the third ``pclk`` edge after ``presetn`` rises. These
-rules are those of *PFL Partition Specification*, section "Resets". The tiles take the
-core reset from the top, already synchronized, through two pipeline stages, so you never
-drive a tile's reset yourself.
+busy. A beat at the stream pins is always taken from the third ``clk`` edge after
+``rst_n`` rises, and the APB domain leaves its reset at the third ``pclk`` edge after
+``presetn`` rises (*PFL Partition Interface*, sections "Framing rules" and "APB port").
+The other rules are those of *PFL Partition Specification*, section "Resets". The tiles
+take the core reset from the top, already synchronized, through two pipeline stages, so
+you never drive a tile's reset yourself.
 
 In ``shift`` (``test_mode`` high) both synchronized resets come straight from their pins,
 which the tester holds steady while it shifts.
@@ -473,8 +480,10 @@ The top has 17 chains, 16 on ``clk`` and one on ``pclk``. Chains 2t and 2t+1 sta
 scan entry register in the top, pass through two of tile t's four chains and end with a
 segment of the top's own flops, so that a flop drives each ``scan_out``. Chain 16 holds
 the ``pclk`` flops. The kit's scan flop has only an inverting output, so each flop
-inverts the data shifted through it. The counts come from
-``build/LEVEL/reports/scan_chains.txt`` of the views build.
+inverts the data shifted through it. Once the clock tree is built, the flow stitches
+each top segment again so that the flops on one leaf of the tree follow each other. The
+counts come from ``build/LEVEL/reports/scan_chains.txt`` of the clean ``make signoff`` run
+of 6b86625.
 
 .. list-table:: Scan chains of ``pfl_top``
    :header-rows: 1
@@ -485,16 +494,16 @@ inverts the data shifted through it. The counts come from
      - Flops
    * - 2t (t = 0 to 7)
      - ``clk``
-     - entry register, tile t chains 0 and 1 (1,385 each), top segment of 1,175
-     - 3,946
-   * - 2t+1, except 7 and 15
+     - entry register, tile t chains 0 and 1 (1,385 each), top segment of 1,192
+     - 3,963
+   * - 2t+1, except 3, 7, 11 and 15
      - ``clk``
-     - entry register, tile t chains 2 and 3 (1,385 and 1,386), top segment of 1,175
-     - 3,947
-   * - 7, 15
+     - entry register, tile t chains 2 and 3 (1,385 and 1,386), top segment of 1,192
+     - 3,964
+   * - 3, 7, 11, 15
      - ``clk``
-     - as above, top segment of 1,176
-     - 3,948
+     - as above, top segment of 1,193
+     - 3,965
    * - 16
      - ``pclk``
      - APB domain
@@ -507,9 +516,9 @@ edge (see `Pins`_). Inside the tile, chain k runs from the tile's ``scan_in[k]``
 You shift at 100 MHz (10 ns) on both clocks, with ``scan_en`` and ``test_mode`` high.
 Both are buffered straight to every scan flop and clock gate, without a register. The
 constraints of both modes hold them constant by case analysis, so no timing path from
-them is checked. At SS, ``scan_en`` reaches the farthest pin of the top 1,206.8 ps after
-its port, and the farthest pin inside a tile 694.1 ps after the tile's own pin, so the
-whole tree settles within 1.9 ns. ``test_mode`` reaches its farthest pin after 906.3 ps,
+them is checked. At SS, ``scan_en`` reaches the farthest pin of the top 961.3 ps after
+its port, and the farthest pin inside a tile 696.2 ps after the tile's own pin, so the
+whole tree settles within 1.7 ns. ``test_mode`` reaches its farthest pin after 968.8 ps,
 and nothing inside the tile (``build/handoff/check_views.log``). You must therefore set
 both at least one shift period before the first clock edge that uses them.
 
@@ -517,12 +526,17 @@ both at least one shift period before the first clock edge that uses them.
 Open items
 ==========
 
-* ``signoff/pending``: the top's global routing leaves 64 gcell edges over capacity by
-  one to three tracks, where the middle channel meets the spine. The views build has
-  the same 64 (``build/pfl_top/reports/5_1_grt.congestion.rpt``). Detailed routing is
-  clean.
+* ``signoff/pending``: the top's global route, done again in full after repair, leaves 26
+  gcell edges over capacity, 24 of them by one track and two by two tracks
+  (``build/pfl_top/reports/5_1_grt.congestion.rpt``). They lie in the logic bands beside
+  the SRAM row, where buses cross the middle of the spine. The build of 913bcbd had 64,
+  by one to three tracks. Detailed routing of the clean run has no violation and no
+  unrouted net (``build/pfl_top/reports/5_2_route.route.txt``). The cause and the changes
+  tried are in *Global-route overflow of pfl_top*.
 * The top's LEF gives its supply pins only as strap ends at the die edge, and lists
   every shape as an obstruction (see `Power`_ and `Blockages`_).
 * The SRAM's layout, power and corner timing are missing (see `Estimates`_).
-* ``make signoff`` has not been run as one command. The views build ran the layout flow,
-  ``make views`` and the sign-off's clocks check only.
+* The tile's whole sign-off in the clean run passed (``build/signoff/pfl_tile/report.json``).
+  The top's whole sign-off and the project's own checks that follow it (scan shift, flat
+  timing, targets) had not finished when these figures were read, so the top's clock
+  arrival, skew, power and drop above are still open.
