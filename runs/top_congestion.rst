@@ -112,7 +112,7 @@ Result
 ------
 
 The clean ``make signoff`` run (6b86625) leaves 26 gcell edges over capacity,
-each by one track, against 64 by one to three tracks before. Run 4 left 15,
+24 by one track and 2 by two, against 64 by one to three tracks before. Run 4 left 15,
 but its SRAMs were clocked up to 33.6 ps from their tiles' port registers, over
 the 30 ps target, and the SRAM clock change that fixed that (0b359a7) moved
 the routes again. The item stays in ``signoff/pending``. Detailed routing of
