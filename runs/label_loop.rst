@@ -187,10 +187,10 @@ Signed-off tile of the clean run
 
 The tile of the clean ``make signoff`` run of 6b86625 keeps the branches as
 they were at 913bcbd; its flow only routes every net again after the repairs
-at global route. ``make loops-tile`` on that layout (the same deterministic
-build, timed with the flow's extracted parasitics in ``6_final.spef``, one RC
-set for every corner, at SS with the 5% derates and 20 ps of setup
-uncertainty) gives:
+at global route. ``make loops-tile``, which ``make signoff`` runs after the
+sign-off, times it with the flow's extracted parasitics in ``6_final.spef``
+(one RC set for every corner), at SS with the 5% derates and 20 ps of setup
+uncertainty:
 
 .. list-table::
    :header-rows: 1
