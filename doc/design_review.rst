@@ -12,16 +12,17 @@ Specification* and *PFL Partition Interface*, and no target was relaxed for any 
 
 The tile testbench and the top testbench are named by their runs (``+test=NAME``).
 The status gives the outcome of the last run of each test on the design as committed.
-The bench runs passed in the CI run of commit 31c16a5, the scan shift passed on the
-routed netlists of 01dbb84, and the four-state reset check on the RTL of c5a5a14. R7 passed in the top's second
-sign-off run (1.08% at the top, 0.264% in the tile; run record *Whole sign-off of
-pfl_top*). R8 is open because the top's global route still overflows on 64 gcell edges,
-although the floorplan check, the early sign-off and detailed routing pass. R11 rests on
-the placed counts in the run record *Trial placement and the choice of NUM_TRACKS*.
-F1 is open until the layout is rebuilt from commit 9174bdc and its timing is signed off.
-Synthesis of that commit leaves no logic between any stream pin and its register, and
-the top bench and the equivalence proof of the synthesized top pass on it (run record
-*Input registers at the stream pins*).
+The bench runs, the coverage and the mutants passed in the whole sign-off runs of both
+levels in the clean ``make signoff`` run of commit 6b86625, which also ran the scan shift
+on its routed netlists and the four-state reset check on its RTL. R7 passed there (IR
+drop 1.20% at the top, 0.264% in the tile; run record *Clean make signoff run*). R8 is
+open because the top's global route still overflows on 26 gcell edges, 24 by one track and 2 by two, in
+that run (64 by one to three tracks before; run record *Global-route overflow of
+pfl_top*), although the floorplan check, the early sign-off and detailed routing pass.
+R11 rests on the placed counts in the run record *Trial placement and the choice of
+NUM_TRACKS*. F1 passed in the top's whole sign-off of the clean run, whose slack check
+passed with the stream pins landing straight in registers (run records *Input
+registers at the stream pins* and *Clean make signoff run*).
 
 ===  ========================================  ========  ====================================  ==============================  =======
 ID   Failing case                              Severity  Fix, or reason for none               Covered by                      Status
@@ -109,9 +110,9 @@ S5   A parity error found late in a record     serious   cand_error is held from
      header and earlier beats have left                  every beat when the header has error
      clean, and a consumer that samples                  flags. The consumer judges at
      cand_error at cand_last misses it.                  cand_last.
-F1   The top's worst functional path in its    minor     Every stream pin goes straight into   signoff run --only slack on     open
-     sign-off runs on the layout of 01dbb84              a register, the payload behind a      the layout rebuilt from
-     runs from trk_data through 7 levels of              clock gate enabled by the valid pin.  9174bdc; synthesis of 9174bdc
+F1   The top's worst functional path in its    minor     Every stream pin goes straight into   top sign-off slack, clean run   passed
+     sign-off runs on the layout of 01dbb84              a register, the payload behind a      of 6b86625; synthesis of
+     runs from trk_data through 7 levels of              clock gate enabled by the valid pin.  9174bdc
      the chunk parity trees into                         The chunk parity is computed from
      u_input.trk_chunk_parity_q, at +7.0 ps              the registered words a cycle later
      against the 270 ps input budget (run                (9174bdc).

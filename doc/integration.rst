@@ -92,11 +92,9 @@ These figures rest on views that are not the real ones:
   only.
 * The top's power and IR drop count each SRAM at the 3 mW that the specification gives,
   and each tile at the power of the top's workload, because neither view carries power
-  of its own at the top. The top's power and drop of the clean run are not given here,
-  because its whole sign-off had not written its report when these figures were read.
-  The last top sign-off, on the layout of 01dbb84, read 122.0 mW, of which 72.1 mW are
-  the SRAMs and 32.1 mW the tiles, and a drop of 1.09%. In the clean run the tile alone
-  reads 4.01 mW and a drop of 0.26% (``build/signoff/pfl_tile/report.json``).
+  of its own at the top. In the clean run the top reads 122.5 mW, of which 104.2 mW are
+  the SRAMs and tiles (72.0 and 32.2 mW), and a static drop of 1.20% (8.37 mV), and the
+  tile alone reads 4.01 mW and a drop of 0.26% (``build/signoff/LEVEL/report.json``).
 
 Read-back
 ---------
@@ -339,8 +337,7 @@ Specification*, section "Clocks"). With the estimated wires of the clock tree st
 
 The insertion delay that the port budgets count from is the mean clock arrival at the
 level's own registers. The whole sign-off of each level in the clean run gives it in
-``build/signoff/LEVEL/report.json``. The top's whole sign-off had not written its report
-when these figures were read, so its rows are still open:
+``build/signoff/LEVEL/report.json``:
 
 .. list-table:: Clock arrival and skew of the clean make signoff run of 6b86625 (sign-off)
    :header-rows: 1
@@ -359,13 +356,13 @@ when these figures were read, so its rows are still open:
      - 28.1
    * - ``pfl_top``
      - ``clk``
-     - not read
-     - not read
-     - not read
-     - not read
+     - 314.7 / 249.1 / 214.7
+     - 29.6 (both clocks)
+     - 8.4 (both clocks)
+     - 26.3 (both clocks)
    * - ``pfl_top``
      - ``pclk``
-     - not read
+     - 179.1 / 136.5 / 113.8
      -
      -
      -
@@ -536,7 +533,7 @@ Open items
 * The top's LEF gives its supply pins only as strap ends at the die edge, and lists
   every shape as an obstruction (see `Power`_ and `Blockages`_).
 * The SRAM's layout, power and corner timing are missing (see `Estimates`_).
-* The tile's whole sign-off in the clean run passed (``build/signoff/pfl_tile/report.json``).
-  The top's whole sign-off and the project's own checks that follow it (scan shift, flat
-  timing, targets) had not finished when these figures were read, so the top's clock
-  arrival, skew, power and drop above are still open.
+* Both levels' whole sign-offs in the clean run gave SIGNOFF PASS, and the project's own
+  checks that follow them (equivalence, scan shift, four-state reset, flat timing,
+  targets) passed (run record *Clean make signoff run*). The top's ``signoff run
+  --release`` has not been run.

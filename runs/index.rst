@@ -427,3 +427,36 @@ Each run that decided something has its record, named in the last column.
      - DRC pass
      - 52,200
      - clean_signoff.rst
+   * - clean make signoff, whole sign-off, PASS
+     - 6b86625
+     - pfl_top
+     - sign-off
+     - +8.9
+     - 0
+     - +8.1
+     - 26
+     - DRC pass
+     - 156,302
+     - clean_signoff.rst
+   * - release 1.0: the layout of the clean make signoff run
+     - 6b86625
+     - both
+     - release
+     - see above
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean_signoff.rst
+   * - release run of the tile, --release, PASS
+     - 6b86625
+     - pfl_tile
+     - sign-off
+     - +26.8
+     - 0
+     - +8.5
+     - 0
+     - DRC pass
+     - 52,200
+     - clean_signoff.rst

@@ -6,24 +6,24 @@ pfl_tile,core_area_um2,6365.04
 pfl_tile,die_area_um2,6721.85
 pfl_tile,excepted_endpoints,0
 pfl_tile,exceptions,4
-pfl_tile,hold_slack_ns,0.008944
+pfl_tile,hold_slack_ns,0.008543
 pfl_tile,period_ns,0.68
-pfl_tile,power_mw,4.00936
-pfl_tile,setup_slack_ns,0.027305
+pfl_tile,power_mw,4.01044
+pfl_tile,setup_slack_ns,0.026769
 pfl_tile,synth_cells,27938
 pfl_tile,timed_endpoints,22308
-pfl_tile,wire_length_um,151056
+pfl_tile,wire_length_um,150985
 pfl_top,bench_event_cycles,578
-pfl_top,cell_area_um2,11471
-pfl_top,core_area_um2,31131.7
-pfl_top,die_area_um2,94805
+pfl_top,cell_area_um2,11689.7
+pfl_top,core_area_um2,32075.1
+pfl_top,die_area_um2,95753
 pfl_top,excepted_endpoints,457
 pfl_top,exceptions,13
-pfl_top,hold_slack_ns,0.007556
+pfl_top,hold_slack_ns,0.008058
 pfl_top,max_delays_ns,10.68
 pfl_top,period_ns,0.68
-pfl_top,power_mw,122.01
-pfl_top,setup_slack_ns,0.007026
-pfl_top,synth_cells,36800
-pfl_top,timed_endpoints,84692
-pfl_top,wire_length_um,695660
+pfl_top,power_mw,122.461
+pfl_top,setup_slack_ns,0.00892
+pfl_top,synth_cells,37345
+pfl_top,timed_endpoints,85792
+pfl_top,wire_length_um,756683

@@ -8,52 +8,56 @@ clusters and write a record of charged and neutral candidates, links and block l
 (`pfl_top`) holds the feeders, the 24 SRAM macros, the drain that sends the records on a 256-bit candidate
 stream, and an APB3 register block on its own clock. `NUM_TRACKS` is 14.
 
-![pfl_top after routing: four tiles above the SRAM spine and four mirrored below](runs/images/pfl_top_route.png)
+![pfl_top after routing in the clean run (scripts/layout_image.tcl at 1,200 pixels): four tiles above the SRAM spine and four mirrored below](runs/images/pfl_top_route.png)
 
-**Sign-off status.** Both levels give SIGNOFF PASS in whole sign-off runs on the layout built from commit
-01dbb84 (configuration of 27472c7), the tile first and then the top with the tile's judged GDS, and the
-project's own checks pass on that build (`runs/top_whole_signoff.rst`). One item stays open in
-`signoff/pending`: the top's global-route overflow. The RTL was frozen at commit c5a5a14 and changed once
-after that, at 9174bdc (see Status), so the layout is to be rebuilt.
+**Sign-off status.** Both levels give SIGNOFF PASS in the clean `make signoff` run of commit 6b86625, made
+from a fresh clone with an empty `build/`: the tile's whole sign-off and then the top's, each with
+`--record`, and the project's own checks (equivalence, scan shift, four-state reset, flat timing, targets)
+pass in the same run (`runs/clean_signoff.rst`). The partition is signed off at the specification's targets.
+One item of the specification's beyond-closure work stays open in `signoff/pending`: zero global-routing
+overflow at the top, which ends at 26 gcell edges (24 by one track, 2 by two) after the attempts in
+`runs/top_congestion.rst`. The tile has none.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the
 design review table is `doc/design_review.rst`, and the chip integrator's guide to the hand-off views is
-`doc/integration.rst`. The runs table and run records are in `runs/`.
+`doc/integration.rst`. The runs table and run records are in `runs/`, the sign-off figures of the last
+recorded runs in `runs/signoff.csv`.
 
 ## Targets and measured results
 
-Run names point to `runs/index.rst`. "Tile sign-off" and "top sign-off" are the whole runs with
-`--record` on the layout of 01dbb84 (configuration of 27472c7); "top sign-off 1" is the first whole top run,
-on the layout of 7faebd0. "CI run" is `.ci/run` from a clean clone with an empty HOME; the ones of 31c16a5
-and 12141ed passed in 30 minutes each.
+"Clean run" is the one `make signoff` from a clean checkout of commit 6b86625 with an empty `build/`
+(`runs/clean_signoff.rst`): the whole flow of both levels, the hand-off views, the whole sign-off of the
+tile and then of the top with `--record`, and the project's own checks. Every figure below comes from it
+unless the last column names another run.
 
-| Target | Limit | pfl_tile | pfl_top | Run, commit |
+| Target | Limit | pfl_tile | pfl_top | Run |
 |---|---|---|---|---|
-| Setup at SS, 680 ps, func (sign-off) | >= 0 | +27.3 ps | +7.0 ps | tile sign-off, top sign-off |
-| Hold at FF (sign-off) | >= 0 | +8.9 ps | +7.6 ps | as above |
-| Setup in shift at SS, 10 ns (sign-off) | >= 0 | +4.75 ns | +0.37 ns | as above |
-| Clock skew, port skew, clock-pin slew (sign-off) | 5% or 30 ps at ports, 60 ps slew | 14.7 ps, 7.5 ps, 28.1 ps | 25.8 ps, 12.2 ps, 31.5 ps | as above |
-| Setup at SS / hold at FF after routing (flow) | >= 0 | +20.0 / +8.8 ps | +3.9 / +7.0 ps | route, 01dbb84 |
-| Flat timing across the levels, func SS / FF | >= 0 | | setup +20.1 ps between registers (+7.2 with ports), hold +7.0 ps | flat timing, 01dbb84 |
-| Router markers, unrouted nets | 0 | 0, 0 | 0, 0 | route, 01dbb84 |
-| Global-route overflow | 0 | 0 | 64 edges (open) | target check, fb81f99 on the build of 01dbb84 |
-| Region interval | <= 64 cycles | 56 | | tile bench workload, CI run 31c16a5 |
-| Region latency | <= 88 cycles | 83 | | tile bench workload, CI run 31c16a5 |
-| Event cycles at one region every 8 cycles | <= 661 | | 578 | top sign-off; top bench on 0fe8694 |
-| Cells after routing, without taps and fill | about 310,000 in all | 31,089 | 69,074 own; 317,786 with 8 tiles | top sign-off; target check, 01dbb84 |
-| Tile outline | 3:2 at 64% start | 100.4 x 67.0 um (1.499), 74.9% after routing | | route, 01dbb84 |
-| Channels between tiles | <= 10 um | | 9.07 um | floorplan check, CI run 31c16a5 |
-| SLVT share of cells | <= 28% | 10.4% | 10.4% | target check, 01dbb84 |
-| Skew, tile port register to its SRAM clock pin | <= 30 ps | | 23.4 ps at SS, 17.0 ps at FF | target check, 01dbb84 |
-| Scan chains shifted | every chain | 4 of 4 | 17 of 17 | scan shift, 01dbb84 |
-| Equivalence of the routed netlist with the RTL | proved | proved | proved | equivalence, CI run 31c16a5 |
-| Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 28 / 20 | tile sign-off; top mutant run of 0f2b470 (`runs/mutants.rst`) |
-| Line and branch coverage | >= 90% | 100% / 100% | 99.8% / 97.8% | tile sign-off, top sign-off |
-| Static IR drop | <= 0.5% tile, 2.5% top | 0.264% | 1.09% | tile sign-off, top sign-off |
-| DRC, LVS | clean | pass, pass | pass, pass | tile sign-off, top sign-off |
-| Power on the workload | | 4.01 mW | 122.0 mW: 72.1 mW in the SRAMs, 32.1 mW in the tiles | tile sign-off, top sign-off |
-| Worst label-loop path (cell / wire delay) | recorded | +41.2 ps (558.6 / 2.2 ps) | | loops, 01dbb84 (`runs/label_loop.rst`) |
-| SIGNOFF verdict | PASS | PASS | PASS | tile sign-off, top sign-off |
+| Setup at SS, 680 ps, func (sign-off) | >= 0 | +26.8 ps | +8.9 ps | clean run |
+| Hold at FF (sign-off) | >= 0 | +8.5 ps | +8.1 ps | clean run |
+| Setup in shift at SS, 10 ns (sign-off) | >= 0 | +4.75 ns | +0.37 ns | clean run |
+| Clock skew, port skew, clock-pin slew (sign-off) | 5% or 30 ps at ports, 60 ps slew | 14.1 ps, 6.6 ps, 28.1 ps | 29.6 ps, 8.4 ps, 26.3 ps | clean run |
+| Setup at SS / hold at FF after routing (flow) | >= 0 | +19.7 / +8.6 ps | +5.8 / +8.5 ps | clean run |
+| Flat timing across the levels, func SS / FF | >= 0 |  | setup +19.7 ps between registers (+11.2 with ports), hold +8.5 ps | clean run |
+| Router markers, unrouted nets | 0 | 0, 0 | 0, 0 | clean run |
+| Global-route overflow at the starting utilization | 0 | 0 | 26 edges (open; 24 by one track, 2 by two) | clean run (`runs/top_congestion.rst`) |
+| Region interval | <= 64 cycles | 56 |  | clean run (tile bench workload) |
+| Region latency | <= 88 cycles | 83 |  | clean run (tile bench workload) |
+| Event cycles at one region every 8 cycles | <= 661 |  | 578 | clean run (top bench workload) |
+| Cells after routing, without taps and fill | about 310,000 in all | 31,089 | 70,485 own; 319,197 with 8 tiles | clean run |
+| Tile outline | 3:2 at 64% start, goal 6,730 um2 | 100.4 x 67.0 um (1.499), 6,721.8 um2, 74.9% after routing |  | clean run |
+| Top outline | goal 95,800 um2 |  | 438.9 x 218.2 um, 95,753.0 um2 | clean run |
+| Channels between tiles | <= 10 um |  | 9.07 um | clean run (floorplan log); floorplan check in a CI check run of 7fdfa1d |
+| SLVT share of cells | <= 28% | 10.4% | 10.8% | clean run (target check) |
+| Skew, tile port register to its SRAM clock pin | <= 30 ps |  | 28.9 ps at SS, 20.9 ps at FF | clean run (target check) |
+| Scan chains shifted | every chain | 4 of 4 | 17 of 17 | clean run (scan shift) |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved | clean run |
+| Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 28 / 20 | clean run |
+| Line and branch coverage | >= 90% | 100% / 100% | 99.8% / 97.8% | clean run |
+| Static IR drop | <= 0.5% tile, 2.5% top | 0.264% | 1.20% | clean run |
+| DRC, LVS | clean | pass, pass | pass, pass | clean run |
+| Power on the workload |  | 4.01 mW | 122.5 mW: 72.0 mW in the SRAMs, 32.2 mW in the tiles | clean run |
+| Worst label-loop path (cell / wire delay) | recorded | +39.3 ps (552.9 / 13.2 ps) |  | clean run (`runs/label_loop.rst`) |
+| SIGNOFF verdict | PASS | PASS | PASS | clean run |
 
 Top power and IR drop count each SRAM at the 3 mW that the specification gives, and are estimates, since
 the SRAM and tile views carry no power of their own at the top.
@@ -71,14 +75,15 @@ routed netlist equal to its RTL.
 |---|---|
 | `make synth-tile`, `make synth-top` | synthesis of each level into `build/LEVEL/synth/` |
 | `make place-tile`, `make place-top` | floorplan, scan swap, power grid and placement with scan stitching |
-| `make route-tile`, `make route-top` | clock tree, routing and finishing, with a GDS |
+| `make route-tile`, `make route-top` | clock tree with the top's chains restitched along its leaves, routing and finishing, with a GDS |
 | `make views` | hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) under `build/handoff/`, each read back by `scripts/check_views.py`, with the integration guide |
 | `make bench`, `make bench-sizes` | the benches through the sign-off command, and at other track counts |
 | `make scan-shift`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks |
 | `make prove-sort-window`, `make prove-sort-window-selftest` | proof that the tile reads its track ranks only from a settled sort, and a run with the sort start held low that must fail |
 | `make equivalence`, `make equivalence-selftest` | proof that each level's routed netlist equals its RTL, and a run that must find a changed gate |
 | `make loops-tile` | the worst path of each half of the label network's round, with cell and wire delay |
-| `make signoff` | the hand-off views, the whole sign-off of each level, then the project's own checks |
+| `make cell-classes`, `make congestion-images` | each level's cells by the step that added them, with area and leakage, and pictures of the global route's congested edges |
+| `make signoff` | the hand-off views, the whole sign-off of each level with `--record`, then the project's own checks and reports |
 
 The project needs these tools:
 
@@ -95,23 +100,29 @@ The project needs these tools:
 
 Done: the specification, interface and review documents, the reference model, the RTL of both levels at
 full size, both testbenches with mutants and coverage in CI, constraints by mode, the flow through routing
-and GDS at both levels, the equivalence proof of both routed netlists in CI, and the project's own checks
-(scan shift, four-state reset, flat timing, targets), which all pass.
+and GDS at both levels, the hand-off views with their read-back and the integration guide, the equivalence
+proof of both routed netlists in CI, and the project's own checks (scan shift, four-state reset, flat
+timing, targets).
 
-RTL freeze: the RTL is frozen at commit c5a5a14, the last change that the sign-off runs called for (a scan
-entry register ahead of each tile). Later changes to `rtl/` go through the ECO path of the specification.
+RTL freeze: the RTL was frozen at commit c5a5a14 and changed once after that, at 9174bdc, because the top's
+worst sign-off path ran from `trk_data` through the chunk parity trees at +7.0 ps (design review F1). Every
+element-stream pin now goes straight into a register and the chunk parity is computed a stage later, so the
+streams take one more cycle to reach the feeders. The RTL has been frozen at 9174bdc since, and no ECO has
+been needed.
 
-One change followed the freeze. At 9174bdc every element-stream pin goes straight into a register and the
-chunk parity is computed a stage later, because the top's worst sign-off path ran from `trk_data` through
-the parity trees at +7.0 ps (design review F1). The streams take one more cycle to reach the feeders. The
-layout figures in the table above are still those of 01dbb84.
+Release 1.0 is the layout of commit 6b86625, as built and signed off by the clean run, with the hand-off
+views that `make views` writes from it. The commits after 6b86625 change documents, run records, the own
+reports (cell classes, congestion pictures) and a CI prerequisite, and no input of the layout.
+`signoff run --release` gave SIGNOFF PASS on the release build for the tile (`runs/clean_signoff.rst`); the top's
+release run, which takes as long as its whole sign-off (over two hours here), was not run.
 
 Open:
 
-- `make signoff` has not been run as one command from a clean checkout. Its parts were run one after the
-  other on the build of 01dbb84: the tile's whole run, the top's whole run, and each own check.
-- `signoff/pending`: the top's global-route overflow, 64 gcell edges by one to three tracks, where the
-  middle channel meets the spine. Detailed routing is clean.
+- `signoff/pending`: the top's global-route overflow, 26 gcell edges, in the logic bands beside the SRAM
+  row where the SRAM buses of the feeders of columns 2 and 3 and of the readers of columns 0 and 1 cross
+  the middle of the spine. Regions for the feeders, a held feed stage and held drain stages each left more
+  overflow or less slack. Detailed routing is clean.
+- The top's `signoff run --release` has not been run.
 - Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
   held high, which is equivalent by a proof of the tile's rank reads (`make prove-sort-window`) and an
   argument about the sort itself that was not proved (`runs/mutants.rst`).
@@ -119,3 +130,7 @@ Open:
   `core_reset` runs have none, and the wait bounds come from a search with the model, not a proof.
 - The own equivalence proof holds `scan_en` low, leaves out the scan outputs and, at the top, does not look
   at glitches or clock-domain crossings; the scan shift simulation covers the chains.
+- The top's LEF gives its supply pins only as strap ends at the die edge and lists every shape as an
+  obstruction (`doc/integration.rst`).
+- The tile's own scan chains are not stitched again along its clock leaves; 1,048 of its 1,366 hold buffers
+  reach only scan inputs (`runs/cell_classes.rst`).
