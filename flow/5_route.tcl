@@ -3,6 +3,16 @@
 source flow/common.tcl
 source flow/scan.tcl
 
+# Route every net on gcells with a fresh congestion report. The router writes the report only where
+# it finds congestion, so an empty one means none.
+proc route_all_nets {congestion_file} {
+  file delete -force $congestion_file
+  global_route -verbose -congestion_report_file $congestion_file
+  if {![file exists $congestion_file]} {
+    close [open $congestion_file w]
+  }
+}
+
 set step [expr {[info exists ::env(PFL_ROUTE_STEP)] ? $::env(PFL_ROUTE_STEP) : "global"}]
 
 if {$step eq "global"} {
@@ -28,13 +38,9 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment $layers $adjustment
   }
 
-  # The router writes the congestion report only where it finds congestion, so an empty one means none
+  # Route every net
   set congestion_file [file join $report_dir 5_1_grt.congestion.rpt]
-  file delete -force $congestion_file
-  global_route -verbose -congestion_report_file $congestion_file
-  if {![file exists $congestion_file]} {
-    close [open $congestion_file w]
-  }
+  route_all_nets $congestion_file
 
   # Judge the routes by timing on their wires, then mend what they broke and update the routes
   estimate_parasitics -global_routing
@@ -51,11 +57,7 @@ if {$step eq "global"} {
   # Route every net again on the repaired netlist. The incremental update reroutes only what repair
   # touched and keeps the overflow of the first routes; on the top a full route left 35 gcell edges
   # over capacity where the incremental one left 58.
-  file delete -force $congestion_file
-  global_route -verbose -congestion_report_file $congestion_file
-  if {![file exists $congestion_file]} {
-    close [open $congestion_file w]
-  }
+  route_all_nets $congestion_file
 
   # Check the antenna rules on the routes, and repair where a diode is given
   set antenna_count [check_antennas -report_file [file join $report_dir 5_1_grt.antenna.txt]]

@@ -407,26 +407,28 @@ proc term_center {term} {
     [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Stitch the chains of this level by location
-proc stitch_scan_chains {} {
-  set block [ord::get_db_block]
+# Scan flops of this level, the clock port of each, and each synchronizer first stage with the flop it feeds
+proc scan_flops {} {
   set flops {}
   set domains {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[is_scan_flop $inst]} {
       lappend flops $inst
       dict set domains $inst [clock_root $inst]
     }
   }
-  set first_stages [sync_first_stages $flops $domains]
   set followers {}
-  foreach flop $first_stages {
-    dict set followers $flop ""
-  }
-  foreach flop $first_stages {
+  foreach flop [sync_first_stages $flops $domains] {
     dict set followers $flop [next_stage $flop]
   }
-  puts "scan: [llength $flops] scan flops, [llength $first_stages] synchronizer first stages"
+  return [list $flops $domains $followers]
+}
+
+# Stitch the chains of this level by location
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+  lassign [scan_flops] flops domains followers
+  puts "scan: [llength $flops] scan flops, [dict size $followers] synchronizer first stages"
 
   set report [open [file join $::report_dir scan_chains.txt] w]
   foreach {domain chains} $::scan_chains {
@@ -523,18 +525,7 @@ proc chain_flops {tail_port} {
 # where a chain passes from one leaf to the next.
 proc restitch_by_leaf {} {
   set block [ord::get_db_block]
-  set flops {}
-  set domains {}
-  foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
-      lappend flops $inst
-      dict set domains $inst [clock_root $inst]
-    }
-  }
-  set followers {}
-  foreach flop [sync_first_stages $flops $domains] {
-    dict set followers $flop [next_stage $flop]
-  }
+  set followers [lindex [scan_flops] 2]
 
   set report [open [file join $::report_dir scan_chains_by_leaf.txt] w]
   set old_buffers {}
