@@ -14,7 +14,11 @@ Before and after
 
 "Before" is the global-routed top of commit 913bcbd (flow of 01dbb84), "after"
 the routed top of the clean ``make signoff`` run (6b86625), whose global-routed
-and final counts are the same. Taps and fill are left out.
+and final counts are the same. Taps and fill are left out. The counts come from
+the script as corrected after that run: at 6b86625 it read the routing points of
+a routed DEF as pins, so the run's own report
+(``build/pfl_top/reports/6_final.classes.txt``) counts all 5,509 hold buffers as
+functional.
 
 .. list-table::
    :header-rows: 1

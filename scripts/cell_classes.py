@@ -23,13 +23,14 @@ def read_text(path):
         return handle.read()
 
 
-def read_sizes(lef_paths):
+def read_macro_sizes(lef_paths):
+    """Width and height of each LEF macro in um"""
     sizes = {}
     for path in lef_paths:
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", read_text(path), re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
-                sizes[name] = float(size.group(1)) * float(size.group(2))
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
     return sizes
 
 
@@ -130,7 +131,7 @@ def main():
 
     print(f"cell_classes: reading {args.def_file}")
     masters, net_pins = read_def(args.def_file)
-    sizes = read_sizes(args.lef)
+    sizes = read_macro_sizes(args.lef)
     leakage = read_leakage(args.liberty) if args.liberty else {}
     hold = hold_kinds(masters, net_pins)
 
@@ -146,7 +147,8 @@ def main():
             continue
         label = classify(name, master, hold)
         count[label] += 1
-        area[label] += sizes[master]
+        width, height = sizes[master]
+        area[label] += width * height
         if leakage:
             if master not in leakage and label != "taps and fill":
                 missing.add(master)

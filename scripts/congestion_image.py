@@ -2,10 +2,15 @@
 """Congestion picture of a global route"""
 
 import argparse
+import os
 import re
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cell_classes import read_macro_sizes  # noqa: E402
 
 WHITE = (255, 255, 255)
 BLOCK = (200, 200, 210)
@@ -22,15 +27,6 @@ def read_def(path):
     if not die:
         raise SystemExit(f"congestion_image: {path} has no DIEAREA")
     return units, [int(value) / units for value in die.groups()]
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        text = open(path).read()
-        for name, width, height in re.findall(r"^MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S):
-            sizes[name] = (float(width), float(height))
-    return sizes
 
 
 def read_macros(path, units, sizes):
@@ -81,7 +77,7 @@ def main():
     args = parser.parse_args()
 
     units, (x0, y0, x1, y1) = read_def(args.def_file)
-    sizes = read_lef_sizes(args.lef)
+    sizes = read_macro_sizes(args.lef)
     macros = read_macros(args.def_file, units, sizes)
     entries = read_congestion(args.report)
     over = sum(1 for capacity, usage, *_ in entries if usage > capacity)
