@@ -132,6 +132,13 @@ The slack is that of the handed-off SDC in the router's timer, not the sign-off'
 check was seen to fail on a tile GDS whose top cell was renamed and on a SPEF with one
 net taken out.
 
+The top's LEF was rewritten after that run, with the M9 straps as its supply pins and one
+obstruction for each layer (see `Power`_ and `Blockages`_). The new LEF, written by
+``flow/abstract.tcl`` from the same run's ``6_final.odb`` and put in place of the old one
+in a copy of that run's hand-off folder, read back with VIEWS PASS: 667 signal pins,
+11 supply pins of each net on M9, and one obstruction on each of M1 to M8. The other
+views of the table are unchanged by it.
+
 
 Pins
 ====
@@ -262,8 +269,8 @@ length of the tile at a pitch of 5.4 um. The top joins them from its M7 straps t
 V6 vias at a cut pitch of 0.078 um (``flow/pdn/pfl_top.tcl``).
 
 The top's mesh covers the whole die (``flow/pdn/pfl_top.tcl``, sizes in
-``flow/settings/pfl_top.tcl``). The first strap of each net is read from the strap ends
-in ``build/handoff/pfl_top/pfl_top.lef``, at its lower or left edge.
+``flow/settings/pfl_top.tcl``). The first strap of each net below is read from the
+final DEF's special wires.
 
 .. list-table:: Supply straps of ``pfl_top``
    :header-rows: 1
@@ -302,10 +309,9 @@ from the power grid stage and equals the clean run's ``build/pfl_top/bumps.toml`
 pitch must stay at 40 um or less, which the specification derives from the top's 2.5%
 share of the drop.
 
-Note that the top's LEF gives as ``VDD`` and ``VSS`` pin shapes only the ends of the
-straps at the die edge (M7 and M9 on the north and south edges, M8 on the west and east
-edges, 40 nm deep). The straps themselves are obstructions in that LEF. You land the
-bump vias on the M9 straps at the positions above, and the chip's LVS joins them.
+The top's LEF gives as ``VDD`` and ``VSS`` pin shapes the whole M9 straps, 11 of each
+net, 4.0 um wide and running the height of the die (``flow/abstract.tcl``). You land the
+bump vias on them at the positions above.
 
 
 Blockages
@@ -315,11 +321,11 @@ The tile's LEF obstructs M1 to M4 over the whole tile and M5 except a 1.0 um ban
 along the port edge, where the pins are. M6 is obstructed between its supply straps.
 The tile's routing uses M1 to M6, so the top crosses the tiles on M7 alone.
 
-The top's LEF lists every shape of its layout on M1 to M9 as an obstruction, and also
-the cells' threshold implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP), which the
-router can ignore. No shapes are merged, so the file is 72,883 lines. Treat the top as
-closed on M1 to M9 except at its pins. Its signals use M2 to M7, and M8 and M9 carry
-only the supply mesh.
+The top's LEF closes each of M1 to M8 with one rectangle over the whole die, except a
+1.0 um band along each edge where that layer has ports: M4 and M6 are open along the west
+and east edges, M5 and M7 along the north and south edges. M9 carries only the supply
+straps, which are the supply pins. Its signals use M2 to M7, and M8 and M9 carry only the
+supply mesh.
 
 
 Clocks
@@ -530,8 +536,6 @@ Open items
   by one to three tracks. Detailed routing of the clean run has no violation and no
   unrouted net (``build/pfl_top/reports/5_2_route.route.txt``). The cause and the changes
   tried are in *Global-route overflow of pfl_top*.
-* The top's LEF gives its supply pins only as strap ends at the die edge, and lists
-  every shape as an obstruction (see `Power`_ and `Blockages`_).
 * The SRAM's layout, power and corner timing are missing (see `Estimates`_).
 * Both levels' whole sign-offs in the clean run gave SIGNOFF PASS, and the project's own
   checks that follow them (equivalence, scan shift, four-state reset, flat timing,

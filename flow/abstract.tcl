@@ -24,6 +24,109 @@ if {$corner ne "SS"} {
   exit
 }
 
+# A level fed from above (the top): its supply pins are the whole straps on the supply layer, where
+# the bumps or the chip's grid land. Every layer under that one is closed over the die but for a band
+# along each edge where the layer has ports; the supply layer itself carries nothing but the straps.
+if {[info exists abstract_supply_layer]} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set band [dbu $abstract_edge_band]
+  set supply_layer [$tech findLayer $abstract_supply_layer]
+
+  # The edges that each layer's signal ports touch
+  set port_edges {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set name [[$box getTechLayer] getName]
+        if {[$box xMin] == [$die xMin]} {dict set port_edges $name west 1}
+        if {[$box xMax] == [$die xMax]} {dict set port_edges $name east 1}
+        if {[$box yMin] == [$die yMin]} {dict set port_edges $name south 1}
+        if {[$box yMax] == [$die yMax]} {dict set port_edges $name north 1}
+      }
+    }
+  }
+
+  # One closing rectangle for each routing layer under the supply layer
+  set obs_lines [list "  OBS"]
+  for {set number 1} {$number < [$supply_layer getRoutingLevel]} {incr number} {
+    set name [[$tech findRoutingLayer $number] getName]
+    set x1 [$die xMin]
+    set y1 [$die yMin]
+    set x2 [$die xMax]
+    set y2 [$die yMax]
+    if {[dict exists $port_edges $name west]} {set x1 [expr {$x1 + $band}]}
+    if {[dict exists $port_edges $name east]} {set x2 [expr {$x2 - $band}]}
+    if {[dict exists $port_edges $name south]} {set y1 [expr {$y1 + $band}]}
+    if {[dict exists $port_edges $name north]} {set y2 [expr {$y2 - $band}]}
+    lappend obs_lines "    LAYER $name ;" \
+      [format "      RECT  %.3f %.3f %.3f %.3f ;" [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+  }
+  lappend obs_lines "  END"
+
+  # The supply straps on the supply layer, net by net
+  set supply_ports {}
+  foreach net_name {VDD VSS} {
+    set port_lines [list "      LAYER $abstract_supply_layer ;"]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $supply_layer} {
+          lappend port_lines [format "        RECT  %.3f %.3f %.3f %.3f ;" \
+            [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        }
+      }
+    }
+    if {[llength $port_lines] < 2} {
+      error "abstract: $net_name has no strap on $abstract_supply_layer"
+    }
+    dict set supply_ports $net_name $port_lines
+  }
+
+  # Write the plain abstract, then put those in place of its supply pin shapes and obstructions
+  set lef_file [file join $views_dir $level.lef]
+  write_abstract_lef -bloat_factor 0 $lef_file
+  set lef_in [open $lef_file]
+  set lines [split [read $lef_in] \n]
+  close $lef_in
+  set kept {}
+  set pin ""
+  set skip ""
+  set replaced {}
+  foreach line $lines {
+    if {$skip ne ""} {
+      if {[regexp {^\s*END\s*$} $line]} {
+        lappend kept $line
+        set skip ""
+      }
+      continue
+    }
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} {
+    } elseif {[regexp {^\s*PORT\s*$} $line] && [dict exists $supply_ports $pin]} {
+      lappend kept $line {*}[dict get $supply_ports $pin]
+      lappend replaced $pin
+      set skip port
+      continue
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      lappend kept {*}[lrange $obs_lines 0 end-1]
+      lappend replaced OBS
+      set skip obs
+      continue
+    }
+    lappend kept $line
+  }
+  if {[lsort $replaced] ne {OBS VDD VSS}} {
+    error "abstract: expected one OBS section and one PORT of VDD and VSS in $lef_file, replaced: $replaced"
+  }
+  set lef_out [open $lef_file w]
+  puts -nonewline $lef_out [join $kept \n]
+  close $lef_out
+  puts "abstract: supply pins on $abstract_supply_layer, [dict size $port_edges] layers open along their port edges"
+  report_run abstract_$corner
+  exit
+}
+
 # A level without abstract settings gets the plain abstract of its layout
 if {![info exists abstract_port_band]} {
   write_abstract_lef [file join $views_dir $level.lef]

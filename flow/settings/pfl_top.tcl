@@ -111,6 +111,11 @@ set test_mode_port test_mode
 set hold_cells {HB*xp67_ASAP7_75t_*}
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Abstract: the supply pins are the M9 straps, and every layer under M9 is closed but for a band of
+# this width (um) along each edge where the layer has ports
+set abstract_supply_layer M9
+set abstract_edge_band 1.0
+
 # Timing repair, in ps
 set setup_margin 5
 set hold_margin 5

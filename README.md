@@ -112,7 +112,9 @@ been needed.
 
 Release 1.0 is the layout of commit 6b86625, as built and signed off by the clean run, with the hand-off
 views that `make views` writes from it. The commits after 6b86625 change documents, run records, the own
-reports (cell classes, congestion pictures) and a CI prerequisite, and no input of the layout.
+reports (cell classes, congestion pictures), a CI prerequisite and the way the top's LEF is written (its
+supply pins are now the whole M9 straps, and each layer under M9 has one obstruction), and no input of the
+layout.
 `signoff run --release` gave SIGNOFF PASS on the release build for the tile (`runs/clean_signoff.rst`); the top's
 release run, which takes as long as its whole sign-off (over two hours here), was not run.
 
@@ -130,7 +132,5 @@ Open:
   `core_reset` runs have none, and the wait bounds come from a search with the model, not a proof.
 - The own equivalence proof holds `scan_en` low, leaves out the scan outputs and, at the top, does not look
   at glitches or clock-domain crossings; the scan shift simulation covers the chains.
-- The top's LEF gives its supply pins only as strap ends at the die edge and lists every shape as an
-  obstruction (`doc/integration.rst`).
 - The tile's own scan chains are not stitched again along its clock leaves; 1,048 of its 1,366 hold buffers
   reach only scan inputs (`runs/cell_classes.rst`).
