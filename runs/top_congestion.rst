@@ -92,6 +92,25 @@ Attempts
      - 30
      - 26
      - +12.6 ps
+   * - 6
+     - as the clean run, with the placement's target density at the
+       utilization (density margin 0 in place of 0.10)
+     - 20
+     - 19
+     - +24.6 ps
+   * - 7
+     - as run 6, with the spine's M5 straps of VDD and VSS half a pitch
+       apart (2.7 um in place of 0.192 um)
+     - 26
+     - 31
+     - +7.2 ps
+   * - 8
+     - as run 6, with the rails fed from M3 straps (0.09 um wide, 5.4 um
+       pitch) that join M6 where they cross it, in place of the M5 straps'
+       via stacks
+     - 75
+     - 74
+     - +20.6 ps
 
 Regions shut out every other cell, repair buffers included, so the feeder
 regions of run 1 packed the rows next to the SRAM pins and overflowed more.
@@ -140,6 +159,56 @@ report has no entry, and the last lines of its first route read:
 
    [INFO GRT-0096] Final congestion report:
    Total           842070        263671           31.31%             0 /  0 /  0
+
+Runs 6 to 8 came after the clean run. Each took the clean run's netlist and
+floorplan (6b86625) with the settings change named, through the power grid,
+placement, the clock tree and global route at 4 threads, and stopped there. In the
+clean run the router ends its extra rounds with the edges left over only the adjusted
+capacity ("all have free tracks"), and giving it 100 rounds (``-congestion_iterations``)
+on the clean run's routes left 23 edges after the same 12 rounds.
+
+Run 6 spread the cells evenly over the spine and left 19 edges with more setup slack at
+global route. 18 of those 19 lie in gcell columns that hold the spine's M5 straps, while a
+gcell column taken at random holds them about one time in six (a 0.57 um gcell against
+a strap pair 0.31 um wide at a 5.4 um pitch). Each strap drops a via stack to every rail
+of its net, and the stacks' M4 landings take horizontal tracks; with the straps of VDD
+and VSS 0.192 um apart, one gcell column holds the stacks of both, one every 0.27 um.
+Every bus that runs along a band must pass each of these columns.
+
+To test that, the via stacks between M2 and M5 were deleted from run 6's database after
+its repairs, and every net was routed again on the same placement. These runs only
+measure the router's demand; the grids they leave are not usable.
+
+.. list-table:: Run 6's routes with the spine's rail via stacks thinned
+   :header-rows: 1
+
+   * - Via stacks kept
+     - Edges over
+   * - all (run 6)
+     - 19
+   * - every second strap column
+     - 8
+   * - every third strap column
+     - 7
+   * - none
+     - 1
+
+Of the seven edges left with every third column kept, two lie in kept columns and the
+others at the pin edges of SRAMs (x near 208 and 228 um, the SRAMs of columns 1 and 2),
+where the SRAMs' M4 pins leave horizontally beside their lowest pins.
+
+Run 7 set the two nets' straps half a pitch apart, to halve the stacks in each column;
+the overflow rose to 31, since twice as many columns then lose tracks, and some edges
+moved to the SRAM pin edges of column 1. Run 8 fed the rails from M3 straps instead,
+joined to M6 where they cross it; its stacks all land on M4 in the rows of the M6
+straps, which have lost M6 tracks already, and 72 of its 74 edges lie in those rows.
+
+None of these changes went into the flow. None reaches zero, and a change of the
+layout needs the whole sign-off and the release run again. The measurements point to
+a spine grid that feeds the band rails from fewer strap columns, together with room at
+the SRAM pin edges of columns 1 and 2. The spine's own cells draw little (18.3 mW of the
+clean run's 122.5 mW, about 0.1 mA for each of its 272 rows), but the drop analysis
+would have to be run again on such a grid.
 
 What was not tried: a designed scan_en distribution (13 of the traced nets on
 the remaining edges still belong to its buffer tree), and APB pins over the
