@@ -539,5 +539,5 @@ Open items
 * The SRAM's layout, power and corner timing are missing (see `Estimates`_).
 * Both levels' whole sign-offs in the clean run gave SIGNOFF PASS, and the project's own
   checks that follow them (equivalence, scan shift, four-state reset, flat timing,
-  targets) passed (run record *Clean make signoff run*). The top's ``signoff run
-  --release`` has not been run.
+  targets) passed (run record *Clean make signoff run*). ``signoff run --release`` on
+  the same build gave SIGNOFF PASS at both levels.

@@ -195,10 +195,59 @@ bars, which add the record check against ``runs/signoff.csv``:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS pfl_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+``signoff run signoff/pfl_top.toml --release -j 8 --out build/signoff_release/pfl_top``
+on the same build took 63.5 minutes (21:45 to 22:49 on 2026-12-20, the DRC windows
+last) and applied the same bars; the record check compares the top's 14 recorded
+figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 71 s
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 91 s
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  grid         7 of 7 items passed, 126 s
+   PASS  crossings    7 of 7 items passed, 279 s
+   PASS  equiv        6 of 6 items passed, 541 s
+   PASS  parasitics   3 of 3 items passed, 573 s
+   PASS  electrical   13 of 13 items passed, 573 s
+   PASS  bench        15 of 15 items passed, 596 s
+   PASS  corners      11 of 11 items passed, 598 s
+   PASS  slack        36 of 36 items passed, 600 s
+   PASS  coverage     3 of 3 items passed, 670 s
+   PASS  macros       11 of 11 items passed, 874 s
+   PASS  lvs          7 of 7 items passed, 930 s
+   PASS  routing      6 of 6 items passed, 1263 s
+   PASS  rtl          6 of 6 items passed, 1264 s
+   PASS  gatesim      22 of 22 items passed, 1435 s
+   PASS  power        4 of 4 items passed, 1984 s
+   PASS  ir           2 of 2 items passed, 2307 s
+   PASS  exceptions   3 of 3 items passed, 2359 s
+   PASS  clocks       16 of 16 items passed, 2362 s
+   PASS  constrained  19 of 19 items passed, 2362 s
+   PASS  sdc          21 of 21 items passed, 2363 s
+   PASS  mutants      2 of 2 items passed, 3199 s
+   PASS  drc          3 of 3 items passed, 3804 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_event_cycles=578 synth_cells=37345 die_area_um2=95753 core_area_um2=32075 cell_area_um2=11690 wire_length_um=7.5668e+05 power_mw=122.46 period_ns=0.68 setup_slack_ns=0.00892 hold_slack_ns=0.008058 timed_endpoints=85792 exceptions=13 excepted_endpoints=457 max_delays_ns=10.68
+   SIGNOFF PASS pfl_top: 31 passed; not applicable: frozen, antenna, faults
+
+Its 91 figures equal those of the clean run's top sign-off but for the RTL simulation's
+run time (4.45 s against 4.61 s). The release runs of both levels leave the
+project's own pending row (the top's global-route overflow) open, as it is no item of
+the sign-off's own checks.
+
 Not run
 -------
 
-The top's ``signoff run --release``, which would repeat its whole sign-off of over two
-hours, was not run. The CI of the release commit was not run from a clean clone with
-an empty HOME; a CI check run of 7fdfa1d on reduced cores (three sign-off jobs, four
-layout threads) passed in 41 min 36 s.
+The CI of the release commit was not run from a clean clone with an empty HOME; a CI
+check run of 7fdfa1d on reduced cores (three sign-off jobs, four layout threads) passed
+in 41 min 36 s, and CI from a clean clone of 5f93ca4 (the same layout inputs) with an
+empty HOME passed in 33 min 1 s.

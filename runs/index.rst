@@ -460,3 +460,47 @@ Each run that decided something has its record, named in the last column.
      - DRC pass
      - 52,200
      - clean_signoff.rst
+   * - global route, even placement density (attempt 6)
+     - 6b86625 with one setting changed
+     - pfl_top
+     - global route
+     - +24.6
+     - 0
+     - +7.7
+     - 19
+     - n/a
+     - 74,068
+     - top_congestion.rst
+   * - global route, M5 straps of the two nets apart (attempt 7)
+     - 6b86625 with two settings changed
+     - pfl_top
+     - global route
+     - +7.2
+     - 0
+     - +7.5
+     - 31
+     - n/a
+     - 74,272
+     - top_congestion.rst
+   * - global route, rails fed from M3 straps (attempt 8)
+     - 6b86625 with the grid changed
+     - pfl_top
+     - global route
+     - +20.6
+     - 0
+     - +7.0
+     - 74
+     - n/a
+     - 75,138
+     - top_congestion.rst
+   * - release run of the top, --release, PASS
+     - 6b86625
+     - pfl_top
+     - sign-off
+     - +8.9
+     - 0
+     - +8.1
+     - 26
+     - DRC pass
+     - 156,302
+     - clean_signoff.rst

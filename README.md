@@ -13,10 +13,14 @@ stream, and an APB3 register block on its own clock. `NUM_TRACKS` is 14.
 **Sign-off status.** Both levels give SIGNOFF PASS in the clean `make signoff` run of commit 6b86625, made
 from a fresh clone with an empty `build/`: the tile's whole sign-off and then the top's, each with
 `--record`, and the project's own checks (equivalence, scan shift, four-state reset, flat timing, targets)
-pass in the same run (`runs/clean_signoff.rst`). The partition is signed off at the specification's targets.
-One item of the specification's beyond-closure work stays open in `signoff/pending`: zero global-routing
-overflow at the top, which ends at 26 gcell edges (24 by one track, 2 by two) after the attempts in
-`runs/top_congestion.rst`. The tile has none.
+pass in the same run (`runs/clean_signoff.rst`). `signoff run --release` on that build also gives SIGNOFF
+PASS at both levels. One target of the specification is not met, so the partition is not signed off
+against all of its targets: zero global-routing overflow at the top. The clean run leaves 26 gcell edges
+over capacity (24 by one track, 2 by two), and the best layout tried reached 15 (`runs/top_congestion.rst`);
+detailed routing is clean. The cause measured last is the spine's power grid: the via stacks that feed
+every rail from the M5 straps land on M4 and take horizontal tracks in the straps' gcell columns, which
+every bus along the logic bands beside the SRAM row must pass, and the SRAMs' pin edges in columns 1 and
+2 crowd the rest. The tile has no overflow.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the
 design review table is `doc/design_review.rst`, and the chip integrator's guide to the hand-off views is
@@ -58,6 +62,7 @@ unless the last column names another run.
 | Power on the workload |  | 4.01 mW | 122.5 mW: 72.0 mW in the SRAMs, 32.2 mW in the tiles | clean run |
 | Worst label-loop path (cell / wire delay) | recorded | +39.3 ps (552.9 / 13.2 ps) |  | clean run (`runs/label_loop.rst`) |
 | SIGNOFF verdict | PASS | PASS | PASS | clean run |
+| SIGNOFF verdict with `--release` | PASS | PASS (28 checks) | PASS (31 checks) | release runs on the clean run's build (`runs/clean_signoff.rst`) |
 
 Top power and IR drop count each SRAM at the 3 mW that the specification gives, and are estimates, since
 the SRAM and tile views carry no power of their own at the top.
@@ -115,16 +120,18 @@ views that `make views` writes from it. The commits after 6b86625 change documen
 reports (cell classes, congestion pictures), a CI prerequisite and the way the top's LEF is written (its
 supply pins are now the whole M9 straps, and each layer under M9 has one obstruction), and no input of the
 layout.
-`signoff run --release` gave SIGNOFF PASS on the release build for the tile (`runs/clean_signoff.rst`); the top's
-release run, which takes as long as its whole sign-off (over two hours here), was not run.
+`signoff run --release` gave SIGNOFF PASS on the release build at both levels: the tile with 28 checks in 17
+minutes, the top with 31 checks in 63.5 minutes at 8 cores (`runs/clean_signoff.rst`).
 
 Open:
 
 - `signoff/pending`: the top's global-route overflow, 26 gcell edges, in the logic bands beside the SRAM
   row where the SRAM buses of the feeders of columns 2 and 3 and of the readers of columns 0 and 1 cross
   the middle of the spine. Regions for the feeders, a held feed stage and held drain stages each left more
-  overflow or less slack. Detailed routing is clean.
-- The top's `signoff run --release` has not been run.
+  overflow or less slack; even placement density left 19 at global route, 18 of them in the gcell columns
+  of the spine's M5 straps, whose rail via stacks take M4 tracks. Deleting those stacks from that
+  database (no usable grid) left 1. A grid that feeds the band rails from fewer columns was not built.
+  Detailed routing is clean.
 - Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
   held high, which is equivalent by a proof of the tile's rank reads (`make prove-sort-window`) and an
   argument about the sort itself that was not proved (`runs/mutants.rst`).
