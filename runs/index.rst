@@ -493,6 +493,28 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - 75,138
      - top_congestion.rst
+   * - global route, rail via stacks in every third strap column (attempt 9)
+     - 6b86625 with two settings changed
+     - pfl_top
+     - global route
+     - +17.8
+     - 0
+     - +7.9
+     - 7
+     - n/a
+     - 74,971
+     - top_congestion.rst
+   * - global route, attempt 9 with the channel corners kept free (attempt 10)
+     - 6b86625 with three settings changed
+     - pfl_top
+     - global route
+     - +31.0
+     - 0
+     - +6.9
+     - 28
+     - n/a
+     - 73,652
+     - top_congestion.rst
    * - release run of the top, --release, PASS
      - 6b86625
      - pfl_top

@@ -111,6 +111,18 @@ Attempts
      - 75
      - 74
      - +20.6 ps
+   * - 9
+     - as run 6, with the rail via stacks kept in every third M5 strap
+       column only (``rail_feed_every`` 3)
+     - 12
+     - 7
+     - +17.8 ps
+   * - 10
+     - as run 9, with the placer kept out of a 4 x 5 um corner of the band
+       at each end of the 24 SRAM channels (soft blockages)
+     - 38
+     - 28
+     - +31.0 ps
 
 Regions shut out every other cell, repair buffers included, so the feeder
 regions of run 1 packed the rows next to the SRAM pins and overflowed more.
@@ -193,9 +205,9 @@ measure the router's demand; the grids they leave are not usable.
    * - none
      - 1
 
-Of the seven edges left with every third column kept, two lie in kept columns and the
-others at the pin edges of SRAMs (x near 208 and 228 um, the SRAMs of columns 1 and 2),
-where the SRAMs' M4 pins leave horizontally beside their lowest pins.
+Of the seven edges left with every third column kept, two lie in kept columns, four at
+the pin edges of SRAMs (x near 208 and 228 um, the SRAMs of columns 1 and 2), where the
+SRAMs' M4 pins leave horizontally beside their lowest pins, and one at x = 310.7 um.
 
 Run 7 set the two nets' straps half a pitch apart, to halve the stacks in each column;
 the overflow rose to 31, since twice as many columns then lose tracks, and some edges
@@ -203,12 +215,23 @@ moved to the SRAM pin edges of column 1. Run 8 fed the rails from M3 straps inst
 joined to M6 where they cross it; its stacks all land on M4 in the rows of the M6
 straps, which have lost M6 tracks already, and 72 of its 74 edges lie in those rows.
 
-None of these changes went into the flow. None reaches zero, and a change of the
-layout needs the whole sign-off and the release run again. The measurements point to
-a spine grid that feeds the band rails from fewer strap columns, together with room at
-the SRAM pin edges of columns 1 and 2. The spine's own cells draw little (18.3 mW of the
-clean run's 122.5 mW, about 0.1 mA for each of its 272 rows), but the drop analysis
-would have to be run again on such a grid.
+Run 9 built a grid with fewer feeds in the power grid stage (``flow/2_pdn.tcl``, setting
+``rail_feed_every``): the stacks from the rails to the M5 straps stay in every third strap
+column, 16.2 um apart, and a rail piece that no kept column reaches keeps all of its
+stacks; both nets stay connected. It left 7 edges after repair: three in kept strap
+columns and four at the lower end of the channel between the output SRAMs of column 1,
+at x = 208.0 to 209.2 um, y = 88 to 93 um, beside the pin edge of tile 1's output SRAM.
+Run 10 kept the placer out of the band corners at both ends of every channel, to give
+those pins' wires room; the cells it moved crowded the bands elsewhere, and 28 edges
+were left.
+
+The layout keeps the clean run's settings: ``rail_feed_every`` stays in the flow but is
+not set, and the other changes were settings of the runs alone. None reaches zero, and a change of the
+layout needs the whole sign-off and the release run again. Run 9 is the best start for
+further work: it leaves 7 edges with +17.8 ps of setup at global route. The spine's own
+cells draw little (18.3 mW of the clean run's 122.5 mW, about 0.1 mA for each of its 272
+rows), but its grid was not routed in detail, and the drop analysis and the whole
+sign-off were not run on it.
 
 What was not tried: a designed scan_en distribution (13 of the traced nets on
 the remaining edges still belong to its buffer tree), and APB pins over the

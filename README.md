@@ -16,8 +16,8 @@ from a fresh clone with an empty `build/`: the tile's whole sign-off and then th
 pass in the same run (`runs/clean_signoff.rst`). `signoff run --release` on that build also gives SIGNOFF
 PASS at both levels. One target of the specification is not met, so the partition is not signed off
 against all of its targets: zero global-routing overflow at the top. The clean run leaves 26 gcell edges
-over capacity (24 by one track, 2 by two), and the best layout tried reached 15 (`runs/top_congestion.rst`);
-detailed routing is clean. The cause measured last is the spine's power grid: the via stacks that feed
+over capacity (24 by one track, 2 by two); the best layout tried since reached 7 at global route and was
+not routed or signed off (`runs/top_congestion.rst`). Detailed routing of the clean run is clean. The cause measured last is the spine's power grid: the via stacks that feed
 every rail from the M5 straps land on M4 and take horizontal tracks in the straps' gcell columns, which
 every bus along the logic bands beside the SRAM row must pass, and the SRAMs' pin edges in columns 1 and
 2 crowd the rest. The tile has no overflow.
@@ -130,8 +130,8 @@ Open:
   the middle of the spine. Regions for the feeders, a held feed stage and held drain stages each left more
   overflow or less slack; even placement density left 19 at global route, 18 of them in the gcell columns
   of the spine's M5 straps, whose rail via stacks take M4 tracks. Deleting those stacks from that
-  database (no usable grid) left 1. A grid that feeds the band rails from fewer columns was not built.
-  Detailed routing is clean.
+  database (no usable grid) left 1. A grid that keeps those stacks in every third strap column only
+  (`rail_feed_every`, not set) left 7 at global route and was taken no further. Detailed routing is clean.
 - Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
   held high, which is equivalent by a proof of the tile's rank reads (`make prove-sort-window`) and an
   argument about the sort itself that was not proved (`runs/mutants.rst`).
