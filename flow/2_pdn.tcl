@@ -9,13 +9,13 @@ pdngen
 # Where settings ask for it, keep the via stacks from the rails up to the M5 straps only in every
 # n-th strap column. Each stack lands on M3 and M4, and in the logic bands the M4 landings of a strap
 # column take the horizontal tracks that the buses along the bands need. A rail piece that no kept
-# column reaches (in a channel between macros) keeps all of its stacks. The SRAMs' own M4-to-M5 vias
-# lie off the rails and stay.
+# column reaches keeps all of its stacks. The SRAMs' own M4-to-M5 vias lie off the rails and stay.
 if {[info exists rail_feed_every] && $rail_feed_every > 1} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set pitch [dbu [dict get $m5_strap pitch]]
   set first [expr {[$core xMin] + [dbu [dict get $m5_strap offset]]}]
+  set min_length [expr {[info exists rail_feed_min_length] ? $rail_feed_min_length : 0}]
   set removed 0
   set kept 0
   foreach net_name {VDD VSS} {
@@ -65,7 +65,16 @@ if {[info exists rail_feed_every] && $rail_feed_every > 1} {
           lappend keep $place
         }
       }
-      if {[llength $keep] == 0} {
+      # Pieces shorter than rail_feed_min_length (in the channels between macros) keep all of their
+      # stacks: a clock buffer there drew 29 mV of drop with one feed left
+      lassign $piece piece_y piece_x_min
+      set piece_length 0
+      foreach span [dict get $rails $piece_y] {
+        if {[lindex $span 0] == $piece_x_min} {
+          set piece_length [expr {[lindex $span 1] - [lindex $span 0]}]
+        }
+      }
+      if {[llength $keep] == 0 || $piece_length < [dbu $min_length]} {
         set keep $places
       }
       foreach place $places {
