@@ -467,7 +467,7 @@ Each run that decided something has its record, named in the last column.
      - +24.6
      - 0
      - +7.7
-     - 19
+     - 17
      - n/a
      - 74,068
      - top_congestion.rst
@@ -478,7 +478,7 @@ Each run that decided something has its record, named in the last column.
      - +7.2
      - 0
      - +7.5
-     - 31
+     - 27
      - n/a
      - 74,272
      - top_congestion.rst
@@ -489,7 +489,7 @@ Each run that decided something has its record, named in the last column.
      - +20.6
      - 0
      - +7.0
-     - 74
+     - 10
      - n/a
      - 75,138
      - top_congestion.rst
@@ -500,7 +500,7 @@ Each run that decided something has its record, named in the last column.
      - +17.8
      - 0
      - +7.9
-     - 7
+     - 6
      - n/a
      - 74,971
      - top_congestion.rst
@@ -511,9 +511,31 @@ Each run that decided something has its record, named in the last column.
      - +31.0
      - 0
      - +6.9
-     - 28
+     - 22
      - n/a
      - 73,652
+     - top_congestion.rst
+   * - attempt 9 built in full, whole sign-off stopped at the drop (4.14%, FAIL)
+     - 986aefc with two settings set
+     - pfl_top
+     - detailed route
+     - +25.8
+     - 0
+     - +9.0
+     - 6
+     - 0
+     - 155,456
+     - top_congestion.rst
+   * - attempt 11 built in full, drop, flat timing and targets only
+     - 635eacf with three settings set
+     - pfl_top
+     - detailed route
+     - +23.7
+     - 0
+     - +7.2
+     - 10
+     - 0
+     - 154,768
      - top_congestion.rst
    * - release run of the top, --release, PASS
      - 6b86625

@@ -96,32 +96,38 @@ Attempts
      - as the clean run, with the placement's target density at the
        utilization (density margin 0 in place of 0.10)
      - 20
-     - 19
+     - 17
      - +24.6 ps
    * - 7
      - as run 6, with the spine's M5 straps of VDD and VSS half a pitch
        apart (2.7 um in place of 0.192 um)
      - 26
-     - 31
+     - 27
      - +7.2 ps
    * - 8
      - as run 6, with the rails fed from M3 straps (0.09 um wide, 5.4 um
        pitch) that join M6 where they cross it, in place of the M5 straps'
        via stacks
      - 75
-     - 74
+     - 10 (the router's own count: 74)
      - +20.6 ps
    * - 9
      - as run 6, with the rail via stacks kept in every third M5 strap
        column only (``rail_feed_every`` 3)
      - 12
-     - 7
+     - 6
      - +17.8 ps
    * - 10
      - as run 9, with the placer kept out of a 4 x 5 um corner of the band
        at each end of the 24 SRAM channels (soft blockages)
      - 38
-     - 28
+     - 22
+     - +31.0 ps
+   * - 11
+     - as run 9, with rail pieces shorter than 100 um (those in the SRAM
+       channels) keeping all of their stacks (``rail_feed_min_length`` 100)
+     - 22
+     - 10
      - +31.0 ps
 
 Regions shut out every other cell, repair buffers included, so the feeder
@@ -172,20 +178,23 @@ report has no entry, and the last lines of its first route read:
    [INFO GRT-0096] Final congestion report:
    Total           842070        263671           31.31%             0 /  0 /  0
 
-Runs 6 to 8 came after the clean run. Each took the clean run's netlist and
-floorplan (6b86625) with the settings change named, through the power grid,
-placement, the clock tree and global route at 4 threads, and stopped there. In the
-clean run the router ends its extra rounds with the edges left over only the adjusted
-capacity ("all have free tracks"), and giving it 100 rounds (``-congestion_iterations``)
-on the clean run's routes left 23 edges after the same 12 rounds.
+Runs 6 to 11 came after the clean run. Each took the clean run's netlist and
+floorplan (6b86625) with the settings named, through the power grid, placement, the
+clock tree and global route at 4 or 8 threads. The first column is the router's count
+at the end of the first full route; the second counts, as ``scripts/check_targets.py``
+does, the entries of the final congestion report whose usage exceeds their capacity.
+In the clean run the router ends its extra rounds with the edges left over only the
+adjusted capacity ("all have free tracks"), and giving it 100 rounds
+(``-congestion_iterations``) on the clean run's routes left 22 such entries after the
+same 12 rounds.
 
-Run 6 spread the cells evenly over the spine and left 19 edges with more setup slack at
-global route. 18 of those 19 lie in gcell columns that hold the spine's M5 straps, while a
-gcell column taken at random holds them about one time in six (a 0.57 um gcell against
-a strap pair 0.31 um wide at a 5.4 um pitch). Each strap drops a via stack to every rail
-of its net, and the stacks' M4 landings take horizontal tracks; with the straps of VDD
-and VSS 0.192 um apart, one gcell column holds the stacks of both, one every 0.27 um.
-Every bus that runs along a band must pass each of these columns.
+Of the clean run's 26 edges, 19 lie in gcell columns that hold the spine's M5 straps,
+and 16 of run 6's 17, while a gcell column taken at random holds them about one time in
+six (a 0.57 um gcell against a strap pair 0.31 um wide at a 5.4 um pitch). Each strap
+drops a via stack to every rail of its net, and the stacks' M4 landings take horizontal
+tracks; with the straps of VDD and VSS 0.192 um apart, one gcell column holds the
+stacks of both, one every 0.27 um. Every bus that runs along a band must pass each of
+these columns.
 
 To test that, the via stacks between M2 and M5 were deleted from run 6's database after
 its repairs, and every net was routed again on the same placement. These runs only
@@ -197,9 +206,9 @@ measure the router's demand; the grids they leave are not usable.
    * - Via stacks kept
      - Edges over
    * - all (run 6)
-     - 19
+     - 17
    * - every second strap column
-     - 8
+     - 5
    * - every third strap column
      - 7
    * - none
@@ -210,28 +219,47 @@ the pin edges of SRAMs (x near 208 and 228 um, the SRAMs of columns 1 and 2), wh
 SRAMs' M4 pins leave horizontally beside their lowest pins, and one at x = 310.7 um.
 
 Run 7 set the two nets' straps half a pitch apart, to halve the stacks in each column;
-the overflow rose to 31, since twice as many columns then lose tracks, and some edges
+the overflow rose to 27, since twice as many columns then lose tracks, and some edges
 moved to the SRAM pin edges of column 1. Run 8 fed the rails from M3 straps instead,
 joined to M6 where they cross it; its stacks all land on M4 in the rows of the M6
-straps, which have lost M6 tracks already, and 72 of its 74 edges lie in those rows.
+straps, which have lost M6 tracks already, and 72 of the 74 entries of its report lie
+in those rows.
 
-Run 9 built a grid with fewer feeds in the power grid stage (``flow/2_pdn.tcl``, setting
-``rail_feed_every``): the stacks from the rails to the M5 straps stay in every third strap
-column, 16.2 um apart, and a rail piece that no kept column reaches keeps all of its
-stacks; both nets stay connected. It left 7 edges after repair: three in kept strap
-columns and four at the lower end of the channel between the output SRAMs of column 1,
-at x = 208.0 to 209.2 um, y = 88 to 93 um, beside the pin edge of tile 1's output SRAM.
-Run 10 kept the placer out of the band corners at both ends of every channel, to give
-those pins' wires room; the cells it moved crowded the bands elsewhere, and 28 edges
-were left.
+Run 9 built a grid with fewer feeds in the power grid stage (``flow/2_pdn.tcl``,
+setting ``rail_feed_every``): the stacks from the rails to the M5 straps stay in every
+third strap column, 16.2 um apart, and a rail piece that no kept column reaches keeps
+all of its stacks; both nets stay connected. It left 6 edges: three in kept strap
+columns and three at the lower end of the channel between the output SRAMs of column
+1, at x = 208.0 to 209.2 um, y = 88 to 93 um, beside the pin edge of tile 1's output
+SRAM. Run 10 kept the placer out of the band corners at both ends of every channel, to
+give those pins' wires room; the cells it moved crowded the bands elsewhere, and 22
+edges were left.
 
-The layout keeps the clean run's settings: ``rail_feed_every`` stays in the flow but is
-not set, and the other changes were settings of the runs alone. None reaches zero, and a change of the
-layout needs the whole sign-off and the release run again. Run 9 is the best start for
-further work: it leaves 7 edges with +17.8 ps of setup at global route. The spine's own
-cells draw little (18.3 mW of the clean run's 122.5 mW, about 0.1 mA for each of its 272
-rows), but its grid was not routed in detail, and the drop analysis and the whole
-sign-off were not run on it.
+Run 9 was then built in full from a clean clone, with ``make signoff`` at 8 sign-off
+cores for the top. The tile came out equal to the clean run's (DEF and netlist), and the
+top's finishing stage read +25.8 ps setup and +9.0 ps hold with no router marker. The
+tile's whole sign-off passed. The own targets check failed: a tile port register and its
+SRAM's clock pin stood 34.2 ps apart at SS (at most 30; 22.2 ps at FF). The top's sign-off
+passed the 23 checks that ended before the drop check (slack, clocks, LVS and
+equivalence among them) and failed the drop: 4.14% on
+VDD and 3.89% on VSS (at most 2.5%), at the SRAM clock buffers in the channels, whose
+short rail pieces kept a single feed. The run was stopped there, before its mutants and
+DRC.
+
+Run 11 keeps every stack of the rail pieces in the channels. Built in full with the
+same command and checked in part, it gave 10 edges over, no router marker, +23.7 ps
+setup and +7.2 ps hold at the finishing stage, a drop of 1.57% on VDD and 1.54% on VSS
+at the SRAM clock buffers (``signoff run --only ir``; 1.20% in the clean run), flat
+timing passing at +19.7 ps setup and +7.2 ps hold between registers, and the targets
+check passing, with SRAM skew of 29.3 ps at SS and 16.3 ps at FF. Its whole sign-off and
+release runs were not run: with the tile's and the top's whole sign-offs, the own checks
+and the release run, it needed about three hours that the session did not have left.
+
+The layout keeps the clean run's settings: ``rail_feed_every`` and
+``rail_feed_min_length`` stay in the flow but are not set, and the other changes were
+settings of the runs alone. None of the runs reaches zero. Run 11 is the best start for
+further work: 10 edges, more setup slack, and the drop, skew and flat timing within
+their limits.
 
 What was not tried: a designed scan_en distribution (13 of the traced nets on
 the remaining edges still belong to its buffer tree), and APB pins over the

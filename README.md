@@ -16,8 +16,9 @@ from a fresh clone with an empty `build/`: the tile's whole sign-off and then th
 pass in the same run (`runs/clean_signoff.rst`). `signoff run --release` on that build also gives SIGNOFF
 PASS at both levels. One target of the specification is not met, so the partition is not signed off
 against all of its targets: zero global-routing overflow at the top. The clean run leaves 26 gcell edges
-over capacity (24 by one track, 2 by two); the best layout tried since reached 7 at global route and was
-not routed or signed off (`runs/top_congestion.rst`). Detailed routing of the clean run is clean. The cause measured last is the spine's power grid: the via stacks that feed
+over capacity (24 by one track, 2 by two). The best layout tried since, with fewer rail feeds in the bands,
+left 10 with the drop, SRAM skew and flat timing within their limits, and was not signed off whole or
+released (`runs/top_congestion.rst`, run 11). Detailed routing of the clean run is clean. The cause measured last is the spine's power grid: the via stacks that feed
 every rail from the M5 straps land on M4 and take horizontal tracks in the straps' gcell columns, which
 every bus along the logic bands beside the SRAM row must pass, and the SRAMs' pin edges in columns 1 and
 2 crowd the rest. The tile has no overflow.
@@ -128,10 +129,13 @@ Open:
 - `signoff/pending`: the top's global-route overflow, 26 gcell edges, in the logic bands beside the SRAM
   row where the SRAM buses of the feeders of columns 2 and 3 and of the readers of columns 0 and 1 cross
   the middle of the spine. Regions for the feeders, a held feed stage and held drain stages each left more
-  overflow or less slack; even placement density left 19 at global route, 18 of them in the gcell columns
-  of the spine's M5 straps, whose rail via stacks take M4 tracks. Deleting those stacks from that
-  database (no usable grid) left 1. A grid that keeps those stacks in every third strap column only
-  (`rail_feed_every`, not set) left 7 at global route and was taken no further. Detailed routing is clean.
+  overflow or less slack; even placement density left 17, 16 of them in the gcell columns of the spine's
+  M5 straps, whose rail via stacks take M4 tracks. Deleting those stacks from that database (no usable
+  grid) left 1. Keeping them in every third strap column (`rail_feed_every`, not set) left 6, but the
+  drop rose to 4.14% at the SRAM clock buffers in the channels and the SRAM skew to 34.2 ps; keeping
+  all of them in the channels as well (`rail_feed_min_length`, not set) left 10 with the drop at 1.57%
+  and the SRAM skew at 29.3 ps. That layout's whole sign-off and release runs were not run. Detailed
+  routing is clean.
 - Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
   held high, which is equivalent by a proof of the tile's rank reads (`make prove-sort-window`) and an
   argument about the sort itself that was not proved (`runs/mutants.rst`).
