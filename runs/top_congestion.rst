@@ -255,6 +255,12 @@ check passing, with SRAM skew of 29.3 ps at SS and 16.3 ps at FF. Its whole sign
 release runs were not run: with the tile's and the top's whole sign-offs, the own checks
 and the release run, it needed about three hours that the session did not have left.
 
+.. image:: images/pfl_top_congestion_run11.png
+   :alt: Gcell edges at or over capacity in run 11, drawn over the tiles and SRAMs
+
+The picture is drawn by ``scripts/congestion_image.py`` from run 11's global-route DEF
+and congestion report: 13 edges at or over capacity, 10 of them over (red), 3 full (orange).
+
 The layout keeps the clean run's settings: ``rail_feed_every`` and
 ``rail_feed_min_length`` stay in the flow but are not set, and the other changes were
 settings of the runs alone. None of the runs reaches zero. Run 11 is the best start for
