@@ -18,10 +18,10 @@ PASS at both levels. One target of the specification is not met, so the partitio
 against all of its targets: zero global-routing overflow at the top. The clean run leaves 26 gcell edges
 over capacity (24 by one track, 2 by two). The best layout tried since, with fewer rail feeds in the bands,
 left 10 with the drop, SRAM skew and flat timing within their limits, and was not signed off whole or
-released (`runs/top_congestion.rst`, run 11). Detailed routing of the clean run is clean. The cause measured last is the spine's power grid: the via stacks that feed
-every rail from the M5 straps land on M4 and take horizontal tracks in the straps' gcell columns, which
-every bus along the logic bands beside the SRAM row must pass, and the SRAMs' pin edges in columns 1 and
-2 crowd the rest. The tile has no overflow.
+released (`runs/top_congestion.rst`, run 11). Detailed routing of the clean run is clean. The cause
+measured last is the spine's power grid: the via stacks that feed every rail from the M5 straps land on M4
+and take horizontal tracks in the straps' gcell columns, which every bus along the logic bands beside the
+SRAM row must pass, and the SRAMs' pin edges in columns 1 and 2 crowd the rest. The tile has no overflow.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the
 design review table is `doc/design_review.rst`, and the chip integrator's guide to the hand-off views is
@@ -118,9 +118,9 @@ been needed.
 
 Release 1.0 is the layout of commit 6b86625, as built and signed off by the clean run, with the hand-off
 views that `make views` writes from it. The commits after 6b86625 change documents, run records, the own
-reports (cell classes, congestion pictures), a CI prerequisite and the way the top's LEF is written (its
-supply pins are now the whole M9 straps, and each layer under M9 has one obstruction), and no input of the
-layout.
+reports (cell classes, congestion pictures), a CI prerequisite, the way the top's LEF is written (its
+supply pins are now the whole M9 straps, and each layer under M9 has one obstruction) and two power grid
+settings that neither level sets (`rail_feed_every`, `rail_feed_min_length`), and no input of the layout.
 `signoff run --release` gave SIGNOFF PASS on the release build at both levels: the tile with 28 checks in 17
 minutes, the top with 31 checks in 63.5 minutes at 8 cores (`runs/clean_signoff.rst`).
 
