@@ -120,7 +120,7 @@ Release 1.0 is the layout of commit 6b86625, as built and signed off by the clea
 views that `make views` writes from it. The commits after 6b86625 change documents, run records, the own
 reports (cell classes, congestion pictures), a CI prerequisite, the way the top's LEF is written (its
 supply pins are now the whole M9 straps, and each layer under M9 has one obstruction) and two power grid
-settings that neither level sets (`rail_feed_every`, `rail_feed_min_length`), and no input of the layout.
+settings that neither level sets (`rail_feed_every`, `rail_feed_min_length`), and nothing that changes the layout.
 `signoff run --release` gave SIGNOFF PASS on the release build at both levels: the tile with 28 checks in 17
 minutes, the top with 31 checks in 63.5 minutes at 8 cores (`runs/clean_signoff.rst`).
 
