@@ -24,9 +24,9 @@ if {[info exists rail_feed_every] && $rail_feed_every > 1} {
     set stacks {}
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
+        set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         if {![$box isVia]} {
           set layer_name [[$box getTechLayer] getName]
-          set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
           if {$layer_name eq "M2"} {
             dict lappend rails [lindex $center 1] [list [$box xMin] [$box xMax]]
           } elseif {$layer_name in {M3 M4} && [$box getDX] < [dbu 0.2] && [$box getDY] < [dbu 0.2]} {
@@ -40,7 +40,7 @@ if {[info exists rail_feed_every] && $rail_feed_every > 1} {
           set via [$box getBlockVia]
         }
         if {[regexp {^VIA(23|34|45)_} [$via getName]]} {
-          dict lappend stacks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
+          dict lappend stacks $center $box
         }
       }
     }
@@ -52,7 +52,7 @@ if {[info exists rail_feed_every] && $rail_feed_every > 1} {
       foreach span [dict get $rails $y] {
         lassign $span x_min x_max
         if {$x >= $x_min && $x <= $x_max} {
-          dict lappend pieces [list $y $x_min] $place
+          dict lappend pieces [list $y $x_min $x_max] $place
           break
         }
       }
@@ -67,14 +67,8 @@ if {[info exists rail_feed_every] && $rail_feed_every > 1} {
       }
       # Pieces shorter than rail_feed_min_length (in the channels between macros) keep all of their
       # stacks: a clock buffer there drew 29 mV of drop with one feed left
-      lassign $piece piece_y piece_x_min
-      set piece_length 0
-      foreach span [dict get $rails $piece_y] {
-        if {[lindex $span 0] == $piece_x_min} {
-          set piece_length [expr {[lindex $span 1] - [lindex $span 0]}]
-        }
-      }
-      if {[llength $keep] == 0 || $piece_length < [dbu $min_length]} {
+      lassign [lrange $piece 1 2] piece_x_min piece_x_max
+      if {[llength $keep] == 0 || $piece_x_max - $piece_x_min < [dbu $min_length]} {
         set keep $places
       }
       foreach place $places {

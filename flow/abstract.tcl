@@ -5,6 +5,36 @@ source flow/common.tcl
 set views_dir [file join $build_dir views]
 file mkdir $views_dir
 
+# The shapes of both supply nets' straps on one layer
+proc supply_strap_boxes {layer} {
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer} {
+          lappend boxes $box
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Write the plain abstract of the layout and return its lines, for a level that rewrites some of them
+proc plain_abstract_lines {lef_file} {
+  write_abstract_lef -bloat_factor 0 $lef_file
+  set lef_in [open $lef_file]
+  set lines [split [read $lef_in] \n]
+  close $lef_in
+  return $lines
+}
+
+proc write_lines {path lines} {
+  set out [open $path w]
+  puts -nonewline $out [join $lines \n]
+  close $out
+}
+
 # The constraints leave the clock port without a driving cell here (PFL_VIEWS),
 # which the timing model would else count into every arc. Each corner's view is
 # written in a session of its own, so that no corner's delays leak into another's.
@@ -69,27 +99,21 @@ if {[info exists abstract_supply_layer]} {
   # The supply straps on the supply layer, net by net
   set supply_ports {}
   foreach net_name {VDD VSS} {
-    set port_lines [list "      LAYER $abstract_supply_layer ;"]
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $supply_layer} {
-          lappend port_lines [format "        RECT  %.3f %.3f %.3f %.3f ;" \
-            [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-        }
-      }
-    }
+    dict set supply_ports $net_name [list "      LAYER $abstract_supply_layer ;"]
+  }
+  foreach box [supply_strap_boxes $supply_layer] {
+    dict lappend supply_ports [[[$box getSWire] getNet] getName] [format "        RECT  %.3f %.3f %.3f %.3f ;" \
+      [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+  dict for {net_name port_lines} $supply_ports {
     if {[llength $port_lines] < 2} {
       error "abstract: $net_name has no strap on $abstract_supply_layer"
     }
-    dict set supply_ports $net_name $port_lines
   }
 
   # Write the plain abstract, then put those in place of its supply pin shapes and obstructions
   set lef_file [file join $views_dir $level.lef]
-  write_abstract_lef -bloat_factor 0 $lef_file
-  set lef_in [open $lef_file]
-  set lines [split [read $lef_in] \n]
-  close $lef_in
+  set lines [plain_abstract_lines $lef_file]
   set kept {}
   set pin ""
   set skip ""
@@ -119,9 +143,7 @@ if {[info exists abstract_supply_layer]} {
   if {[lsort $replaced] ne {OBS VDD VSS}} {
     error "abstract: expected one OBS section and one PORT of VDD and VSS in $lef_file, replaced: $replaced"
   }
-  set lef_out [open $lef_file w]
-  puts -nonewline $lef_out [join $kept \n]
-  close $lef_out
+  write_lines $lef_file $kept
   puts "abstract: supply pins on $abstract_supply_layer, [dict size $port_edges] layers open along their port edges"
   report_run abstract_$corner
   exit
@@ -151,14 +173,8 @@ for {set number 1} {$number < [[$tech findLayer $highest] getRoutingLevel]} {inc
 set top_layer [$tech findLayer $highest]
 set gap [expr {[$top_layer getSpacing]}]
 set strap_edges {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box getTechLayer] eq $top_layer} {
-        lappend strap_edges [list [$box yMin] [$box yMax]]
-      }
-    }
-  }
+foreach box [supply_strap_boxes $top_layer] {
+  lappend strap_edges [list [$box yMin] [$box yMax]]
 }
 set y [$die yMin]
 foreach edge [lsort -integer -index 0 $strap_edges] {
@@ -172,14 +188,11 @@ if {$y < [$die yMax]} {
   odb::dbObstruction_create $block $top_layer [$die xMin] $y [$die xMax] [$die yMax]
 }
 set lef_file [file join $views_dir $level.lef]
-write_abstract_lef -bloat_factor 0 $lef_file
+set lines [plain_abstract_lines $lef_file]
 
 # Take the supply pins' own shapes out of the obstructions, where the top lands its vias.
 # Keep only the wiring layers' obstructions, and of a layer closed over the whole block
 # only the one shape that closes it.
-set lef_in [open $lef_file]
-set lines [split [read $lef_in] \n]
-close $lef_in
 set supply_rects {}
 set section ""
 foreach line $lines {
@@ -223,8 +236,6 @@ foreach line $lines {
   }
   lappend kept $line
 }
-set lef_out [open $lef_file w]
-puts -nonewline $lef_out [join $kept \n]
-close $lef_out
+write_lines $lef_file $kept
 puts "abstract: $dropped shapes taken out of the obstructions"
 report_run abstract_$corner
