@@ -37,16 +37,23 @@ puts [format "place: utilization %.3f, target density %.3f" $utilization $densit
 repair_tie_fanout
 
 # First placement, to order the scan chains by location
-if {[seed_unit_guides $placement_guides]} {
+if {[seed_unit_guides $placement_guides] || ([info exists unit_seeds] && [seed_units_at_pairs $unit_seeds] > 0)} {
   global_placement -density $density -skip_initial_place
 } else {
   global_placement -density $density
 }
 stitch_scan_chains
 
+# Trunks of the test ports, on the first places of their loads
+if {[info exists test_trunk_ports]} {
+  foreach port $test_trunk_ports {
+    build_test_trunk $port
+  }
+}
+
 # Buffer the ports, then place again for timing
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density $density -skip_initial_place
+global_placement -timing_driven -density $density -skip_initial_place {*}$placement_options
 
 # Repair slew and load, the scan enable included, which the functional constraints
 # hold constant and the repair would else leave with all its loads

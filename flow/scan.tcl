@@ -577,3 +577,80 @@ proc restitch_by_leaf {} {
   }
   puts "scan: chains restitched by clock leaf, leaf changes along the chains $before before and $after after"
 }
+
+# Give a test port that reaches most flops a trunk of its own: a root buffer in the lowest row above
+# the port, and one branch buffer at each end of each SRAM channel, which drives the flops and tile pins
+# nearest it in its band. The trunk net is kept as built, so that repair buffers only the branches, each
+# within its own stretch of band, and no tree grows along the bands from the port.
+proc build_test_trunk {port_name} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port_name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] < 2} {
+    return
+  }
+
+  # Root buffer in the lowest row, over the port
+  set port_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set low_y [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+  set root_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  set root [insert_buffer -buffer_cell $::test_trunk_buffer -net [get_nets [$net getName]] \
+    -location [list $root_x [microns $low_y]] -buffer_name ${port_name}_root -net_name ${port_name}_trunk]
+  set trunk [[$block findInst [get_full_name $root]] findITerm Y]
+  set trunk_net [$trunk getNet]
+
+  # Branch points at the channel ends, just outside the SRAMs' halo
+  set boxes [lsort -integer -index 0 [lmap sram [find_instances $::sram_master] {
+    list [[$sram getBBox] xMin] [[$sram getBBox] xMax] [[$sram getBBox] yMin] [[$sram getBBox] yMax]}]]
+  set halo [dbu $::macro_halo]
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  set points {}
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    if {[lindex $right 0] - [lindex $left 1] > [dbu [expr {$::sram_channel / 2}]]} {
+      set x [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+      lappend points [list $x [expr {[lindex $left 3] + $halo}] upper]
+      lappend points [list $x [expr {[lindex $left 2] - $halo - $row_height}] lower]
+    }
+  }
+  set middle_y [expr {([lindex $boxes 0 2] + [lindex $boxes 0 3]) / 2}]
+
+  # Loads by nearest branch point in their band
+  set groups {}
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[[$iterm getInst] getMaster] isBlock] ? ([$box yMin] > $middle_y ? [$box yMin] : [$box yMax]) : ([$box yMin] + [$box yMax]) / 2}]
+    set band [expr {$y > $middle_y ? "upper" : "lower"}]
+    set best ""
+    set best_distance ""
+    foreach point $points {
+      if {[lindex $point 2] ne $band} {
+        continue
+      }
+      set distance [expr {abs($x - [lindex $point 0])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $point
+        set best_distance $distance
+      }
+    }
+    dict lappend groups $best "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  # One branch buffer for each group
+  set branches 0
+  dict for {point pins} $groups {
+    lassign $point x y
+    set branch [insert_buffer -buffer_cell $::test_branch_buffer -load_pins [get_pins $pins] \
+      -location [list [microns $x] [microns $y]] -buffer_name ${port_name}_branch -net_name ${port_name}_branch]
+    set_dont_touch $branch
+    incr branches
+  }
+  set_dont_touch [list $root [get_nets [$trunk_net getName]]]
+  if {[llength [info procs ::tool_net_layers]]} {
+    ::tool_net_layers [$trunk_net getName] $::test_trunk_layers
+  }
+  puts "scan: $port_name trunk from [$net getName] to $branches branch buffers at the SRAM channel ends"
+}

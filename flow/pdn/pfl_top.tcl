@@ -35,3 +35,87 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # Tiles: their M6 strap pins up to the M7 straps
 define_pdn_grid -name tile -macro -cells $tile_master -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+# Band rail feeds. The grid generator drops a via stack from each M5 strap to every rail of its net,
+# and each stack lands on M4, where in the logic bands it takes a horizontal track from the buses that
+# run along the bands. The band rails keep their stacks only in every rail_feed_every-th strap column,
+# the two nets in different columns (rail_feed_offsets), so that a column loses the M4 tracks of one
+# net's stacks. Rail pieces shorter than rail_feed_min_length, in the SRAM channels, keep every stack,
+# because the clock buffers there draw their current from a few microns of rail. The generator has no
+# way to keep a stripe's vias in one part of the core and drop them in another, so this step deletes
+# them from its output.
+proc edit_grid {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pitch [dbu [dict get $::m5_strap pitch]]
+  set first [expr {[$core xMin] + [dbu [dict get $::m5_strap offset]]}]
+  set removed 0
+  set kept 0
+  foreach net_name {VDD VSS} {
+    # Rail pieces on M2 by height, and the shapes of each stack by its centre
+    set rails {}
+    set stacks {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {![$box isVia]} {
+          set layer_name [[$box getTechLayer] getName]
+          if {$layer_name eq "M2"} {
+            dict lappend rails [lindex $center 1] [list [$box xMin] [$box xMax]]
+          } elseif {$layer_name in {M3 M4} && [$box getDX] < [dbu 0.2] && [$box getDY] < [dbu 0.2]} {
+            dict lappend stacks $center $box
+          }
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$box getBlockVia]
+        }
+        if {[regexp {^VIA(23|34|45)_} [$via getName]]} {
+          dict lappend stacks $center $box
+        }
+      }
+    }
+
+    # Stacks by the rail piece they stand on
+    set pieces {}
+    dict for {place boxes} $stacks {
+      lassign $place x y
+      if {![dict exists $rails $y]} continue
+      foreach span [dict get $rails $y] {
+        lassign $span x_min x_max
+        if {$x >= $x_min && $x <= $x_max} {
+          dict lappend pieces [list $y $x_min $x_max] $place
+          break
+        }
+      }
+    }
+
+    # Keep the feed columns of long pieces, and every stack of short ones
+    set offset [dict get $::rail_feed_offsets $net_name]
+    dict for {piece places} $pieces {
+      set keep {}
+      foreach place $places {
+        set column [expr {int(floor(double([lindex $place 0] - $first) / $pitch + 0.5))}]
+        if {($column - $offset) % $::rail_feed_every == 0} {
+          lappend keep $place
+        }
+      }
+      lassign [lrange $piece 1 2] piece_x_min piece_x_max
+      if {[llength $keep] == 0 || $piece_x_max - $piece_x_min < [dbu $::rail_feed_min_length]} {
+        set keep $places
+      }
+      foreach place $places {
+        if {$place in $keep} {
+          incr kept [llength [dict get $stacks $place]]
+        } else {
+          foreach box [dict get $stacks $place] {
+            odb::dbSBox_destroy $box
+            incr removed
+          }
+        }
+      }
+    }
+  }
+  puts "pdn: band rails fed in every $::rail_feed_every. M5 strap column: $kept stack shapes kept, $removed removed"
+}

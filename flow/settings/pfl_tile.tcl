@@ -52,6 +52,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 set signal_layers M2-M6
 set clock_layers M4-M6
 set density_margin 0.08
+set placement_options {}
 
 # Start places by unit, as shares of the core: loader and record writer along the
 # port edge, link lanes above them, the label network in the middle. Synthesis keeps

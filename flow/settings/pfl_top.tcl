@@ -65,6 +65,11 @@ set scan_exclude {}
 set scan_sync_first_patterns {*stage1_reg*}
 set async_inputs {rst_n presetn}
 set scan_band_height 4.32
+# The scan enable and test mode reach their flops through a trunk of buffers at the SRAM channel ends
+set test_trunk_ports {scan_en test_mode}
+set test_trunk_buffer BUFx16f_ASAP7_75t_R
+set test_branch_buffer BUFx12f_ASAP7_75t_R
+set test_trunk_layers M6-M7
 # Once the tree is built, each chain is restitched so that flops on one clock leaf follow each other.
 # Stitched by place alone, the chains changed leaf at three hops in four, and the skew between leaves
 # cost some 4,200 hold buffers on the shift paths.
@@ -81,6 +86,9 @@ set grid_pin_layer {}
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set rail_feed_every 4
+set rail_feed_offsets {VDD 0 VSS 2}
+set rail_feed_min_length 100
 set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
 set bump_pitch 40.0
@@ -93,8 +101,24 @@ set m8_m9_cut_pitch 0.114
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 set signal_layers M2-M7
 set clock_layers M4-M7
-set density_margin 0.10
+# The placer aims at the utilization itself, so that the bands fill evenly. Routability-driven
+# placement swells cells where trial routes are crowded (target 90% of the routing capacity).
+set density_margin 0.0
+set placement_options {-routability_driven -routability_target_rc_metric 0.9}
 set placement_guides {}
+# The registers of each feeder, reader and drain stage start over the SRAM pairs that they write or
+# read (a unit, the classes of its pairs, the band). Left free, the placer pulled the readers of
+# columns 0 and 1 into column 2 beside the drain, and the feeders of columns 2 and 3 into column 1
+# beside the stream bus, so that their SRAM buses crossed the middle of the spine. The drain stages
+# and the feed stage sit in the lower band, whose rows the tile-side registers of the upper band
+# leave freer; the drain's beats and the stream then run east along it.
+set unit_seeds {
+  {gen_column[%c].gen_tile[%t].u_feeder.} {trk calo} tile
+  {gen_column[%c].gen_tile[%t].u_reader.} {calo out} tile
+  {gen_column[%c].gen_stage.u_drain_stage.} {calo out} lower
+  {gen_column[%c].gen_entry.u_drain_entry.} {out} both
+  {gen_column[%c].gen_feed_stage.u_feed_stage.} {trk} lower
+}
 
 # Clock tree
 # The tree builder balances the tile clock pins by the insertion delay of the tile's timing view.
