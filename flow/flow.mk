@@ -26,7 +26,7 @@ LEVEL_GDS_pfl_top := $(CELL_GDS) build/pfl_tile/6_final.gds
 LEVEL_EMPTY_pfl_top := fakeregfile_*
 
 .PHONY: place-tile place-top tile-views grt-tile grt-top route-tile route-top eco-tile eco-top \
-        gds-tile gds-top check-route loops-tile cell-classes congestion-images
+        gds-tile gds-top check-route loops-tile cell-classes congestion-images crossing-top
 
 place-tile: build/pfl_tile/3_place.odb build/pfl_tile/3_place.png
 place-top: build/pfl_top/3_place.odb build/pfl_top/3_place.png
@@ -145,6 +145,12 @@ build/%/reports/5_1_grt.congestion.png: build/%/5_1_grt.def scripts/congestion_i
 	  $(addprefix --lef ,$(filter-out $(CELL_LEFS),$(LEVEL_LEFS_$*)))
 
 congestion-images: build/pfl_tile/reports/5_1_grt.congestion.png build/pfl_top/reports/5_1_grt.congestion.png
+
+# Nets across the top's tile column boundaries after global routing, by driving unit
+build/pfl_top/reports/5_1_grt.crossing.txt: build/pfl_top/5_1_grt.odb flow/crossing.tcl
+	$(call flow_stage,pfl_top,crossing,PFL_STAGE=5_1_grt)
+
+crossing-top: build/pfl_top/reports/5_1_grt.crossing.txt
 
 # Routing results against the open items
 check-route: build/pfl_tile/6_final.odb build/pfl_top/6_final.odb scripts/check_route.py
