@@ -641,6 +641,20 @@ spine, which leaves too little margin, so a pitch of 40 µm or less is used. The
 inside a tile is estimated at about 0.2%. The power of the tiles and of the top's logic
 is taken from the top testbench's workload run.
 
+The top's cell rails (M1 and M2) are fed from M5 straps at a pitch of 5.4 µm, and the
+grid generator drops a via stack from each strap to every rail of its net. Each stack
+lands on M4, where it takes one of the five or six horizontal M4 tracks of a 0.57 µm
+gcell, and a strap column that holds the stacks of both nets takes two per gcell row.
+In the logic bands beside the SRAM row every bus along the spine crosses every strap
+column, so the band rails keep their stacks only in every fourth strap column (21.6 µm
+apart), VDD and VSS two columns apart, so that a column gives up one track per gcell
+row. The spacing follows from the drop. Between two feeds a rail drops as the square of
+their distance. Fed from every column the top's worst drop was 1.20%, and from every
+fourth column 1.63%. Taking the whole rise as the rails' own part, that part is at most
+about 2.9 mV at 21.6 µm, and would be about 6.5 mV at 32.4 µm, which leaves too little of
+the 15.8 mV. The rail pieces in the SRAM channels are short and carry the SRAM clock
+buffers, so they keep every stack.
+
 
 Timing budgets
 ==============

@@ -267,6 +267,231 @@ settings of the runs alone. None of the runs reaches zero. Run 11 is the best st
 further work: 10 edges, more setup slack, and the drop, skew and flat timing within
 their limits.
 
-What was not tried: a designed scan_en distribution (13 of the traced nets on
-the remaining edges still belong to its buffer tree), and APB pins over the
-upper tile row.
+The designed scan_en distribution and the APB pins over the upper tile row were
+tried for release 1.1, below.
+
+Release 1.1 layout
+------------------
+
+The nets on run 11's edges were traced to the registers that drive them, and each
+unit's cells were located (``flow/crossing.tcl`` counts the nets across each tile
+column boundary by driving unit). The placer had moved whole units away from the SRAM
+pairs that they write or read. The readers of columns 0 and 1 stood at x = 295 um, in
+column 2, beside the drain stage of column 1 (x = 305 um), and the feeders of columns
+2 and 3 stood at x = 196 to 203 um, in column 1, beside the stream bus. Each reader
+writes two 256-bit beats into its drain stage and each feeder takes the 290-bit stream,
+so the placer kept them by their widest bus, and their SRAM read and write buses
+crossed the middle of the spine instead. Across the middle boundary (x = 219.5 um) the
+clean run of release 1.0 carried 1,253 nets, 531 of them from the feeders of columns 2
+and 3 and 142 from the feed stage's outputs, where the architecture needs the stream
+into the feed stage (289 bits) and the drain's beats from column 1 to column 2 (281
+bits).
+
+The layout of release 1.1 changes the placement and the power grid, and adds a test
+trunk:
+
+- The registers of each feeder, reader and drain stage start over the SRAM pairs that
+  they write or read (``unit_seeds``, ``flow/guides.tcl``): a feeder over its track and
+  calo pairs in its tile's band, a reader over its calo and output pairs in its tile's
+  band, the drain stages over their column's calo and output pairs and the feed stage
+  over the track pair of column 2, both in the lower band. The placer starts from there
+  and is not held. Regions were tried first; the placer closes a region's rows to every
+  other cell, so that they failed at 518% utilization outside them.
+- The placer aims at the utilization itself and runs routability-driven, aiming at 90%
+  of the routing capacity.
+- The band rails are fed in every fourth M5 strap column, 21.6 um apart, with the VDD
+  and VSS columns two straps apart, so that a gcell column loses the M4 tracks of one
+  net's stacks only. Rail pieces in the SRAM channels keep every stack. The grid
+  generator cannot keep a stripe's vias to the rails in one part of the core and drop
+  them in another, so the power grid stage deletes them as a named step of the top's
+  grid script (``edit_grid`` in ``flow/pdn/pfl_top.tcl``).
+- scan_en and test_mode reach their loads through a trunk (``build_test_trunk`` in
+  ``flow/scan.tcl``): a root buffer over the port and a branch buffer at each end of
+  each SRAM channel, each driving the flops and tile pins nearest it in its band. The
+  trunk net is kept on M6 and M7 and is not touched by repair, which buffers only the
+  branches.
+
+Every run below took the netlist of release 1.0 through the power grid, placement, the
+clock tree and global routing at 4 threads (the last at 8, with the same result, DEF
+for DEF). The counts are those of the first table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Edges over, first route
+     - Edges over, after repair
+     - Setup at SS after global route
+   * - 12
+     - run 11's grid (every third column), placement density at the utilization,
+       units started over their pairs, the drain stages in both bands
+     - 14
+     - 10
+     - +16.9 ps
+   * - 13
+     - as 12, readers and drain stages started over the output pair alone
+     - 150
+     - 159
+     - +4.8 ps
+   * - 14
+     - as 12, drain stages and feed stage in the lower band
+     - 4
+     - 5
+     - +28.7 ps
+   * - 15
+     - as 14, band rails fed in every fourth column
+     - 4
+     - 2
+     - +22.1 ps
+   * - 16
+     - as 15, feed stage in the upper band
+     - 21
+     - 8
+     - +16.6 ps
+   * - 17
+     - as 15, feed stage in both bands
+     - 16
+     - 8
+     - +15.8 ps
+   * - 18
+     - as 15, feeds at the centre of each SRAM channel and at each pair boundary (25
+       columns)
+     - 19
+     - 7
+     - +23.6 ps
+   * - 19
+     - as 15, feeds at the channel centres alone (14 columns)
+     - 4
+     - 3
+     - +1.2 ps
+   * - 20
+     - as 15, every fifth column
+     - 5
+     - 7
+     - +14.9 ps
+   * - 21
+     - as 15, every sixth column
+     - 2
+     - 2
+     - +13.0 ps
+   * - 22
+     - as 15, a test_mode trunk (the scan_en trunk was skipped, since its net was
+       already buffered at that step)
+     - 6
+     - 9
+     - +34.4 ps
+   * - 23
+     - as 15, the track halves of the stream registers in the upper band and the
+       calo halves in the lower band
+     - 14
+     - 10
+     - +23.0 ps
+   * - 24
+     - as 15, routability-driven placement
+     - 6
+     - 1
+     - +8.8 ps
+   * - 25
+     - as 15, scan_en and test_mode trunks
+     - 9
+     - 6
+     - +29.7 ps
+   * - 26
+     - as 25, VDD and VSS feed columns two straps apart
+     - 18
+     - 3
+     - +32.9 ps
+   * - 27
+     - as 25, routability-driven placement
+     - 8
+     - 15
+     - +13.7 ps
+   * - 28
+     - as 26, routability-driven placement (release 1.1)
+     - 3
+     - 2
+     - +24.0 ps
+   * - 29
+     - as 25, every sixth column
+     - 11
+     - 5
+     - +22.5 ps
+   * - 30
+     - as 26, SRAM row one grid step (2.16 um) higher, for a taller lower band
+     - 7
+     - 5
+     - +20.7 ps
+   * - 31
+     - as 28, SRAM row 2.16 um higher
+     - 10
+     - 10
+     - +33.7 ps
+   * - 32
+     - as 26, SRAM row 4.32 um higher
+     - 2
+     - 4
+     - +20.1 ps
+   * - 33
+     - as 25, SRAM row 2.16 um higher
+     - 9
+     - 11
+     - +26.4 ps
+   * - 34
+     - as 28, M6 straps 0.16 um wide in place of 0.288 um
+     - 2
+     - 5
+     - +12.1 ps
+   * - 35
+     - as 26, M6 straps 0.16 um wide
+     - 6
+     - 11
+     - +23.5 ps
+   * - 36
+     - as 28, the drain stages of columns 1 and 3 in the upper band
+     - 3
+     - 2
+     - +15.9 ps
+   * - 37
+     - as 28, the drain stage of column 2 in the upper band
+     - 1
+     - 3
+     - +21.2 ps
+   * - 38
+     - as 28, routability target 85% of the capacity
+     - 7
+     - 11
+     - +15.3 ps
+   * - 39
+     - as 28, routability target 80%
+     - 3
+     - 6
+     - +29.5 ps
+
+Run 15 was built in full at 4 threads: +20.2 ps setup and +6.5 ps hold at the finishing
+stage, no router marker, and a drop of 1.63% on VDD and 1.44% on VSS (``signoff run
+--only ir``). A run with partial placement blockages (50% density, 8 um deep) at the
+ends of the output channels stopped in placement, since the tap cells under them failed
+the placement check; it was not measured.
+
+The seeds moved the units back to their pairs, and the overflow fell from run 11's 10
+to 5 once the drain and the feed stage shared the lower band. From there on the
+remaining edges stayed in the lower band between x = 150 and 335 um, each in a gcell
+column that keeps rail via stacks, and they moved from column to column with each
+change. Neighbouring settings differed by up to 13 edges, so that single runs do not
+rank settings closer than that. The profile of horizontal use over the runs 15, 25, 26
+and 28 shows why: the lower band's middle runs at 85 to 93% of its horizontal
+capacity, the upper band's at 65 to 78%, since the lower band carries both buses that
+the architecture runs along the spine. Putting the feed stage in the upper band (runs
+16 and 17) or a taller lower band (runs 30 to 33) moved the overflow but did not remove
+it, and so did drain stages in alternate bands (runs 36 and 37) and a lower
+routability target (runs 38 and 39).
+
+Of the release 1.0 clean run's 26 edges, 13 nets belonged to the scan_en buffer tree and
+21 to the APB block and its ports. On the 2 edges of run 28 no net belongs to scan_en,
+test_mode or the APB, so the APB pins were left in the middle channel. None of the
+edges of runs 14 to 39 lies beside an SRAM's pin edge, where three of run 11's lay, so
+the pairs keep their orientation and spacing. Across the middle
+boundary run 28 carries 968 nets: 278 from the stream registers, 334 of the drain
+(stage of column 1 and reader), and the rest from the configuration, the APB block and
+the counters, which stand at the centre, and the clock and test trunks.
