@@ -182,6 +182,17 @@ def congested_edges(path, checkpoint, stage_input):
     return count
 
 
+# Items that the sign-off lists as open, one a line with its reason
+OVERFLOW_ITEM = "pfl_top_grt_overflow"
+
+
+def pending_items(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} not found")
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip()}
+
+
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
@@ -197,6 +208,7 @@ def main():
     parser.add_argument("--top-routed", default="build/pfl_top/5_1_grt.odb", help="global routing checkpoint")
     parser.add_argument("--tile-route-input", default="build/pfl_tile/4_cts.odb", help="input of global routing")
     parser.add_argument("--top-route-input", default="build/pfl_top/4_cts.odb", help="input of global routing")
+    parser.add_argument("--pending", default="signoff/pending", help="items that the sign-off lists as open")
     args = parser.parse_args()
 
     report = Report()
@@ -219,7 +231,11 @@ def main():
         report.check("overflow.pfl_tile", edges == 0, f"{edges} gcell edges over capacity after global routing")
         edges = congested_edges(os.path.join(ROOT, args.top_congestion), os.path.join(ROOT, args.top_routed),
                                 os.path.join(ROOT, args.top_route_input))
-        report.note("overflow.pfl_top", f"{edges} gcell edges over capacity after global routing")
+        detail = f"{edges} gcell edges over capacity after global routing"
+        if edges and OVERFLOW_ITEM in pending_items(os.path.join(ROOT, args.pending)):
+            report.note("overflow.pfl_top", f"{detail}, open as {OVERFLOW_ITEM} in {args.pending}")
+        else:
+            report.check("overflow.pfl_top", edges == 0, detail)
     except (CheckError, OSError) as error:
         say(f"ERROR the check could not run: {error}")
         return 2

@@ -12,12 +12,13 @@ CHECK = os.path.join(ROOT, "scripts", "check_targets.py")
 
 
 def run_check(tile="tile_good.v", arrivals="arrivals_good", corners="SS,FF", congestion="congestion_clear.rpt",
-              checkpoint="make_cases.py", route_input="make_cases.py"):
+              checkpoint="make_cases.py", route_input="make_cases.py", top_congestion="congestion_over.rpt",
+              pending="pending_overflow"):
     command = [sys.executable, CHECK, "--tile-netlist", os.path.join(CASES, tile),
                "--top-netlist", os.path.join(CASES, "top_good.v"),
                "--arrivals", os.path.join(CASES, arrivals + "_{corner}.tsv"), "--corners", corners,
                "--tile-congestion", os.path.join(CASES, congestion),
-               "--top-congestion", os.path.join(CASES, "congestion_over.rpt"),
+               "--top-congestion", os.path.join(CASES, top_congestion), "--pending", os.path.join(CASES, pending),
                "--tile-routed", os.path.join(CASES, checkpoint), "--top-routed", os.path.join(CASES, "make_cases.py"),
                "--tile-route-input", os.path.join(CASES, route_input),
                "--top-route-input", os.path.join(CASES, "make_cases.py")]
@@ -40,11 +41,24 @@ def test_good_inputs_pass():
     ({"tile": "tile_slvt.v"}, "vt.pfl_tile"),
     ({"arrivals": "arrivals_skewed", "corners": "SS"}, "skew.SS.sram"),
     ({"congestion": "congestion_over.rpt"}, "overflow.pfl_tile"),
+    ({"pending": "pending_other"}, "overflow.pfl_top"),
 ])
 def test_bad_inputs_fail(arguments, check):
     result = run_check(**arguments)
     assert result.returncode == 1
     assert failed_checks(result.stdout) == {check}
+
+
+def test_listed_top_overflow_is_open():
+    result = run_check()
+    assert result.returncode == 0
+    assert "NOTE overflow.pfl_top: 1 gcell edges over capacity after global routing, open as" in result.stdout
+
+
+def test_clear_top_passes_without_a_listing():
+    result = run_check(top_congestion="congestion_clear.rpt", pending="pending_other")
+    assert result.returncode == 0
+    assert "PASS overflow.pfl_top: 0 gcell edges" in result.stdout
 
 
 def test_full_edge_is_no_overflow():
@@ -57,6 +71,7 @@ def test_full_edge_is_no_overflow():
     {"arrivals": "arrivals_unparsed", "corners": "SS"},
     {"arrivals": "no_such_arrivals"},
     {"congestion": "congestion_unparsed.rpt"},
+    {"pending": "no_such_pending"},
 ])
 def test_unreadable_inputs_cannot_pass(arguments):
     result = run_check(**arguments)

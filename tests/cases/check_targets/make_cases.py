@@ -73,6 +73,8 @@ CASES = {
     "congestion_over.rpt": CONGESTED,
     "congestion_full.rpt": FULL,
     "congestion_unparsed.rpt": CONGESTED.replace("\tcomment: capacity:15 usage:16 congestion:1\n", ""),
+    "pending_overflow": "pfl_top_grt_overflow      1 gcell edge over capacity, written by " + WRITER + "\n",
+    "pending_other": "pfl_tile:slack:hold/func/FF  an open item of another check, written by " + WRITER + "\n",
 }
 
 if __name__ == "__main__":
