@@ -45,6 +45,6 @@ HANDOFF_VIEWS := $(foreach level,$(VIEW_LEVELS),$(addprefix $(HANDOFF)/$(level)/
 $(HANDOFF)/integration.rst: doc/integration.rst ; $(copy_view)
 
 # Read every view back in the tool that takes it, and fail on any that does not read
-views: $(HANDOFF_VIEWS) $(HANDOFF)/integration.rst scripts/check_views.py scripts/check_views.tcl scripts/annotation.tcl
+views: $(HANDOFF_VIEWS) $(HANDOFF)/integration.rst scripts/check_views.py scripts/check_views.tcl scripts/annotation.tcl scripts/inputs.tcl
 	$(KLAYOUT_PYTHON) scripts/check_views.py $(VIEW_LEVELS) --handoff $(HANDOFF) \
 	  --timer $(VIEWS_TIMER) --jobs $(VIEWS_JOBS) 2>&1 | tee $(HANDOFF)/check_views.log

@@ -2,21 +2,8 @@
 
 source scripts/annotation.tcl
 
-proc setting {name} {
-  if {![info exists ::env($name)]} {
-    puts "views: ERROR $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    puts "views: ERROR $path not found"
-    exit 2
-  }
-  return $path
-}
+set script_tag views
+source scripts/inputs.tcl
 
 set part [setting VIEWS_PART]
 set level [setting VIEWS_LEVEL]

@@ -1,20 +1,7 @@
 # Flat timing of pfl_top with its tiles
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "flat: ERROR $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    puts "flat: ERROR $path not found"
-    exit 2
-  }
-  return $path
-}
+set script_tag flat
+source scripts/inputs.tcl
 
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
