@@ -467,6 +467,11 @@ for DEF). The counts are those of the first table.
      - 3
      - 6
      - +29.5 ps
+   * - 40
+     - as 28, rails on M1 alone (no M2 followpins), fed from M1 to M5
+     - 11
+     - 9
+     - +25.2 ps
 
 Run 15 was built in full at 4 threads: +20.2 ps setup and +6.5 ps hold at the finishing
 stage, no router marker, and a drop of 1.63% on VDD and 1.44% on VSS (``signoff run
@@ -485,12 +490,13 @@ capacity, the upper band's at 65 to 78%, since the lower band carries both buses
 the architecture runs along the spine. Putting the feed stage in the upper band (runs
 16 and 17) or a taller lower band (runs 30 to 33) moved the overflow but did not remove
 it, and so did drain stages in alternate bands (runs 36 and 37) and a lower
-routability target (runs 38 and 39).
+routability target (runs 38 and 39), and rails on M1 alone, which free an M2 track in
+each row but land every stack on M2 as well (run 40).
 
 Of the release 1.0 clean run's 26 edges, 13 nets belonged to the scan_en buffer tree and
 21 to the APB block and its ports. On the 2 edges of run 28 no net belongs to scan_en,
 test_mode or the APB, so the APB pins were left in the middle channel. None of the
-edges of runs 14 to 39 lies beside an SRAM's pin edge, where three of run 11's lay, so
+edges of runs 14 to 40 lies beside an SRAM's pin edge, where three of run 11's lay, so
 the pairs keep their orientation and spacing. Across the middle
 boundary run 28 carries 968 nets: 278 from the stream registers, 334 of the drain
 (stage of column 1 and reader), and the rest from the configuration, the APB block and
