@@ -105,6 +105,15 @@ proc hang_clock_pins {detached} {
   }
   set target [mean_arrival $registers]
   puts [format "cts: macro clock pins aimed at %.1f ps, the mean arrival of %d registers" $target [llength $registers]]
+
+  # Each SRAM follows its own tile's clock pin, by the pin's lead or lag on the tiles' mean, and leads
+  # the registers' mean by sram_clock_offset, since the tile's port registers arrive that much ahead
+  # of the top's own registers once routed
+  set tile_arrival {}
+  foreach tile [find_instances $::tile_master] {
+    dict set tile_arrival [$tile getName] [get_property [get_pins "[$tile getName]/clk"] arrival_max_rise]
+  }
+  set tile_mean [expr {[tcl::mathop::+ {*}[dict values $tile_arrival]] / [dict size $tile_arrival]}]
   set count 0
   set out [open [file join $::report_dir 4_cts.macro_clocks.txt] w]
   dict for {inst_name iterms} $by_inst {
@@ -117,6 +126,13 @@ proc hang_clock_pins {detached} {
     }
     set x [expr {$sum_x / [llength $iterms]}]
     set y [expr {$sum_y / [llength $iterms]}]
+
+    # Aim of this SRAM
+    set tile_name [regsub {\.u_[a-z]+_buffer\.u_macro$} $inst_name {.u_tile}]
+    if {![dict exists $tile_arrival $tile_name]} {
+      error "cts: no tile $tile_name for $inst_name"
+    }
+    set aim [expr {$target + [dict get $tile_arrival $tile_name] - $tile_mean + $::sram_clock_offset}]
 
     # Nearest leaf buffer and the nets above it
     set leaf ""
@@ -137,7 +153,7 @@ proc hang_clock_pins {detached} {
     }
     set feeds {}
     set net $leaf
-    for {set level 0} {$level < 2} {incr level} {
+    for {set level 0} {$level < $::sram_clock_levels} {incr level} {
       set driver [net_driver $net]
       if {$driver eq "" || [string match *dbBTerm* $driver] || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
         break
@@ -164,7 +180,7 @@ proc hang_clock_pins {detached} {
       foreach master $::cts_buffers {
         replace_cell $buffer_name $master
         estimate_parasitics -placement
-        set gap [expr {[mean_arrival $pins] - $target}]
+        set gap [expr {[mean_arrival $pins] - $aim}]
         if {$best eq "" || abs($gap) < abs([lindex $best 2])} {
           set best [list $feed $master $gap]
         }
@@ -174,8 +190,8 @@ proc hang_clock_pins {detached} {
     $input disconnect
     $input connect $feed
     replace_cell $buffer_name $master
-    puts $out [format "%s: %s on %s beside %s, %+.1f ps from the registers' mean" \
-      $inst_name $master [$feed getName] [$leaf getName] $gap]
+    puts $out [format "%s: %s on %s beside %s, aimed at %.1f ps, %+.1f ps from there" \
+      $inst_name $master [$feed getName] [$leaf getName] $aim $gap]
   }
   close $out
   estimate_parasitics -placement

@@ -580,8 +580,8 @@ proc restitch_by_leaf {} {
 
 # Give a test port that reaches most flops a trunk of its own: a root buffer in the lowest row above
 # the port, and one branch buffer at each end of each SRAM channel, which drives the flops and tile pins
-# nearest it in its band. The trunk net is kept as built, so that repair buffers only the branches, each
-# within its own stretch of band, and no tree grows along the bands from the port.
+# nearest it in its band. The root and branch buffers are kept as built, so that repair buffers each
+# branch within its own stretch of band, and the trunk only where its length breaks the slew limit.
 proc build_test_trunk {port_name} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port_name] getNet]
@@ -648,7 +648,7 @@ proc build_test_trunk {port_name} {
     set_dont_touch $branch
     incr branches
   }
-  set_dont_touch [list $root [get_nets [$trunk_net getName]]]
+  set_dont_touch $root
   if {[llength [info procs ::tool_net_layers]]} {
     ::tool_net_layers [$trunk_net getName] $::test_trunk_layers
   }

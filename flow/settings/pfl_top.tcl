@@ -131,6 +131,11 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx1
 set cts_max_skew 25
 set cts_max_sink_slew 50
 set cts_hung_pins {fakeregfile_128x64 {rclk wclk}}
+# Aimed at the top registers' mean, the SRAM clock pins arrived 16 ps after their tiles' port registers
+# on average in flat timing at SS, and one 34.5 ps after (at most 30), so each leads that mean by 16 ps
+set sram_clock_offset -16.0
+# An SRAM's buffer may hang on its nearest leaf net or up to this many nets above it
+set sram_clock_levels 4
 set test_mode_port test_mode
 set hold_cells {HB*xp67_ASAP7_75t_*}
 set port_buffer BUFx4_ASAP7_75t_R
