@@ -408,7 +408,7 @@ for DEF). The counts are those of the first table.
      - 15
      - +13.7 ps
    * - 28
-     - as 26, routability-driven placement (release 1.1)
+     - as 26, routability-driven placement
      - 3
      - 2
      - +24.0 ps
@@ -472,6 +472,25 @@ for DEF). The counts are those of the first table.
      - 11
      - 9
      - +25.2 ps
+   * - 41
+     - as 28, the test trunk nets buffered by repair and each SRAM clock aimed at
+       its tile's port registers (release 1.1)
+     - 3
+     - 3
+     - +26.2 ps
+
+Run 28 was built in full by a clean ``make signoff`` of fadf04a, which failed two
+checks. The trunk nets were kept as built, so nothing buffered their 440 um, and the
+top's sign-off read 1.7 ns of slew at the branch buffers' inputs (at most 0.32 ns); the
+flow's own report at global route had listed them. And the targets check read 34.5 ps
+between a tile's port registers and its output SRAM's clock pin at SS (at most 30),
+since the SRAMs were aimed at the top registers' mean, which the tiles' port registers
+lead by 16 ps on average once routed. Run 41 lets repair buffer the trunk nets, keeping
+the root and branch buffers, and aims each SRAM at its own tile's clock pin less 16 ps,
+with up to four tree levels above its nearest leaf to choose from. Built in full at 8
+threads, it has no slew or load violation, SRAM skew of 17.0 ps at SS and 12.5 ps at FF,
+flat timing of +19.7 ps setup and +8.5 ps hold, and +27.9 / +8.5 ps at the finishing
+stage. It is the layout of release 1.1.
 
 Run 15 was built in full at 4 threads: +20.2 ps setup and +6.5 ps hold at the finishing
 stage, no router marker, and a drop of 1.63% on VDD and 1.44% on VSS (``signoff run
@@ -494,9 +513,9 @@ routability target (runs 38 and 39), and rails on M1 alone, which free an M2 tra
 each row but land every stack on M2 as well (run 40).
 
 Of the release 1.0 clean run's 26 edges, 13 nets belonged to the scan_en buffer tree and
-21 to the APB block and its ports. On the 2 edges of run 28 no net belongs to scan_en,
-test_mode or the APB, so the APB pins were left in the middle channel. None of the
-edges of runs 14 to 40 lies beside an SRAM's pin edge, where three of run 11's lay, so
+21 to the APB block and its ports. On the 2 edges of run 28 and the 3 of run 41 no net
+belongs to scan_en, test_mode or the APB, so the APB pins were left in the middle channel. None of the
+edges of runs 14 to 41 lies beside an SRAM's pin edge, where three of run 11's lay, so
 the pairs keep their orientation and spacing. Across the middle
 boundary run 28 carries 968 nets: 278 from the stream registers, 334 of the drain
 (stage of column 1 and reader), and the rest from the configuration, the APB block and
