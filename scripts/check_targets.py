@@ -155,14 +155,12 @@ def check_skew(report, corner, path):
 
 
 # Global routing overflow, from the router's congestion report
-# The global routing stage writes the report before it saves its checkpoint, so only a report
-# older than the stage's input (the clock tree checkpoint) belongs to an earlier run.
+# The global routing stage deletes the report, routes, and writes the report again (empty where no
+# edge is congested) before it saves its checkpoint, so a missing report is an error, never zero.
 def congested_edges(path, checkpoint, stage_input):
-    for needed in (checkpoint, stage_input):
+    for needed in (checkpoint, stage_input, path):
         if not os.path.exists(needed):
             raise CheckError(f"{needed} not found (the level has not been routed)")
-    if not os.path.exists(path) or os.path.getmtime(path) < os.path.getmtime(stage_input):
-        return 0
     # Count the entries whose usage exceeds their capacity; the report also lists full edges
     count = 0
     entries = 0

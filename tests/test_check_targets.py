@@ -71,6 +71,8 @@ def test_full_edge_is_no_overflow():
     {"arrivals": "arrivals_unparsed", "corners": "SS"},
     {"arrivals": "no_such_arrivals"},
     {"congestion": "congestion_unparsed.rpt"},
+    {"congestion": "no_such_congestion.rpt"},
+    {"top_congestion": "no_such_congestion.rpt"},
     {"pending": "no_such_pending"},
 ])
 def test_unreadable_inputs_cannot_pass(arguments):
@@ -79,15 +81,16 @@ def test_unreadable_inputs_cannot_pass(arguments):
     assert "could not run" in result.stdout
 
 
-def test_report_older_than_the_routing_is_stale(tmp_path):
+def test_report_counts_whatever_its_date(tmp_path):
+    # The flow rewrites the report in the stage that saves the checkpoint; file dates decide nothing
     report = tmp_path / "congestion.rpt"
     report.write_text(open(os.path.join(CASES, "congestion_over.rpt")).read())
     checkpoint = tmp_path / "5_1_grt.odb"
     checkpoint.write_text("")
     os.utime(report, (1000, 1000))
     result = run_check(congestion=str(report), checkpoint=str(checkpoint), route_input=str(checkpoint))
-    assert result.returncode == 0
-    assert "PASS overflow.pfl_tile: 0 gcell edges" in result.stdout
+    assert result.returncode == 1
+    assert failed_checks(result.stdout) == {"overflow.pfl_tile"}
 
 
 def test_unrouted_level_cannot_pass():
