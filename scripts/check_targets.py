@@ -27,7 +27,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACROS = {"pfl_tile", "fakeregfile_128x64"}
 CONGESTION_ENTRY = re.compile(r"^violation type: .+$")
 CONGESTION_DETAIL = re.compile(r"^(\t(srcs|comment): .*|\tbbox = .*|#.*|\s*)$")
-CONGESTION_LOAD = re.compile(r"^\tcomment: capacity:(\d+) usage:(\d+)")
+CONGESTION_LOAD = re.compile(r"^\tcomment: capacity:(\d+) usage:(\d+) congestion:(\d+)$")
 
 
 class Report:
@@ -161,7 +161,9 @@ def congested_edges(path, checkpoint, stage_input):
     for needed in (checkpoint, stage_input, path):
         if not os.path.exists(needed):
             raise CheckError(f"{needed} not found (the level has not been routed)")
-    # Count the entries whose usage exceeds their capacity; the report also lists full edges
+    # Count the entries with an overflow of a track or more. The report also lists full edges, with an
+    # overflow of 0. Capacity and usage are summed over the edge's layers, so an edge can be over on one
+    # layer while its sum is not: the router's own overflow figure decides.
     count = 0
     entries = 0
     loads = 0
@@ -174,7 +176,7 @@ def congested_edges(path, checkpoint, stage_input):
             load = CONGESTION_LOAD.search(line)
             if load:
                 loads += 1
-                count += int(load.group(2)) > int(load.group(1))
+                count += int(load.group(3)) > 0
     if loads != entries:
         raise CheckError(f"{path}: {entries} entries but {loads} with capacity and usage")
     return count

@@ -41,6 +41,7 @@ def test_good_inputs_pass():
     ({"tile": "tile_slvt.v"}, "vt.pfl_tile"),
     ({"arrivals": "arrivals_skewed", "corners": "SS"}, "skew.SS.sram"),
     ({"congestion": "congestion_over.rpt"}, "overflow.pfl_tile"),
+    ({"congestion": "congestion_layer_over.rpt"}, "overflow.pfl_tile"),
     ({"pending": "pending_other"}, "overflow.pfl_top"),
 ])
 def test_bad_inputs_fail(arguments, check):

@@ -61,6 +61,14 @@ violation type: Horizontal congestion
 \tbbox = (10.0000, 10.0000) - (10.5700, 10.5700) on Layer -
 """
 
+# Over on one layer of the edge, though its capacity and usage summed over the layers are not
+LAYER_OVER = f"""# Written by {WRITER}
+violation type: Horizontal congestion
+\tsrcs: net:n1 net:n2
+\tcomment: capacity:27 usage:25 congestion:1
+\tbbox = (10.0000, 10.0000) - (10.5700, 10.5700) on Layer -
+"""
+
 CASES = {
     "tile_good.v": netlist("pfl_tile", ["R"] * 7 + ["L"] * 2 + ["SL"]),
     "tile_slvt.v": netlist("pfl_tile", ["R"] * 4 + ["L"] * 2 + ["SL"] * 4),
@@ -72,6 +80,7 @@ CASES = {
     "congestion_clear.rpt": f"# Written by {WRITER}\n",
     "congestion_over.rpt": CONGESTED,
     "congestion_full.rpt": FULL,
+    "congestion_layer_over.rpt": LAYER_OVER,
     "congestion_unparsed.rpt": CONGESTED.replace("\tcomment: capacity:15 usage:16 congestion:1\n", ""),
     "pending_overflow": "pfl_top_grt_overflow      1 gcell edge over capacity, written by " + WRITER + "\n",
     "pending_other": "pfl_tile:slack:hold/func/FF  an open item of another check, written by " + WRITER + "\n",
