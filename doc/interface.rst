@@ -224,6 +224,15 @@ beat taken at column 3 in cycle t is on the stream in cycle t+1. Column 3 takes 
 in every cycle in which it has one. With the drain otherwise empty, beat b of a record
 of column c is therefore on the stream in cycle k + 14 - c + 4b.
 
+The order between regions therefore follows from the completion times alone. A record
+completes a fixed number of cycles after the last element word of its region is written,
+as long as its tile is idle when the region is handed to it. A region handed to a tile
+that is still working on its previous region waits for it, and the wait depends on the
+size of that previous region, so with regions of mixed sizes that reach a tile less than
+a region interval (56 cycles at 14 tracks) apart, the order between regions is not fixed
+by the stream inputs alone, although it still follows the rules above. A core reset
+empties the drain.
+
 The drain compares completion times as 10-bit counts, which orders records correctly
 while they completed less than 512 cycles apart. The waits below keep every record in
 the drain well within that.

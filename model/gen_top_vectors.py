@@ -47,6 +47,9 @@ STORE_LAGS = (1, 2, 3)
 CTRL_CORE_RESET = 1 << 0
 CTRL_HOLD = 1 << 1
 CTRL_IDLE_RUN = 1 << 2
+# A hold that the bench releases only once every region before it that must come out has come
+# out and the candidate stream has then been idle for a few cycles: the drain is empty after it
+CTRL_DRAINED = 1 << 3
 
 # Region classes
 MUST = 1
@@ -125,14 +128,18 @@ class Timeline:
             raise ValueError(f"line {line} already has a {stream} beat")
         self.beats[stream][line] = beat
 
-    def mark(self, line, marker, hold=False):
+    def mark(self, line, marker, hold=False, drained=False):
         if not 0 < marker < MAX_MARKERS or marker in self.markers:
             raise ValueError(f"bad marker {marker}")
+        if drained and not hold:
+            raise ValueError(f"marker {marker}: only a hold can wait for the drain")
         self.extend(line + 1)
         self.marker[line] = marker
         self.markers[marker] = line
         if hold:
             self.ctrl[line] |= CTRL_HOLD
+        if drained:
+            self.ctrl[line] |= CTRL_DRAINED
 
     def core_reset(self, fall, rise):
         self.extend(rise + 1)
@@ -281,9 +288,9 @@ class Test:
     def idle(self, lines):
         self.line += lines
 
-    def hold(self, marker, quiet=False):
+    def hold(self, marker, quiet=False, drained=False):
         self.idle(CUT_MARGIN if quiet else 4)
-        self.timeline.mark(self.line, marker, hold=True)
+        self.timeline.mark(self.line, marker, hold=True, drained=drained)
         self.idle(4)
 
     def apply(self, config, hold):
@@ -319,10 +326,10 @@ def build_core_reset(test):
     test.apply(1, hold=True)
     test.line = FIRST_TRAFFIC_LINE
     test.traffic(20)
-    test.hold(2)
+    test.hold(2, drained=True)
     marker = 3
     for offset in range(8):
-        test.hold(marker)
+        test.hold(marker, drained=True)
         marker += 1
         test.traffic(12)
 
@@ -360,11 +367,11 @@ def build_apb_reset(test):
     test.apply(1, hold=True)
     test.line = FIRST_TRAFFIC_LINE
     test.traffic(10)
-    test.hold(2)
+    test.hold(2, drained=True)
     test.traffic(30)
     test.timeline.mark(test.line, 3)
     test.traffic(120)
-    test.hold(4)
+    test.hold(4, drained=True)
     test.apply(2, hold=True)
     test.traffic(80)
     test.finish(5)
@@ -771,11 +778,14 @@ def classify(test):
             seen.setdefault(region.start_line, []).append(region)
 
     resets = [fall for fall, _ in timeline.core_resets[1:]] + timeline.model_resets
+    drained = [line for line in range(len(timeline)) if timeline.ctrl[line] & CTRL_DRAINED]
     regions = []
     for start in sorted(seen):
         region = seen[start][0]
         cls = MUST if len(seen[start]) == len(runs) else MAY
-        if any(region.end_line > fall - RESET_CUT_LINES and region.start_line < fall for fall in resets):
+        # A reset can cut a record that is still on its way, unless a drained hold lies between
+        if any(region.end_line > fall - RESET_CUT_LINES and region.start_line < fall
+               and not any(region.end_line <= hold < fall for hold in drained) for fall in resets):
             cls = MAY
         if any(low <= start < high for low, high in timeline.overdrive):
             cls = MAY
@@ -817,19 +827,34 @@ def drain_groups(test, model_regions, regions):
     interval after the previous one. Its records then complete a fixed number of cycles after
     their last element word is written, so the order in which the drain sends their beats
     follows from the stream alone.
+
+    A new group starts where the regions start DRAIN_GROUP_LINES apart, after a core reset,
+    which empties the drain, and after a drained hold (CTRL_DRAINED) where every region of the
+    group before it must come out, since the bench keeps such a hold until they have.
     """
     timeline = test.timeline
-    events = [line for line in range(len(timeline)) if timeline.ctrl[line] & CTRL_HOLD]
-    events += [line for reset in timeline.core_resets for line in reset] + timeline.model_resets
-    events += [line for burst in timeline.overdrive for line in burst]
+    n = test.num_tracks
+    holds = [line for line in range(len(timeline)) if timeline.ctrl[line] & CTRL_HOLD]
+    drained = [line for line in holds if timeline.ctrl[line] & CTRL_DRAINED]
+    resets = [line for reset in timeline.core_resets for line in reset] + timeline.model_resets
+    events = holds + resets + [line for burst in timeline.overdrive for line in burst]
     accepted = {region.start_line: region for region in model_regions}
 
     groups = []
     for region, cls in sorted(regions, key=lambda item: item[0].start_line):
-        if not groups or region.start_line - groups[-1][-1][0].start_line >= DRAIN_GROUP_LINES:
+        split = not groups
+        if groups:
+            previous = groups[-1][-1][0].start_line
+            between = [line for line in events if previous < line <= region.start_line]
+            split = region.start_line - previous >= DRAIN_GROUP_LINES
+            split = split or any(line in resets for line in between)
+            split = split or (any(line in drained for line in between)
+                              and all(c == MUST for _, c in groups[-1]))
+        if split:
             groups.append([])
         groups[-1].append((region, cls))
 
+    # Each group starts with every tile idle: its previous records have all come out
     timed = []
     for group in groups:
         first = group[0][0].start_line
@@ -839,7 +864,7 @@ def drain_groups(test, model_regions, regions):
         handed = {}
         for region, _ in group:
             region = accepted.get(region.start_line, region)
-            written = region.last_write(test.num_tracks)
+            written = region.last_write(n)
             if written is None:
                 ok = False
                 continue

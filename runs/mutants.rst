@@ -225,6 +225,92 @@ all passed (``bash tb/run_sizes.sh``). The sign-off bench and design checks pass
 at both levels on 0f2b470 (``--only design,bench``: pfl_top 14 and 15 items,
 pfl_tile 14 and 13 items), and so do ``make vectors-check`` and the 82 unit tests.
 
+Drain order in the reset and apply runs
+---------------------------------------
+
+The runs ``apb_reset`` and ``core_reset`` had no timed group, because holds and resets
+fall between regions that meet in the drain: the length of a hold is set by the
+bench's APB accesses, not by the stream, so the cycles after it are not known to the
+generator. Such a hold is now a *drained hold* (bit 3 of a stream entry's control
+field): the bench releases it only once every region before it that must come out
+has come out and the candidate stream has then been idle for 8 cycles. The drain and
+every tile are then empty when the stream goes on, whatever the hold's length. The
+generator starts a new group after a drained hold when every region of the group
+before it must come out, and after a core reset, which empties the drain. A region
+that ends shortly before a core reset was counted as one that may lose its record to
+the reset; with a drained hold between the two it must now come out.
+``apb_reset`` drains its holds at markers 2 and 4, ``core_reset`` the hold at marker 2
+and the hold before each of its eight resets. The holds sit where the bench already
+stopped the stream for its APB accesses, so the accesses, resets and re-applies of
+both runs happen as before, and the records that each reset cuts are those of the 12
+regions sent after the hold, as before.
+
+``apply`` keeps no timed group. Its regions have mixed sizes and come one every 8
+lines, so 9 of its 280 regions reach their tile 54 lines after the tile's previous
+region, less than the region interval of 56. Such a region waits for its tile by a
+number of cycles that depends on the size of the region before it, which the stream
+model does not carry, so the completion times and the order between regions are not
+fixed by the stream alone (*PFL Partition Interface*, section "Order of beats"). The
+bench checks each record of ``apply`` and the configuration it was made with, but not
+the order between regions.
+
+.. list-table:: Drain order check in the three runs (Verilator build of the top bench at 14 tracks, before and after drained holds)
+   :header-rows: 1
+
+   * - Run
+     - Regions that must come out
+     - Timed groups
+     - Beats checked
+     - Beats outside timed groups
+   * - apb_reset, before
+     - 240 of 240
+     - 0 of 1
+     - 0
+     - 1,680
+   * - apb_reset, after
+     - 240 of 240
+     - 3 of 3
+     - 1,680
+     - 0
+   * - core_reset, before
+     - 194 of 438
+     - 0 of 1
+     - 0
+     - 2,271
+   * - core_reset, after
+     - 340 of 438
+     - 8 of 17
+     - 2,100
+     - 280
+   * - apply
+     - 280 of 280
+     - 0 of 1
+     - 0
+     - 1,960
+
+The nine groups of ``core_reset`` that are not timed hold the regions sent after each
+hold and cut by the reset that follows; their records may or may not come out, and
+280 beats of them did. The longest waits in the new timed groups were 17 cycles to a
+first beat and 7 between beats. Records checked in ``core_reset`` rose from 314 to 340;
+in both builds none carried the reset configuration. The other eight runs passed with
+the same figures as before.
+
+To see the new checks fail, two bad inputs were run on the same build, each from a
+copy of a run's vectors in the build folder. In ``apb_reset``, one beat in the third
+group expected a cycle later::
+
+   ERROR [cycle 3482, line 1450] drain order: region 161 beat (first 0, last 0) at cycle 3482, expected region 161 beat (first 0, last 0) at cycle 3483
+
+In ``core_reset``, the drained bit cleared on all nine holds: the beats of the groups
+that the generator timed after a hold did not come when expected, since the reset
+after the hold had cut records that only a drained hold lets out::
+
+   ERROR [cycle 1929, line 791] drain order: no beat at cycle 1929, expected region 78 beat (first 0, last 0) at cycle 1929
+
+In ``apb_reset``, clearing the drained bit on the hold at marker 4 alone did not fail:
+the apply of configuration 2 in that hold outlasts the drain.
+
+
 Sort start held high
 --------------------
 
