@@ -478,6 +478,17 @@ for DEF). The counts are those of the first table.
      - 3
      - 3
      - +26.2 ps
+   * - 42
+     - as 41, the 270 signal nets whose pins all lie in the lower band and span
+       60 um or more kept on M6 and M7 (a trial, not committed)
+     - 8
+     - 6
+     - +28.6 ps
+   * - 43
+     - as 42, with a span of 40 um or more (1,887 nets)
+     - 10
+     - 13
+     - +29.0 ps
 
 Run 28 was built in full by a clean ``make signoff`` of fadf04a, which failed two
 checks. The trunk nets were kept as built, so nothing buffered their 440 um, and the
@@ -511,6 +522,19 @@ the architecture runs along the spine. Putting the feed stage in the upper band 
 it, and so did drain stages in alternate bands (runs 36 and 37) and a lower
 routability target (runs 38 and 39), and rails on M1 alone, which free an M2 track in
 each row but land every stack on M2 as well (run 40).
+
+Runs 42 and 43 started from run 41's clock tree database. The DEF of run 41 (the
+routed layout of 18726cb) carries, across x = 152.4, 219.5 and 325.0 um, 16 to 112
+horizontal wires on M6 over the SRAM row, where the row leaves some 380 tracks, and
+182 to 209 on M6 in the lower band, where the band's M6 has about 220 once the
+straps and the adjustment are taken off. Keeping the lower band's long nets on M6
+and M7 was meant to move them over the SRAM row; the router kept them on the band's
+own M6 (223 to 242 wires across the same lines in run 43, routed in detail), and
+the band's edges overflowed on M6. The router ends its rounds once each edge left
+over the adjusted capacity has free tracks under the full capacity, and more
+rounds do not change that (*Team tools*, section "Global routing"), so edges over by
+one track remain wherever a band runs within a few tracks of its adjusted capacity,
+as the middle of the lower band does.
 
 Of the release 1.0 clean run's 26 edges, 13 nets belonged to the scan_en buffer tree and
 21 to the APB block and its ports. On the 2 edges of run 28 and the 3 of run 41 no net
