@@ -111,13 +111,18 @@ set placement_guides {}
 # columns 0 and 1 into column 2 beside the drain, and the feeders of columns 2 and 3 into column 1
 # beside the stream bus, so that their SRAM buses crossed the middle of the spine. The drain stages
 # and the feed stage sit in the lower band, whose rows the tile-side registers of the upper band
-# leave freer; the drain's beats and the stream then run east along it.
+# leave freer; the drain's beats and the stream then run east along it. The configuration registers,
+# which feed all eight tiles, start in the upper band over the middle of the spine: left free, the
+# placer put them in the lower band, where their nets took 100 to 115 of its horizontal tracks along
+# the middle, and the lower band's mean load there fell from 678 to 652 guide crossings with them
+# above (runs/top_congestion.rst, run 48).
 set unit_seeds {
   {gen_column[%c].gen_tile[%t].u_feeder.} {trk calo} tile
   {gen_column[%c].gen_tile[%t].u_reader.} {calo out} tile
   {gen_column[%c].gen_stage.u_drain_stage.} {calo out} lower
   {gen_column[%c].gen_entry.u_drain_entry.} {out} both
   {gen_column[%c].gen_feed_stage.u_feed_stage.} {trk} lower
+  {u_core_config.} {1:out 2:trk} upper
 }
 
 # Clock tree
