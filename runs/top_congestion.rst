@@ -294,8 +294,9 @@ trunk:
   they write or read (``unit_seeds``, ``flow/guides.tcl``): a feeder over its track and
   calo pairs in its tile's band, a reader over its calo and output pairs in its tile's
   band, the drain stages over their column's calo and output pairs and the feed stage
-  over the track pair of column 2, both in the lower band. The placer starts from there
-  and is not held. Regions were tried first; the placer closes a region's rows to every
+  over the track pair of column 2, both in the lower band, and the configuration
+  registers in the upper band over the middle of the spine (run 48). The placer starts
+  from there and is not held. Regions were tried first; the placer closes a region's rows to every
   other cell, so that they failed at 518% utilization outside them.
 - The placer aims at the utilization itself and runs routability-driven, aiming at 90%
   of the routing capacity.
@@ -308,11 +309,11 @@ trunk:
 - scan_en and test_mode reach their loads through a trunk (``build_test_trunk`` in
   ``flow/scan.tcl``): a root buffer over the port and a branch buffer at each end of
   each SRAM channel, each driving the flops and tile pins nearest it in its band. The
-  trunk net is kept on M6 and M7 and is not touched by repair, which buffers only the
-  branches.
+  trunk net is kept on M6 and M7, and repair buffers it as it buffers the branches,
+  keeping the root and branch buffers (run 41).
 
-Every run below took the netlist of release 1.0 through the power grid, placement, the
-clock tree and global routing at 4 threads (the last at 8, with the same result, DEF
+Runs 12 to 41 took the netlist of release 1.0 through the power grid, placement, the
+clock tree and global routing at 4 threads (run 41 also at 8, with the same result, DEF
 for DEF). The counts are those of the first table.
 
 .. list-table::
@@ -474,7 +475,7 @@ for DEF). The counts are those of the first table.
      - +25.2 ps
    * - 41
      - as 28, the test trunk nets buffered by repair and each SRAM clock aimed at
-       its tile's port registers (release 1.1)
+       its tile's port registers
      - 3
      - 3
      - +26.2 ps
@@ -489,6 +490,66 @@ for DEF). The counts are those of the first table.
      - 10
      - 13
      - +29.0 ps
+   * - 44
+     - as 41, the drain stages started over the output pair alone
+     - 5
+     - 6
+     - +28.4 ps
+   * - 45
+     - as 41, the readers started over the output pair alone
+     - 3
+     - 9
+     - +23.6 ps
+   * - 46
+     - as 41, the feed stage in the upper band
+     - 3
+     - 10
+     - +28.6 ps
+   * - 47
+     - as 41, the feed stage's cells drawn at random into both bands
+     - 5
+     - 24
+     - +25.9 ps
+   * - 48
+     - as 41, the configuration registers started in the upper band between column 1's output pair and column 2's track pair (release 1.1)
+     - 2
+     - 1
+     - +34.4 ps
+   * - 49
+     - as 48, the feed stage in both bands as in run 47
+     - 2
+     - 4
+     - +25.1 ps
+   * - 50
+     - as 48, the drain stage of column 2 in the upper band
+     - 7
+     - 10
+     - +24.8 ps
+   * - 51
+     - as 48, the drain stages of columns 2 and 3 in the upper band
+     - 4
+     - 2
+     - +31.5 ps
+   * - 52
+     - as 48, the feed stage started in the channel of column 2's track pair (a trial seeding mode, not committed)
+     - 6
+     - 2
+     - +23.6 ps
+   * - 53
+     - as 51 and 52 together
+     - 2
+     - 7
+     - +27.5 ps
+   * - 54
+     - as 52, the 1,087 nets of 20 um or more into the feed stage, back through buffers, kept on M6 and M7 (from run 52's clock tree)
+     - 5
+     - 3
+     - +26.7 ps
+   * - 55
+     - as 42, M6 in both bands between x = 100 and 340 um held back by a further 50% (from run 41's clock tree)
+     - 1,094
+     - 2,355
+     - +17.3 ps
 
 Run 28 was built in full by a clean ``make signoff`` of fadf04a, which failed two
 checks. The trunk nets were kept as built, so nothing buffered their 440 um, and the
@@ -501,7 +562,8 @@ the root and branch buffers, and aims each SRAM at its own tile's clock pin less
 with up to four tree levels above its nearest leaf to choose from. Built in full at 8
 threads, it has no slew or load violation, SRAM skew of 17.0 ps at SS and 12.5 ps at FF,
 flat timing of +19.7 ps setup and +8.5 ps hold, and +27.9 / +8.5 ps at the finishing
-stage. It is the layout of release 1.1.
+stage. It was the release candidate until run 48; a fresh build of 18726cb on a new
+machine gave the same figures and the same 3 edges.
 
 Run 15 was built in full at 4 threads: +20.2 ps setup and +6.5 ps hold at the finishing
 stage, no router marker, and a drop of 1.63% on VDD and 1.44% on VSS (``signoff run
@@ -535,6 +597,114 @@ over the adjusted capacity has free tracks under the full capacity, and more
 rounds do not change that (*Team tools*, section "Global routing"), so edges over by
 one track remain wherever a band runs within a few tracks of its adjusted capacity,
 as the middle of the lower band does.
+
+Runs 44 to 55 started from the power grid database of 18726cb (run 41's layout),
+each through placement, the clock tree, the scan chains' hold and global routing, at 7
+threads, two side by side (14 threads in one session for runs 54 and 55, which started
+from a clock tree database). Each run was also measured by the horizontal guides that
+global routing leaves: the wires on M2, M4 and M6 that cross each vertical line x =
+150, 160, ..., 340 um, counted in each band and on M6 over the SRAM row, and averaged
+over those lines (``gcell`` guides shorter than 0.6 um left out).
+
+.. list-table:: Horizontal load of the spine's middle after global routing
+   :header-rows: 1
+
+   * - Run
+     - Lower band, mean (largest)
+     - M6 over the SRAM row, mean
+     - Upper band, mean (largest)
+     - Edges over
+   * - 41
+     - 678 (768)
+     - 52
+     - 495 (599)
+     - 3
+   * - 44
+     - 679 (768)
+     - 47
+     - 486 (551)
+     - 6
+   * - 45
+     - 669 (754)
+     - 45
+     - 503 (595)
+     - 9
+   * - 46
+     - 496 (590)
+     - 44
+     - 657 (739)
+     - 10
+   * - 47
+     - 566 (640)
+     - 43
+     - 602 (727)
+     - 24
+   * - 48
+     - 652 (727)
+     - 49
+     - 519 (615)
+     - 1
+   * - 49
+     - 556 (697)
+     - 42
+     - 601 (729)
+     - 4
+   * - 50
+     - 621 (723)
+     - 46
+     - 504 (592)
+     - 10
+   * - 51
+     - 617 (689)
+     - 48
+     - 522 (617)
+     - 2
+   * - 52
+     - 572 (725)
+     - 46
+     - 607 (726)
+     - 2
+   * - 53
+     - 541 (668)
+     - 48
+     - 636 (738)
+     - 7
+   * - 54
+     - 569 (719)
+     - 46
+     - 602 (695)
+     - 3
+   * - 55
+     - 670 (731)
+     - 61
+     - 494 (607)
+     - 2,355
+
+At x = 200 and 325 um the lower band of run 41 carried, by the unit that drives each
+net (``flow/crossing.tcl``'s tracing through buffers and gates): the readers of the
+column, 397 and 487 crossings; the stream registers or the feed stage, 282 and 258;
+the configuration registers, 101 and 79; the drain stage, 85 and 58. Where the feed
+stage stands decides some 180 crossings: in the lower band (run 41) or the upper band
+(run 46) it loads that band to 650 to 680 on average, drawn into both bands (runs 47
+and 49) the means even out but the largest loads do not. The configuration registers
+(84 cells, which feed all eight tiles) stood in the lower band's middle; started in the
+upper band (run 48), they took 26 crossings off the lower band's mean. The drain
+stages and readers moved little of the load (runs 44, 45, 50, 51). No run put more
+than 61 wires on M6 over the SRAM row, which leaves some 380 tracks there: the router
+keeps a net in the band that holds its pins, and holding back M6 in the bands (run 55)
+only raised the overflow that it reports, since it still stops once the full capacity
+has room.
+
+Run 48 was built in full from its global route (scan hold, detailed routing and the
+finishing stage): setup +37.3 ps and hold +6.8 ps at the finishing stage, no router
+marker, flat timing +19.7 ps setup and +6.8 ps hold, SRAM skew 26.7 ps at SS and
+23.7 ps at FF (at most 30), and ``signoff run --only slack,electrical,clocks,ir``
+passed (setup +41.7 ps, hold +6.8 ps). Run 51, built the same way, gave +36.8 / +7.7
+ps and SRAM skew 17.6 ps with 2 edges. Run 48's setting is the layout of release 1.1
+(c96994e), with its one edge open in the pending list. The counts of runs 41 to 55
+spread from 1 to 24 with each change of placement, so that one edge is the best count
+seen, not a margin: the load in the middle of the more loaded band stays within a few
+percent of its adjusted capacity in every run.
 
 Of the release 1.0 clean run's 26 edges, 13 nets belonged to the scan_en buffer tree and
 21 to the APB block and its ports. On the 2 edges of run 28 and the 3 of run 41 no net
