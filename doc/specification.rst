@@ -475,9 +475,12 @@ because otherwise its gated clock would not tick during reset.
 At the top, the clock tree balances the tiles' clock pins by the insertion delay of
 the tile's timing view, so that the tiles' port registers arrive with the top's own
 registers. The SRAMs' clock pins are taken off the tree while it is built and each is
-then given a buffer of its own on a leaf near it, sized and placed to arrive at the
-mean of the top's registers, so that an SRAM is clocked with the tile that reads and
-writes it (at most 30 ps apart).
+then given a buffer of its own, hung on the leaf net nearest it or on one of the three
+nets above that leaf, and sized and placed to arrive at the mean of the top's
+registers, shifted by its own tile's clock-pin lead or lag on the tiles' mean and led
+by 16 ps, since a tile's port registers arrive that much ahead of the top's own
+registers once routed. An SRAM is so clocked with the tile that reads and writes it
+(at most 30 ps apart).
 
 Resets
 ------

@@ -115,7 +115,7 @@ set placement_guides {}
 # which feed all eight tiles, start in the upper band over the middle of the spine: left free, the
 # placer put them in the lower band, where their nets took 100 to 115 of its horizontal tracks along
 # the middle, and the lower band's mean load there fell from 678 to 652 guide crossings with them
-# above (runs/top_congestion.rst, run 48).
+# above (run record *Global-route overflow of pfl_top*, run 48).
 set unit_seeds {
   {gen_column[%c].gen_tile[%t].u_feeder.} {trk calo} tile
   {gen_column[%c].gen_tile[%t].u_reader.} {calo out} tile

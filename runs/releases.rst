@@ -1,0 +1,60 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+The README gave the status of release 1.0 in these words, from commit 6b86625 to
+the start of release 1.1 (file names given as run record titles):
+
+Both levels give SIGNOFF PASS in the clean ``make signoff`` run of commit 6b86625, made
+from a fresh clone with an empty ``build/``: the tile's whole sign-off and then the top's, each with
+``--record``, and the project's own checks (equivalence, scan shift, four-state reset, flat timing, targets)
+pass in the same run (run record *Clean make signoff run*). ``signoff run --release`` on that build also gives SIGNOFF
+PASS at both levels. One target of the specification is not met, so the partition is not signed off
+against all of its targets: zero global-routing overflow at the top. The clean run leaves 26 gcell edges
+over capacity (24 by one track, 2 by two). The best layout tried since, with fewer rail feeds in the bands,
+left 10 with the drop, SRAM skew and flat timing within their limits, and was not signed off whole or
+released (run record *Global-route overflow of pfl_top*, run 11). Detailed routing of the clean run is clean. The cause
+measured last is the spine's power grid: the via stacks that feed every rail from the M5 straps land on M4
+and take horizontal tracks in the straps' gcell columns, which every bus along the logic bands beside the
+SRAM row must pass, and the SRAMs' pin edges in columns 1 and 2 crowd the rest. The tile has no overflow.
+
+Release 1.0 is the layout of commit 6b86625, as built and signed off by the clean run, with the hand-off
+views that ``make views`` writes from it. The commits after 6b86625 change documents, run records, the own
+reports (cell classes, congestion pictures), a CI prerequisite, the way the top's LEF is written (its
+supply pins are now the whole M9 straps, and each layer under M9 has one obstruction) and two power grid
+settings that neither level sets (``rail_feed_every``, ``rail_feed_min_length``), and nothing that changes the layout.
+``signoff run --release`` gave SIGNOFF PASS on the release build at both levels: the tile with 28 checks in 17
+minutes, the top with 31 checks in 63.5 minutes at 8 cores (run record *Clean make signoff run*).
+
+Open at release 1.0:
+
+- ``signoff/pending``: the top's global-route overflow, 26 gcell edges, in the logic bands beside the SRAM
+  row where the SRAM buses of the feeders of columns 2 and 3 and of the readers of columns 0 and 1 cross
+  the middle of the spine. Regions for the feeders, a held feed stage and held drain stages each left more
+  overflow or less slack; even placement density left 17, 16 of them in the gcell columns of the spine's
+  M5 straps, whose rail via stacks take M4 tracks. Deleting those stacks from that database (no usable
+  grid) left 1. Keeping them in every third strap column (``rail_feed_every``, not set) left 6, but the
+  drop rose to 4.14% at the SRAM clock buffers in the channels and the SRAM skew to 34.2 ps; keeping
+  all of them in the channels as well (``rail_feed_min_length``, not set) left 10 with the drop at 1.57%
+  and the SRAM skew at 29.3 ps. That layout's whole sign-off and release runs were not run. Detailed
+  routing is clean.
+- Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
+  held high, which is equivalent by a proof of the tile's rank reads (``make prove-sort-window``) and an
+  argument about the sort itself that was not proved (run record *Mutant runs and the tests they called for*).
+- The top bench checks the drain's order only in timed groups of regions. The ``apply``, ``apb_reset`` and
+  ``core_reset`` runs have none, and the wait bounds come from a search with the model, not a proof.
+- The own equivalence proof holds ``scan_en`` low, leaves out the scan outputs and, at the top, does not look
+  at glitches or clock-domain crossings; the scan shift simulation covers the chains.
+- The tile's own scan chains are not stitched again along its clock leaves; 1,048 of its 1,366 hold buffers
+  reach only scan inputs (run record *Cells of the top by the step that added them*).
+
+RTL freeze
+----------
+
+The RTL was frozen at commit c5a5a14 and changed once after that, at 9174bdc, because the top's
+worst sign-off path ran from ``trk_data`` through the chunk parity trees at +7.0 ps (design review F1). Every
+element-stream pin now goes straight into a register and the chunk parity is computed a stage later, so the
+streams take one more cycle to reach the feeders. The RTL has been frozen at 9174bdc since, and no ECO has
+been needed.
