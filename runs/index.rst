@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or the sign-off command. WNS and TNS are setup
 at SS and hold is at FF, in ps. Overflow is global-routing overflow, DRC the
 router's markers, and cells count every placed cell with taps, fill and scan.
-Each run that decided something has its record, named in the last column.
+Each run that decided something has its run record, named by its title in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - 24,443
-     - tools/README.rst
+     - Team tools
    * - trial placement, 12 tracks
      - working tree before 3ee9fa5
      - pfl_tile
@@ -41,7 +41,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - 26,951
-     - sizing_trial_placement.rst
+     - Trial placement and the choice of NUM_TRACKS
    * - trial placement, 12 tracks
      - working tree before 3ee9fa5
      - pfl_top
@@ -52,7 +52,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - 55,245
-     - sizing_trial_placement.rst
+     - Trial placement and the choice of NUM_TRACKS
    * - sizing, 13 tracks
      - 3ee9fa5
      - pfl_tile
@@ -63,7 +63,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - 28,406
-     - sizing_trial_placement.rst
+     - Trial placement and the choice of NUM_TRACKS
    * - sizing, 14 tracks
      - 3ee9fa5
      - pfl_tile
@@ -74,7 +74,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - 30,133
-     - sizing_trial_placement.rst
+     - Trial placement and the choice of NUM_TRACKS
    * - first routed pass
      - f87d1e2
      - pfl_tile
@@ -85,7 +85,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 0
      - 52,200
-     - route_first_pass.rst
+     - First routed pass of both levels
    * - first routed pass
      - f87d1e2
      - pfl_top
@@ -96,7 +96,7 @@ Each run that decided something has its record, named in the last column.
      - 58
      - 0
      - 143,490
-     - route_first_pass.rst
+     - First routed pass of both levels
    * - sign-off slack, electrical, clocks
      - f87d1e2
      - pfl_tile
@@ -107,7 +107,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - n/a
-     - route_first_pass.rst
+     - First routed pass of both levels
    * - sign-off slack, electrical
      - f87d1e2
      - pfl_top
@@ -118,7 +118,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - n/a
-     - route_first_pass.rst
+     - First routed pass of both levels
    * - sign-off slack, electrical, clocks
      - f87d1e2 layout, a87e3da constraints
      - pfl_top
@@ -129,7 +129,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - n/a
-     - route_first_pass.rst
+     - First routed pass of both levels
    * - CI run, placement
      - ab1200f
      - pfl_tile
@@ -140,7 +140,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - 30,133
-     - route_first_pass.rst
+     - First routed pass of both levels
    * - CI run, placement
      - ab1200f
      - pfl_top
@@ -151,7 +151,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - 55,452
-     - route_first_pass.rst
+     - First routed pass of both levels
    * - CI run, detailed route
      - ab1200f
      - pfl_tile
@@ -162,7 +162,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 0
      - 52,200
-     - route_first_pass.rst
+     - First routed pass of both levels
    * - CI run, detailed route
      - ab1200f
      - pfl_top
@@ -173,7 +173,7 @@ Each run that decided something has its record, named in the last column.
      - 58
      - 0
      - 143,490
-     - route_first_pass.rst
+     - First routed pass of both levels
    * - whole sign-off
      - 1101fb1
      - pfl_tile
@@ -184,7 +184,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 0
      - 31,089
-     - tile_whole_signoff.rst
+     - Whole sign-off of pfl_tile
    * - whole sign-off with --record, SIGNOFF PASS
      - 9630b38
      - pfl_tile
@@ -195,7 +195,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 0
      - 31,089
-     - tile_whole_signoff.rst
+     - Whole sign-off of pfl_tile
    * - route, registered write ports, scan entry flops placed by the flow
      - 7faebd0
      - pfl_top
@@ -206,7 +206,7 @@ Each run that decided something has its record, named in the last column.
      - 48
      - 0
      - 154,065
-     - top_whole_signoff.rst
+     - Whole sign-off of pfl_top
    * - whole sign-off 1, FAIL (six checks)
      - 7faebd0
      - pfl_top
@@ -217,7 +217,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - DRC pass
      - 154,065
-     - top_whole_signoff.rst
+     - Whole sign-off of pfl_top
    * - route, scan entry registers in the RTL
      - 01dbb84
      - pfl_tile
@@ -228,7 +228,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 0
      - 52,200
-     - label_loop.rst
+     - Label loop of the routed tile
    * - route, scan entry registers in the RTL
      - 01dbb84
      - pfl_top
@@ -239,7 +239,7 @@ Each run that decided something has its record, named in the last column.
      - 64
      - 0
      - 150,204
-     - top_whole_signoff.rst
+     - Whole sign-off of pfl_top
    * - sign-off 2, every check but DRC, FAIL (levels)
      - 01dbb84
      - pfl_top
@@ -250,7 +250,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - not run
      - 150,204
-     - top_whole_signoff.rst
+     - Whole sign-off of pfl_top
    * - whole sign-off with --record, SIGNOFF PASS
      - 27472c7 (layout of 01dbb84)
      - pfl_tile
@@ -261,7 +261,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - DRC pass
      - 52,200
-     - tile_whole_signoff.rst
+     - Whole sign-off of pfl_tile
    * - whole sign-off 3 with --record, SIGNOFF PASS
      - 27472c7 (layout of 01dbb84)
      - pfl_top
@@ -272,7 +272,7 @@ Each run that decided something has its record, named in the last column.
      - 64
      - DRC pass
      - 150,204
-     - top_whole_signoff.rst
+     - Whole sign-off of pfl_top
    * - synthesis with the two-stage input registers, tile as a black box
      - 9174bdc
      - pfl_top
@@ -283,7 +283,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - n/a
      - 37,419
-     - input_registers.rst
+     - Input registers at the stream pins
    * - route, rebuilt for the label loop record
      - 913bcbd
      - pfl_tile
@@ -294,7 +294,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 0
      - 52,200
-     - label_loop.rst
+     - Label loop of the routed tile
    * - route, label network's clock gates on one buffer
      - 76e649e
      - pfl_tile
@@ -305,7 +305,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 0
      - 52,207
-     - label_loop.rst
+     - Label loop of the routed tile
    * - sign-off of slack, clocks and electrical, PARTIAL
      - 76e649e
      - pfl_tile
@@ -316,7 +316,7 @@ Each run that decided something has its record, named in the last column.
      - n/a
      - not run
      - 52,207
-     - label_loop.rst
+     - Label loop of the routed tile
    * - route, clock gates taken back
      - 2e9be39
      - pfl_tile
@@ -327,7 +327,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 0
      - 52,200
-     - label_loop.rst
+     - Label loop of the routed tile
    * - global route, feeders held in regions (overflow attempt 1)
      - working tree after 0e2f210
      - pfl_top
@@ -338,7 +338,7 @@ Each run that decided something has its record, named in the last column.
      - 179
      - n/a
      - 81,697
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - global route, feed stage held, chains restitched (attempt 2)
      - working tree after 0e2f210
      - pfl_top
@@ -349,7 +349,7 @@ Each run that decided something has its record, named in the last column.
      - 103
      - n/a
      - 74,350
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - global route, input registers, chains restitched (attempt 3)
      - working tree after 0e2f210
      - pfl_top
@@ -360,7 +360,7 @@ Each run that decided something has its record, named in the last column.
      - 82
      - n/a
      - 76,964
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - global route, input registers, chains as placed
      - working tree after 0e2f210
      - pfl_top
@@ -371,7 +371,7 @@ Each run that decided something has its record, named in the last column.
      - 58
      - n/a
      - 78,929
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - route, full global route after repair (run 4)
      - a0b892d
      - pfl_top
@@ -382,7 +382,7 @@ Each run that decided something has its record, named in the last column.
      - 15
      - 0
      - 156,568
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - global route, drain stages held (attempt 5)
      - working tree after a0b892d
      - pfl_top
@@ -393,7 +393,7 @@ Each run that decided something has its record, named in the last column.
      - 20
      - n/a
      - 75,404
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - clean make signoff, flow
      - 6b86625
      - pfl_tile
@@ -404,7 +404,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - 0
      - 52,200
-     - cell_classes.rst
+     - Cells of the top by the step that added them
    * - clean make signoff, flow
      - 6b86625
      - pfl_top
@@ -415,7 +415,7 @@ Each run that decided something has its record, named in the last column.
      - 26
      - 0
      - 156,302
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - clean make signoff, whole sign-off, PASS
      - 6b86625
      - pfl_tile
@@ -426,7 +426,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - DRC pass
      - 52,200
-     - clean_signoff.rst
+     - Clean make signoff run
    * - clean make signoff, whole sign-off, PASS
      - 6b86625
      - pfl_top
@@ -437,7 +437,7 @@ Each run that decided something has its record, named in the last column.
      - 26
      - DRC pass
      - 156,302
-     - clean_signoff.rst
+     - Clean make signoff run
    * - release 1.0: the layout of the clean make signoff run
      - 6b86625
      - both
@@ -448,7 +448,7 @@ Each run that decided something has its record, named in the last column.
      - 
      - 
      - 
-     - clean_signoff.rst
+     - Clean make signoff run
    * - release run of the tile, --release, PASS
      - 6b86625
      - pfl_tile
@@ -459,7 +459,7 @@ Each run that decided something has its record, named in the last column.
      - 0
      - DRC pass
      - 52,200
-     - clean_signoff.rst
+     - Clean make signoff run
    * - global route, even placement density (attempt 6)
      - 6b86625 with one setting changed
      - pfl_top
@@ -470,7 +470,7 @@ Each run that decided something has its record, named in the last column.
      - 17
      - n/a
      - 74,068
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - global route, M5 straps of the two nets apart (attempt 7)
      - 6b86625 with two settings changed
      - pfl_top
@@ -481,7 +481,7 @@ Each run that decided something has its record, named in the last column.
      - 27
      - n/a
      - 74,272
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - global route, rails fed from M3 straps (attempt 8)
      - 6b86625 with the grid changed
      - pfl_top
@@ -492,7 +492,7 @@ Each run that decided something has its record, named in the last column.
      - 10
      - n/a
      - 75,138
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - global route, rail via stacks in every third strap column (attempt 9)
      - 6b86625 with two settings changed
      - pfl_top
@@ -503,7 +503,7 @@ Each run that decided something has its record, named in the last column.
      - 6
      - n/a
      - 74,971
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - global route, attempt 9 with the channel corners kept free (attempt 10)
      - 6b86625 with three settings changed
      - pfl_top
@@ -514,7 +514,7 @@ Each run that decided something has its record, named in the last column.
      - 22
      - n/a
      - 73,652
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - attempt 9 built in full, whole sign-off stopped at the drop (4.14%, FAIL)
      - 986aefc with two settings set
      - pfl_top
@@ -525,7 +525,7 @@ Each run that decided something has its record, named in the last column.
      - 6
      - 0
      - 155,456
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - attempt 11 built in full, drop, flat timing and targets only
      - 635eacf with three settings set
      - pfl_top
@@ -536,7 +536,7 @@ Each run that decided something has its record, named in the last column.
      - 10
      - 0
      - 154,768
-     - top_congestion.rst
+     - Global-route overflow of pfl_top
    * - release run of the top, --release, PASS
      - 6b86625
      - pfl_top
@@ -547,4 +547,4 @@ Each run that decided something has its record, named in the last column.
      - 26
      - DRC pass
      - 156,302
-     - clean_signoff.rst
+     - Clean make signoff run

@@ -550,6 +550,22 @@ for DEF). The counts are those of the first table.
      - 1,094
      - 2,355
      - +17.3 ps
+   * - 56
+     - run 48's settings (commit 606f9c4) built at 6 threads in place of 8
+     - 3
+     - 9
+     - +28.6 ps
+   * - 57
+     - as 56, M6 closed by an obstruction over the lower band between x = 140 and 350 um,
+       up to 2.16 um under the SRAM row (from run 56's clock tree, a trial, not committed)
+     - 27
+     - 71
+     - +20.0 ps
+   * - 58
+     - as 57, the obstruction up to 4.32 um under the SRAM row
+     - 21
+     - 52
+     - +20.3 ps
 
 Run 28 was built in full by a clean ``make signoff`` of fadf04a, which failed two
 checks. The trunk nets were kept as built, so nothing buffered their 440 um, and the
@@ -714,3 +730,18 @@ the pairs keep their orientation and spacing. Across the middle
 boundary run 28 carries 968 nets: 278 from the stream registers, 334 of the drain
 (stage of column 1 and reader), and the rest from the configuration, the APB block and
 the counters, which stand at the centre, and the clock and test trunks.
+
+Runs 56 to 58 came after the release 1.1 setting was chosen. Run 56 built that setting
+from commit 606f9c4 at 6 threads, side by side with the release run at 8: its global
+route left 9 edges where the same inputs at 8 threads leave 1, so the thread count is
+one more of the changes that move the count, and the flow pins it at 8. Runs 57 and 58
+closed M6 over the middle of the lower band with an obstruction, which lowers the full
+capacity as well as the adjusted one, so that the router could no longer stop on free
+tracks there and had to move the band's M6 wires, over the SRAM row if anywhere. It did
+not: the first routes overflowed on some 21,000 edges, and after repair 71 and 52
+horizontal edges remained, every one of them inside the closed part of the band
+(y = 73 to 92 um) on its M2 and M4. The wires that the band's M6 carried are the band's
+own, between pins in the band, and go back onto its lower layers rather than over the
+SRAMs. The lower band's load is therefore set by the units that stand in it, which
+confirms the reading above.
+
