@@ -548,3 +548,608 @@ Each run that decided something has its run record, named by its title in the la
      - DRC pass
      - 156,302
      - Clean make signoff run
+   * - global route, run 12: run 11's grid (every third column), placement density at the utilization, units started over their pairs, the drain stages in both bands
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +16.9
+     - 0
+     - n/a
+     - 10
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 13: as 12, readers and drain stages started over the output pair alone
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +4.8
+     - 0
+     - n/a
+     - 159
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 14: as 12, drain stages and feed stage in the lower band
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +28.7
+     - 0
+     - n/a
+     - 5
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 15: as 14, band rails fed in every fourth column
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +22.1
+     - 0
+     - n/a
+     - 2
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 16: as 15, feed stage in the upper band
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +16.6
+     - 0
+     - n/a
+     - 8
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 17: as 15, feed stage in both bands
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +15.8
+     - 0
+     - n/a
+     - 8
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 18: as 15, feeds at the centre of each SRAM channel and at each pair boundary (25 columns)
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +23.6
+     - 0
+     - n/a
+     - 7
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 19: as 15, feeds at the channel centres alone (14 columns)
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +1.2
+     - 0
+     - n/a
+     - 3
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 20: as 15, every fifth column
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +14.9
+     - 0
+     - n/a
+     - 7
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 21: as 15, every sixth column
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +13.0
+     - 0
+     - n/a
+     - 2
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 22: as 15, a test_mode trunk (the scan_en trunk was skipped, since its net was already buffered at that step)
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +34.4
+     - 0
+     - n/a
+     - 9
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 23: as 15, the track halves of the stream registers in the upper band and the calo halves in the lower band
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +23.0
+     - 0
+     - n/a
+     - 10
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 24: as 15, routability-driven placement
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +8.8
+     - 0
+     - n/a
+     - 1
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 25: as 15, scan_en and test_mode trunks
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +29.7
+     - 0
+     - n/a
+     - 6
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 26: as 25, VDD and VSS feed columns two straps apart
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +32.9
+     - 0
+     - n/a
+     - 3
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 27: as 25, routability-driven placement
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +13.7
+     - 0
+     - n/a
+     - 15
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 28: as 26, routability-driven placement
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +24.0
+     - 0
+     - n/a
+     - 2
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 29: as 25, every sixth column
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +22.5
+     - 0
+     - n/a
+     - 5
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 30: as 26, SRAM row one grid step (2.16 um) higher, for a taller lower band
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +20.7
+     - 0
+     - n/a
+     - 5
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 31: as 28, SRAM row 2.16 um higher
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +33.7
+     - 0
+     - n/a
+     - 10
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 32: as 26, SRAM row 4.32 um higher
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +20.1
+     - 0
+     - n/a
+     - 4
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 33: as 25, SRAM row 2.16 um higher
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +26.4
+     - 0
+     - n/a
+     - 11
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 34: as 28, M6 straps 0.16 um wide in place of 0.288 um
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +12.1
+     - 0
+     - n/a
+     - 5
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 35: as 26, M6 straps 0.16 um wide
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +23.5
+     - 0
+     - n/a
+     - 11
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 36: as 28, the drain stages of columns 1 and 3 in the upper band
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +15.9
+     - 0
+     - n/a
+     - 2
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 37: as 28, the drain stage of column 2 in the upper band
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +21.2
+     - 0
+     - n/a
+     - 3
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 38: as 28, routability target 85% of the capacity
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +15.3
+     - 0
+     - n/a
+     - 11
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 39: as 28, routability target 80%
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +29.5
+     - 0
+     - n/a
+     - 6
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 40: as 28, rails on M1 alone (no M2 followpins), fed from M1 to M5
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +25.2
+     - 0
+     - n/a
+     - 9
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 41: as 28, the test trunk nets buffered by repair and each SRAM clock aimed at its tile's port registers
+     - 6b86625's netlist, trial settings
+     - pfl_top
+     - global route
+     - +26.2
+     - 0
+     - n/a
+     - 3
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 42: as 41, the 270 signal nets whose pins all lie in the lower band and span 60 um or more kept on M6 and M7 (a trial, not committed)
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +28.6
+     - 0
+     - n/a
+     - 6
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 43: as 42, with a span of 40 um or more (1,887 nets)
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +29.0
+     - 0
+     - n/a
+     - 13
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 44: as 41, the drain stages started over the output pair alone
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +28.4
+     - 0
+     - n/a
+     - 6
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 45: as 41, the readers started over the output pair alone
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +23.6
+     - 0
+     - n/a
+     - 9
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 46: as 41, the feed stage in the upper band
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +28.6
+     - 0
+     - n/a
+     - 10
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 47: as 41, the feed stage's cells drawn at random into both bands
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +25.9
+     - 0
+     - n/a
+     - 24
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 48: as 41, the configuration registers started in the upper band between column 1's output pair and column 2's track pair
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +34.4
+     - 0
+     - n/a
+     - 1
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 49: as 48, the feed stage in both bands as in run 47
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +25.1
+     - 0
+     - n/a
+     - 4
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 50: as 48, the drain stage of column 2 in the upper band
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +24.8
+     - 0
+     - n/a
+     - 10
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 51: as 48, the drain stages of columns 2 and 3 in the upper band
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +31.5
+     - 0
+     - n/a
+     - 2
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 52: as 48, the feed stage started in the channel of column 2's track pair (a trial seeding mode, not committed)
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +23.6
+     - 0
+     - n/a
+     - 2
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 53: as 51 and 52 together
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +27.5
+     - 0
+     - n/a
+     - 7
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 54: as 52, the 1,087 nets of 20 um or more into the feed stage, back through buffers, kept on M6 and M7 (from run 52's clock tree)
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +26.7
+     - 0
+     - n/a
+     - 3
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 55: as 42, M6 in both bands between x = 100 and 340 um held back by a further 50% (from run 41's clock tree)
+     - 18726cb, trial settings
+     - pfl_top
+     - global route
+     - +17.3
+     - 0
+     - n/a
+     - 2,355
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 56: run 48's settings (commit 606f9c4) built at 6 threads in place of 8
+     - 606f9c4 at 6 threads
+     - pfl_top
+     - global route
+     - +28.6
+     - 0
+     - n/a
+     - 9
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 57: as 56, M6 closed by an obstruction over the lower band between x = 140 and 350 um, up to 2.16 um under the SRAM row (from run 56's clock tree, a trial, not committed)
+     - 606f9c4, trial obstruction
+     - pfl_top
+     - global route
+     - +20.0
+     - 0
+     - n/a
+     - 71
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - global route, run 58: as 57, the obstruction up to 4.32 um under the SRAM row
+     - 606f9c4, trial obstruction
+     - pfl_top
+     - global route
+     - +20.3
+     - 0
+     - n/a
+     - 52
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - run 28 built in full by make signoff, two own checks failed (trunk slew, SRAM skew 34.5 ps)
+     - fadf04a
+     - pfl_top
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - run 41 built in full
+     - 18726cb
+     - pfl_top
+     - finishing
+     - +27.9
+     - 0
+     - +8.5
+     - 3
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
+   * - run 48 built in full, signoff --only slack,electrical,clocks,ir PASS
+     - c96994e
+     - pfl_top
+     - finishing
+     - +37.3
+     - 0
+     - +6.8
+     - 1
+     - 0
+     - n/a
+     - Global-route overflow of pfl_top
+   * - release 1.1 clean make signoff, flow
+     - 606f9c4
+     - pfl_tile
+     - detailed route
+     - +19.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 52,200
+     - Release 1.1 clean make signoff run
+   * - release 1.1 clean make signoff, flow
+     - 606f9c4
+     - pfl_top
+     - detailed route
+     - +37.3
+     - 0
+     - +6.8
+     - 1
+     - 0
+     - 154,282
+     - Release 1.1 clean make signoff run
+   * - release 1.1 clean make signoff, whole sign-off, PASS
+     - 606f9c4
+     - pfl_tile
+     - sign-off
+     - +26.8
+     - 0
+     - +8.5
+     - 0
+     - DRC pass
+     - 52,200
+     - Release 1.1 clean make signoff run
+   * - release 1.1 clean make signoff, whole sign-off, PASS
+     - 606f9c4
+     - pfl_top
+     - sign-off
+     - +41.7
+     - 0
+     - +6.8
+     - 1
+     - DRC pass
+     - 154,282
+     - Release 1.1 clean make signoff run
+   * - release 1.1: the layout of the clean make signoff run
+     - 606f9c4
+     - both
+     - release
+     - see above
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1 clean make signoff run

@@ -14,16 +14,16 @@ pfl_tile,synth_cells,27938
 pfl_tile,timed_endpoints,22308
 pfl_tile,wire_length_um,150985
 pfl_top,bench_event_cycles,578
-pfl_top,cell_area_um2,11689.7
+pfl_top,cell_area_um2,11504.6
 pfl_top,core_area_um2,32075.1
 pfl_top,die_area_um2,95753
 pfl_top,excepted_endpoints,457
 pfl_top,exceptions,13
-pfl_top,hold_slack_ns,0.008058
+pfl_top,hold_slack_ns,0.006849
 pfl_top,max_delays_ns,10.68
 pfl_top,period_ns,0.68
-pfl_top,power_mw,122.461
-pfl_top,setup_slack_ns,0.00892
+pfl_top,power_mw,124.046
+pfl_top,setup_slack_ns,0.041718
 pfl_top,synth_cells,37345
 pfl_top,timed_endpoints,85792
-pfl_top,wire_length_um,756683
+pfl_top,wire_length_um,797300
