@@ -13,16 +13,16 @@ Specification* and *PFL Partition Interface*, and no target was relaxed for any 
 The tile testbench and the top testbench are named by their runs (``+test=NAME``).
 The status gives the outcome of the last run of each test on the design as committed.
 The bench runs, the coverage and the mutants passed in the whole sign-off runs of both
-levels in the clean ``make signoff`` run of commit 6b86625, which also ran the scan shift
-on its routed netlists and the four-state reset check on its RTL. R7 passed there (IR
-drop 1.20% at the top, 0.264% in the tile; run record *Clean make signoff run*). R8 is
-open because the top's global route still overflows on 26 gcell edges, 24 by one track and 2 by two, in
-that run (64 by one to three tracks before; run record *Global-route overflow of
-pfl_top*), although the floorplan check, the early sign-off and detailed routing pass.
-R11 rests on the placed counts in the run record *Trial placement and the choice of
-NUM_TRACKS*. F1 passed in the top's whole sign-off of the clean run, whose slack check
-passed with the stream pins landing straight in registers (run records *Input
-registers at the stream pins* and *Clean make signoff run*).
+levels in the clean ``make signoff`` run of release 1.1, commit 606f9c4, which also ran
+the scan shift on its routed netlists and the four-state reset check on its RTL (run
+record *Release 1.1 clean make signoff run*). R7 passed there (IR drop 1.87% at the
+top, 0.264% in the tile). R8 is open because the top's global route still leaves 1 gcell
+edge over the adjusted capacity, by one track, in that run (26 in release 1.0, 64 before;
+run record *Global-route overflow of pfl_top*), although the floorplan check, the early
+sign-off and detailed routing pass. R11 rests on the placed counts in the run record
+*Trial placement and the choice of NUM_TRACKS*. F1 passed in the top's whole sign-off of
+that run, whose slack check passed with the stream pins landing straight in registers
+(run record *Input registers at the stream pins*).
 
 ===  ========================================  ========  ====================================  ==============================  =======
 ID   Failing case                              Severity  Fix, or reason for none               Covered by                      Status

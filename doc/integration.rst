@@ -10,10 +10,11 @@ the views contain, where the pins and supplies are, how the block is clocked, re
 tested, and which figures are still estimates. The ports and registers are specified in
 *PFL Partition Interface*, and the design in *PFL Partition Specification*.
 
-Every figure below comes from the clean ``make signoff`` run of 6b86625. That run
-built both levels from a clean checkout of commit 6b86625, wrote and read back the
-views, signed off each level whole and then ran the project's own checks, all as one
-command. Each figure names the report it was read from, so you can renew it from a
+Every figure below comes from the clean ``make signoff`` run of release 1.1, commit
+606f9c4. That run built both levels from a fresh clone of commit 606f9c4 with an empty
+``build/``, wrote and read back the views, signed off each level whole and then ran the
+project's own checks, all as one command (run record *Release 1.1 clean make signoff
+run*). Each figure names the report it was read from, so you can renew it from a
 later build by reading the same files.
 
 
@@ -92,8 +93,8 @@ These figures rest on views that are not the real ones:
   only.
 * The top's power and IR drop count each SRAM at the 3 mW that the specification gives,
   and each tile at the power of the top's workload, because neither view carries power
-  of its own at the top. In the clean run the top reads 122.5 mW, of which 104.2 mW are
-  the SRAMs and tiles (72.0 and 32.2 mW), and a static drop of 1.20% (8.37 mV), and the
+  of its own at the top. In the clean run the top reads 124.0 mW, of which 104.2 mW are
+  the SRAMs and tiles (72.0 and 32.2 mW), and a static drop of 1.87% (13.1 mV), and the
   tile alone reads 4.01 mW and a drop of 0.26% (``build/signoff/LEVEL/report.json``).
 
 Read-back
@@ -104,9 +105,9 @@ against the DIEAREA of ``build/LEVEL/6_final.def``. It links each LEF and Libert
 under a wrapper module in the router's timer, at each corner, and compares their pins.
 It links each netlist with the cell, SRAM and tile views of the corner, reads the SPEF
 and fails on any net with loads and no parasitics, and reads the SDC of each mode. The
-clean ``make signoff`` run of 6b86625 gave:
+clean ``make signoff`` run of release 1.1 (606f9c4) gave:
 
-.. list-table:: Read-back of the clean make signoff run of 6b86625 (``build/handoff/check_views.log``)
+.. list-table:: Read-back of the clean make signoff run of release 1.1 (``build/handoff/check_views.log``)
    :header-rows: 1
 
    * - Figure
@@ -120,24 +121,21 @@ clean ``make signoff`` run of 6b86625 gave:
      - 667, 667
    * - Clock to output at SS / TT / FF (ps)
      - 127.2 to 203.4 / 82.5 to 126.9 / 58.1 to 81.9
-     - 118.9 to 297.5 / 88.8 to 202.9 / 69.2 to 149.5
+     - 124.6 to 262.4 / 90.0 to 175.9 / 68.0 to 127.7
    * - Netlist instances, unlinked modules, nets without parasitics
      - 52,200, 0, 0
-     - 156,302, 0, 0
+     - 154,282, 0, 0
    * - Setup at SS / hold at FF under the func SDC (ps)
      - +19.7 / +7.6
-     - +5.8 / +8.5
+     - +39.0 / +6.8
 
 The slack is that of the handed-off SDC in the router's timer, not the sign-off's. The
 check was seen to fail on a tile GDS whose top cell was renamed and on a SPEF with one
 net taken out.
 
-The top's LEF was rewritten after that run, with the M9 straps as its supply pins and one
-obstruction for each layer (see `Power`_ and `Blockages`_). The new LEF, written by
-``flow/abstract.tcl`` from the same run's ``6_final.odb`` and put in place of the old one
-in a copy of that run's hand-off folder, read back with VIEWS PASS: 667 signal pins,
-11 supply pins of each net on M9, and one obstruction on each of M1 to M8. The other
-views of the table are unchanged by it.
+The top's LEF read back with 11 supply pins of each net on M9 and one obstruction on
+each of M1 to M8 (see `Power`_ and `Blockages`_), and the tile's with 12 supply pins of
+each net on M6, one obstruction on each of M1 to M5 and 25 on M6.
 
 
 Pins
@@ -145,7 +143,7 @@ Pins
 
 The tables give each port group's edge, layers and span along the edge, from
 ``scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL`` on the clean ``make signoff``
-run of 6b86625. Positions are in um from the lower-left corner of the block in R0, along
+run of release 1.1 (606f9c4). Positions are in um from the lower-left corner of the block in R0, along
 x for the north and south edges and along y for the west and east edges.
 
 Tile
@@ -335,17 +333,20 @@ Clocks
 drives its own tree, built from the port. The tile's tree starts at its own ``clk`` pin,
 and the top balances the tile pins by the insertion delay of the tile's view. The SRAM
 clock pins are taken off the tree while it is built. Each SRAM then gets a buffer of its
-own on a leaf near it, sized and placed to arrive at the mean arrival of the top's
-registers, so that it is clocked with the tile that reads and writes it (*PFL Partition
-Specification*, section "Clocks"). With the estimated wires of the clock tree stage, the
-24 SRAMs of the clean run arrive between 7.5 ps before and 8.1 ps after that mean
-(``build/pfl_top/reports/4_cts.macro_clocks.txt``).
+own, hung on the leaf net nearest it or on one of the three nets above that leaf, and
+sized and placed to arrive at the mean arrival of the top's registers, shifted by its own
+tile's clock-pin lead or lag and led by 16 ps, so that it is clocked with the port
+registers of the tile that reads and writes it (*PFL Partition Specification*, section
+"Clocks"). With the estimated wires of the clock tree stage, the 24 SRAMs of the clean
+run arrive between 10.4 ps before and 7.8 ps after their aims
+(``build/pfl_top/reports/4_cts.macro_clocks.txt``). The targets check measures the
+routed result: at most 30 ps between a tile's port registers and its SRAMs' clock pins.
 
 The insertion delay that the port budgets count from is the mean clock arrival at the
 level's own registers. The whole sign-off of each level in the clean run gives it in
 ``build/signoff/LEVEL/report.json``:
 
-.. list-table:: Clock arrival and skew of the clean make signoff run of 6b86625 (sign-off)
+.. list-table:: Clock arrival and skew of the clean make signoff run of release 1.1 (sign-off)
    :header-rows: 1
 
    * - Level
@@ -362,13 +363,13 @@ level's own registers. The whole sign-off of each level in the clean run gives i
      - 28.1
    * - ``pfl_top``
      - ``clk``
-     - 314.7 / 249.1 / 214.7
-     - 29.6 (both clocks)
-     - 8.4 (both clocks)
-     - 26.3 (both clocks)
+     - 330.3 / 255.1 / 214.8
+     - 25.7 (both clocks)
+     - 13.4 (both clocks)
+     - 26.4 (both clocks)
    * - ``pfl_top``
      - ``pclk``
-     - 179.1 / 136.5 / 113.8
+     - 130.3 / 97.9 / 80.4
      -
      -
      -
@@ -376,8 +377,8 @@ level's own registers. The whole sign-off of each level in the clean run gives i
 The skew at the ports is the largest distance of a port register's arrival from the
 mean. The flow's own report (``build/LEVEL/reports/6_final.skew.txt``) gives the spread
 of the rising edge from the port. In the tile it is 128.5 to 169.8 ps at SS and 79.1 to
-106.4 ps at FF, and for ``pclk`` at the top 162.5 to 194.5 ps and 102.9 to 122.6 ps. The
-top's ``clk`` reaches the tile clock pins from 147.3 ps at SS, ahead of its own
+106.4 ps at FF, and for ``pclk`` at the top 117.0 to 142.9 ps and 71.7 to 87.4 ps. The
+top's ``clk`` reaches the tile clock pins from 168.8 ps at SS, ahead of its own
 registers, because the tile's insertion delay follows behind the pin.
 
 The timing views hold the insertion delay in their clock-to-output and setup arcs, so
@@ -486,7 +487,7 @@ the ``pclk`` flops. The kit's scan flop has only an inverting output, so each fl
 inverts the data shifted through it. Once the clock tree is built, the flow stitches
 each top segment again so that the flops on one leaf of the tree follow each other. The
 counts come from ``build/LEVEL/reports/scan_chains.txt`` of the clean ``make signoff`` run
-of 6b86625.
+of release 1.1 (606f9c4).
 
 .. list-table:: Scan chains of ``pfl_top``
    :header-rows: 1
@@ -519,9 +520,9 @@ edge (see `Pins`_). Inside the tile, chain k runs from the tile's ``scan_in[k]``
 You shift at 100 MHz (10 ns) on both clocks, with ``scan_en`` and ``test_mode`` high.
 Both are buffered straight to every scan flop and clock gate, without a register. The
 constraints of both modes hold them constant by case analysis, so no timing path from
-them is checked. At SS, ``scan_en`` reaches the farthest pin of the top 961.3 ps after
+them is checked. At SS, ``scan_en`` reaches the farthest pin of the top 765.4 ps after
 its port, and the farthest pin inside a tile 696.2 ps after the tile's own pin, so the
-whole tree settles within 1.7 ns. ``test_mode`` reaches its farthest pin after 968.8 ps,
+whole tree settles within 1.5 ns. ``test_mode`` reaches its farthest pin after 880.6 ps,
 and nothing inside the tile (``build/handoff/check_views.log``). You must therefore set
 both at least one shift period before the first clock edge that uses them.
 
@@ -529,15 +530,14 @@ both at least one shift period before the first clock edge that uses them.
 Open items
 ==========
 
-* ``signoff/pending``: the top's global route, done again in full after repair, leaves 26
-  gcell edges over capacity, 24 of them by one track and two by two tracks
-  (``build/pfl_top/reports/5_1_grt.congestion.rpt``). They lie in the logic bands beside
-  the SRAM row, where buses cross the middle of the spine. The build of 913bcbd had 64,
-  by one to three tracks. Detailed routing of the clean run has no violation and no
-  unrouted net (``build/pfl_top/reports/5_2_route.route.txt``). The cause and the changes
-  tried are in *Global-route overflow of pfl_top*.
+* ``signoff/pending``: the top's global route, done again in full after repair, leaves 1
+  gcell edge over the adjusted capacity, by one track, in the lower logic band east of
+  column 2's output pair (``build/pfl_top/reports/5_1_grt.congestion.rpt``; 26 in
+  release 1.0). Detailed routing of the clean run has no violation and no unrouted net
+  (``build/pfl_top/reports/5_2_route.route.txt``). The cause and the changes tried are
+  in *Global-route overflow of pfl_top*.
 * The SRAM's layout, power and corner timing are missing (see `Estimates`_).
 * Both levels' whole sign-offs in the clean run gave SIGNOFF PASS, and the project's own
   checks that follow them (equivalence, scan shift, four-state reset, flat timing,
-  targets) passed (run record *Clean make signoff run*). ``signoff run --release`` on
-  the same build gave SIGNOFF PASS at both levels.
+  targets) passed (run record *Release 1.1 clean make signoff run*). ``signoff run
+  --release`` on the same build gave SIGNOFF PASS at both levels.

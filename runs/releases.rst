@@ -50,6 +50,39 @@ Open at release 1.0:
 - The tile's own scan chains are not stitched again along its clock leaves; 1,048 of its 1,366 hold buffers
   reach only scan inputs (run record *Cells of the top by the step that added them*).
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout of commit 606f9c4, as built and signed off by one ``make
+signoff`` from a fresh clone of that commit with an empty ``build/`` (run record *Release
+1.1 clean make signoff run*), with the hand-off views that the same run wrote. Both levels
+give SIGNOFF PASS there, the project's own checks pass, and ``signoff run --release`` on
+that build gives SIGNOFF PASS at both levels.
+
+Its layout changes the top alone; the tile and the RTL are those of release 1.0
+(9174bdc). The units start over the SRAM pairs they read and write, the configuration
+registers in the upper band; the band rails are fed in every fourth M5 strap column;
+scan_en and test_mode reach their loads through a trunk with a branch buffer at each end
+of each SRAM channel; and each SRAM's clock buffer is aimed at its own tile's port
+registers (run record *Global-route overflow of pfl_top*, section "Release 1.1 layout").
+
+The one target that release 1.0 missed is still open, though closer: the top's global
+route leaves 1 gcell edge over the adjusted capacity, by one track, against 26 in
+release 1.0. Every other figure stays within its limit. Against release 1.0, setup at SS
+rose from +8.9 to +41.7 ps, hold at FF fell from +8.1 to +6.8 ps, the drop rose from
+1.20 to 1.87% (at most 2.5%), the SRAM skew fell from 28.9 to 26.7 ps at SS (at most
+30), and the top lost 3,136 cells. The overflow stands in ``signoff/pending`` with the
+cause measured last: the lower logic band carries both buses that the architecture runs
+along the spine and runs within a few tracks of its adjusted capacity in the middle of
+the spine, so that the count moved between 1 and 24 with each change of placement, and
+the wires that the band carries run between pins in the band, so that they do not move
+over the SRAM row (runs 41 to 58).
+
+Also in release 1.1: the top bench checks the drain's order in the ``apb_reset`` and
+``core_reset`` runs (run record *Mutant runs and the tests they called for*, section
+"Drain order in the reset and apply runs"), and the targets check fails on a missing
+congestion report and counts an edge by the router's own overflow figure.
+
 RTL freeze
 ----------
 
