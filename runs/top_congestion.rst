@@ -716,8 +716,10 @@ finishing stage): setup +37.3 ps and hold +6.8 ps at the finishing stage, no rou
 marker, flat timing +19.7 ps setup and +6.8 ps hold, SRAM skew 26.7 ps at SS and
 23.7 ps at FF (at most 30), and ``signoff run --only slack,electrical,clocks,ir``
 passed (setup +41.7 ps, hold +6.8 ps). Run 51, built the same way, gave +36.8 / +7.7
-ps and SRAM skew 17.6 ps with 2 edges. Run 48's setting is the layout of release 1.1
-(c96994e), with its one edge open in the pending list. The counts of runs 41 to 55
+ps and SRAM skew 17.6 ps with 2 edges. Run 48's setting, committed as c96994e, is the layout
+of release 1.1 (commit 606f9c4, whose clean ``make signoff`` reproduced run 48's figures;
+run record *Release 1.1 clean make signoff run*), with its one edge open in the pending
+list. The counts of runs 41 to 55
 spread from 1 to 24 with each change of placement, so that one edge is the best count
 seen, not a margin: the load in the middle of the more loaded band stays within a few
 percent of its adjusted capacity in every run.
