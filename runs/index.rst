@@ -1065,6 +1065,17 @@ Each run that decided something has its run record, named by its title in the la
      - n/a
      - n/a
      - Global-route overflow of pfl_top
+   * - global route, run 59: the SRAM row one grid step higher, at 8 threads
+     - 606f9c4, trial setting
+     - pfl_top
+     - global route
+     - +8.0
+     - 0
+     - n/a
+     - 34
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
    * - run 28 built in full by make signoff, two own checks failed (trunk slew, SRAM skew 34.5 ps)
      - fadf04a
      - pfl_top

@@ -566,6 +566,12 @@ for DEF). The counts are those of the first table.
      - 21
      - 52
      - +20.3 ps
+   * - 59
+     - 606f9c4 at 8 threads, the SRAM row one grid step (2.16 um) higher, so that the lower
+       band is 21.60 um high and the upper 18.24 um (a trial, not committed)
+     - 15
+     - 34
+     - +8.0 ps
 
 Run 28 was built in full by a clean ``make signoff`` of fadf04a, which failed two
 checks. The trunk nets were kept as built, so nothing buffered their 440 um, and the
@@ -748,4 +754,12 @@ horizontal edges remained, every one of them inside the closed part of the band
 own, between pins in the band, and go back onto its lower layers rather than over the
 SRAMs. The lower band's load is therefore set by the units that stand in it, which
 confirms the reading above.
+
+Run 59 took the measured loads of run 48 at their word: the lower band, 19.44 um high,
+carried 652 guide crossings on average against the upper band's 519 on 20.40 um, so
+the SRAM row was raised by one grid step to give the lower band 11% more tracks. The
+lower band then overflowed on 32 edges between x = 141 and 325 um and the stream pins'
+edge at the west end on 2, with setup at +8.0 ps: the placer fills each band to the
+same density, so the taller band took more cells and their wires with the tracks, as
+runs 30 to 33 had shown on earlier settings. It was not kept.
 
