@@ -759,7 +759,9 @@ Run 59 took the measured loads of run 48 at their word: the lower band, 19.44 um
 carried 652 guide crossings on average against the upper band's 519 on 20.40 um, so
 the SRAM row was raised by one grid step to give the lower band 11% more tracks. The
 lower band then overflowed on 32 edges between x = 141 and 325 um and the stream pins'
-edge at the west end on 2, with setup at +8.0 ps: the placer fills each band to the
-same density, so the taller band took more cells and their wires with the tracks, as
-runs 30 to 33 had shown on earlier settings. It was not kept.
+edge at the west end on 2, with setup at +8.0 ps. The placer fills the bands to about the same density: between x =
+140 and 340 um the placed lower band held 12,338 cells against 10,851 in the release
+run, and the upper band 11,533 against 13,025 (cells other than taps, fill and blocks,
+counted in the placement DEFs). The taller band took more cells and their wires with
+its tracks, as runs 30 to 33 had shown on earlier settings. It was not kept.
 
