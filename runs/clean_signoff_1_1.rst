@@ -155,8 +155,9 @@ Figures
      - 1 edge, by one track
      - 26 edges
 
-The tile is the tile of release 1.0: its synthesis, layout and every sign-off figure are
-the same. At the top, setup rose from +8.9 to +41.7 ps, hold fell from +8.1 to +6.8 ps,
+The tile's RTL and layout settings are those of release 1.0, and none of its 14
+recorded figures in ``runs/signoff.csv`` changed, nor any figure of this table; its DEF
+was not compared with release 1.0's. At the top, setup rose from +8.9 to +41.7 ps, hold fell from +8.1 to +6.8 ps,
 and the drop rose from 1.20 to 1.87% (at most 2.5%), since the band rails are now fed
 in every fourth strap column. The seeded placement lengthened the wires by 5% and took
 3,136 cells off the top. The figures are in ``runs/signoff.csv``.
