@@ -1076,6 +1076,17 @@ Each run that decided something has its run record, named by its title in the la
      - n/a
      - n/a
      - Global-route overflow of pfl_top
+   * - global route, run 60: the SRAM row one grid step lower, at 8 threads
+     - 606f9c4, trial setting
+     - pfl_top
+     - global route
+     - +16.4
+     - 0
+     - n/a
+     - 4
+     - n/a
+     - n/a
+     - Global-route overflow of pfl_top
    * - run 28 built in full by make signoff, two own checks failed (trunk slew, SRAM skew 34.5 ps)
      - fadf04a
      - pfl_top

@@ -572,6 +572,11 @@ for DEF). The counts are those of the first table.
      - 15
      - 34
      - +8.0 ps
+   * - 60
+     - as 59, the SRAM row one grid step lower instead (lower band 17.28 um, upper 22.56 um)
+     - 1
+     - 4
+     - +16.4 ps
 
 Run 28 was built in full by a clean ``make signoff`` of fadf04a, which failed two
 checks. The trunk nets were kept as built, so nothing buffered their 440 um, and the
@@ -763,5 +768,8 @@ edge at the west end on 2, with setup at +8.0 ps. The placer fills the bands to 
 140 and 340 um the placed lower band held 12,338 cells against 10,851 in the release
 run, and the upper band 11,533 against 13,025 (cells other than taps, fill and blocks,
 counted in the placement DEFs). The taller band took more cells and their wires with
-its tracks, as runs 30 to 33 had shown on earlier settings. It was not kept.
+its tracks, as runs 30 to 33 had shown on earlier settings. It was not kept. Run 60
+lowered the row by one step instead: the lower band's middle held 10,153 cells and the
+upper band's 14,128, and 4 edges remained, all in the lower band between x = 162 and
+185 um, each over by one track, with setup at +16.4 ps. It was not kept either.
 
