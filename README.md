@@ -101,9 +101,10 @@ The project needs these tools:
 - `signoff/pending`: the top's global route leaves 1 gcell edge over the adjusted capacity, by one
   track, in the lower logic band east of column 2's output pair. The lower band carries both buses that
   the architecture runs along the spine (the stream into the feed stage and the drain's beats) and runs
-  within a few tracks of its adjusted capacity in the middle of the spine; the count moved between 1 and
-  24 with each change of placement over runs 41 to 56, and rose to 34 to 71 where M6 was closed over the
-  band or the band was made taller (runs 57 to 59; 4 with the row lowered, run 60; run record *Global-route overflow of pfl_top*).
+  within a few tracks of its adjusted capacity in the middle of the spine. The count moved between 1 and
+  24 with each change of placement over runs 41 to 56; it rose to 34 to 71 where M6 was closed over the
+  band or the band was made taller (runs 57 to 59), and was 4 with the band made shorter (run 60). The
+  runs are in the run record *Global-route overflow of pfl_top*.
 - Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
   held high, which is equivalent by a proof of the tile's rank reads (`make prove-sort-window`) and an
   argument about the sort itself that was not proved (run record *Mutant runs and the tests they called
