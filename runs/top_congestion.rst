@@ -745,10 +745,10 @@ boundary run 28 carries 968 nets: 278 from the stream registers, 334 of the drai
 the counters, which stand at the centre, and the clock and test trunks.
 
 Runs 56 to 58 came after the release 1.1 setting was chosen. Run 56 built that setting
-from commit 606f9c4 at 6 threads, side by side with the release run at 8: its global
-route left 9 edges where the same inputs at 8 threads leave 1. Run 41 came out the same,
-DEF for DEF, at 4 and 8 threads, but 6 threads gave another placement, so the thread
-count can be one more of the changes that move the count; the flow pins it at 8
+from commit 606f9c4 with both levels at 6 threads, side by side with the release run at
+8: its global route left 9 edges where the same commit at 8 threads leaves 1. Run 41 came
+out the same, DEF for DEF, at 4 and 8 threads, but 6 threads gave another result, so the
+thread count can be one more of the changes that move the count; the flow pins it at 8
 (``THREADS``). Runs 57 and 58
 closed M6 over the middle of the lower band with an obstruction, which lowers the full
 capacity as well as the adjusted one, so that the router could no longer stop on free
