@@ -22,7 +22,7 @@ targets: the top's global route leaves 1 gcell edge over the adjusted capacity, 
 release 1.0). It is listed in `signoff/pending` with the cause measured last; detailed routing is
 clean. The history of the overflow and of release 1.0 is in the run records *Global-route overflow of
 pfl_top* and *Releases*. The layout figures hold for the flow's pinned thread count (`THREADS` = 8):
-the same inputs at 6 threads placed otherwise and left 9 edges (run 56).
+the same commit built at 6 threads left 9 edges (run 56).
 
 ## Targets and measured results
 
