@@ -157,8 +157,8 @@ def check_skew(report, corner, path):
 # Global routing overflow, from the router's congestion report
 # The global routing stage deletes the report, routes, and writes the report again (empty where no
 # edge is congested) before it saves its checkpoint, so a missing report is an error, never zero.
-def congested_edges(path, checkpoint, stage_input):
-    for needed in (checkpoint, stage_input, path):
+def congested_edges(path, checkpoint):
+    for needed in (checkpoint, path):
         if not os.path.exists(needed):
             raise CheckError(f"{needed} not found (the level has not been routed)")
     # Count the entries with an overflow of a track or more. The report also lists full edges, with an
@@ -206,8 +206,6 @@ def main():
     parser.add_argument("--top-congestion", default="build/pfl_top/reports/5_1_grt.congestion.rpt")
     parser.add_argument("--tile-routed", default="build/pfl_tile/5_1_grt.odb", help="global routing checkpoint")
     parser.add_argument("--top-routed", default="build/pfl_top/5_1_grt.odb", help="global routing checkpoint")
-    parser.add_argument("--tile-route-input", default="build/pfl_tile/4_cts.odb", help="input of global routing")
-    parser.add_argument("--top-route-input", default="build/pfl_top/4_cts.odb", help="input of global routing")
     parser.add_argument("--pending", default="signoff/pending", help="items that the sign-off lists as open")
     args = parser.parse_args()
 
@@ -226,11 +224,9 @@ def main():
             check_skew(report, corner, path)
 
         # Global routing overflow of the tile at its starting utilization
-        edges = congested_edges(os.path.join(ROOT, args.tile_congestion), os.path.join(ROOT, args.tile_routed),
-                                os.path.join(ROOT, args.tile_route_input))
+        edges = congested_edges(os.path.join(ROOT, args.tile_congestion), os.path.join(ROOT, args.tile_routed))
         report.check("overflow.pfl_tile", edges == 0, f"{edges} gcell edges over capacity after global routing")
-        edges = congested_edges(os.path.join(ROOT, args.top_congestion), os.path.join(ROOT, args.top_routed),
-                                os.path.join(ROOT, args.top_route_input))
+        edges = congested_edges(os.path.join(ROOT, args.top_congestion), os.path.join(ROOT, args.top_routed))
         detail = f"{edges} gcell edges over capacity after global routing"
         if edges and OVERFLOW_ITEM in pending_items(os.path.join(ROOT, args.pending)):
             report.note("overflow.pfl_top", f"{detail}, open as {OVERFLOW_ITEM} in {args.pending}")

@@ -12,16 +12,14 @@ CHECK = os.path.join(ROOT, "scripts", "check_targets.py")
 
 
 def run_check(tile="tile_good.v", arrivals="arrivals_good", corners="SS,FF", congestion="congestion_clear.rpt",
-              checkpoint="make_cases.py", route_input="make_cases.py", top_congestion="congestion_over.rpt",
+              checkpoint="make_cases.py", top_congestion="congestion_over.rpt",
               pending="pending_overflow"):
     command = [sys.executable, CHECK, "--tile-netlist", os.path.join(CASES, tile),
                "--top-netlist", os.path.join(CASES, "top_good.v"),
                "--arrivals", os.path.join(CASES, arrivals + "_{corner}.tsv"), "--corners", corners,
                "--tile-congestion", os.path.join(CASES, congestion),
                "--top-congestion", os.path.join(CASES, top_congestion), "--pending", os.path.join(CASES, pending),
-               "--tile-routed", os.path.join(CASES, checkpoint), "--top-routed", os.path.join(CASES, "make_cases.py"),
-               "--tile-route-input", os.path.join(CASES, route_input),
-               "--top-route-input", os.path.join(CASES, "make_cases.py")]
+               "--tile-routed", os.path.join(CASES, checkpoint), "--top-routed", os.path.join(CASES, "make_cases.py")]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
     print(result.stdout, result.stderr)
     return result
@@ -89,7 +87,7 @@ def test_report_counts_whatever_its_date(tmp_path):
     checkpoint = tmp_path / "5_1_grt.odb"
     checkpoint.write_text("")
     os.utime(report, (1000, 1000))
-    result = run_check(congestion=str(report), checkpoint=str(checkpoint), route_input=str(checkpoint))
+    result = run_check(congestion=str(report), checkpoint=str(checkpoint))
     assert result.returncode == 1
     assert failed_checks(result.stdout) == {"overflow.pfl_tile"}
 
