@@ -6,6 +6,7 @@ source flow/scan.tcl
 read_libraries
 read_verilog $::env(PFL_NETLIST)
 link_design $level
+apply_tool_settings
 read_constraints
 
 # Size the outline, place macros and pins

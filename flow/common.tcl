@@ -21,6 +21,28 @@ proc tool_options {command} {
   return [::tool_options_$command]
 }
 
+# Keep the design in memory under a name, and go back to it, with the router's own commands
+proc keep_design {name} {
+  if {[llength [info commands ::tool_keep_design]] == 0} {
+    error "flow: the router's hooks give no way to keep a design"
+  }
+  ::tool_keep_design $name
+}
+
+proc restore_design {name} {
+  if {[llength [info commands ::tool_restore_design]] == 0} {
+    error "flow: the router's hooks give no way to go back to a kept design"
+  }
+  ::tool_restore_design $name
+}
+
+# Design settings that only the team's router takes, given where a stage reads or makes its design
+proc apply_tool_settings {} {
+  if {[llength [info commands ::tool_design_settings]] > 0} {
+    ::tool_design_settings
+  }
+}
+
 proc platform_file {args} {
   return [file join $::platform_dir {*}$args]
 }
@@ -134,6 +156,7 @@ proc open_stage {stage {corners {}} {mode func}} {
   }
   read_libraries $corners
   read_db [stage_file $stage odb]
+  apply_tool_settings
   read_constraints $mode
 }
 
