@@ -493,42 +493,105 @@ proc stitch_scan_chains {} {
   }
 }
 
-# Flops of a chain in shift order, walked back from its scan-out port through buffers, with the net
-# at its head and the buffers passed. Returns "" where an inverter or another cell stands in the way.
+# Flops of a chain in shift order, walked back from its scan-out port through buffers and inverters,
+# with the net at its head and the cells passed. Repair can put inverter pairs on a chain's nets; each
+# stretch between two flops must pass an even number of them, since the flop's scan input takes the
+# value of the one before it. Returns "" where a hold cell, another cell or an odd count stands in the way.
 proc chain_flops {tail_port} {
   set net [[[ord::get_db_block] findBTerm $tail_port] getNet]
   set flops {}
   set buffers {}
+  set inversions 0
   while {1} {
     set driver [net_driver $net]
     if {$driver eq "" || [string match *dbBTerm* $driver]} {
       break
     }
     set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
     if {[is_scan_flop $inst] && [[$driver getMTerm] getName] eq "QN"} {
+      if {$inversions % 2 != 0} {
+        return ""
+      }
       set flops [linsert $flops 0 $inst]
       set net [[$inst findITerm SI] getNet]
-    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      if {[string match INV* $master]} {
+        incr inversions
+      }
       lappend buffers $inst
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^(INV|HB)} [[$inst getMaster] getName]] || [is_scan_flop $inst]} {
+    } elseif {[regexp {^HB} $master] || [is_scan_flop $inst]} {
       return ""
     } else {
       break
     }
   }
+  if {$inversions % 2 != 0} {
+    return ""
+  }
   return [list $net $flops $buffers]
 }
 
-# Restitch each chain so that the flops on one leaf of the clock tree follow each other, leaves in the
-# order the chain first reaches them. Along a leaf the clock skew is nil, so hold padding is left only
-# where a chain passes from one leaf to the next.
+# Flops of a chain leaf by leaf, from the first flop on: next comes the leaf with the flop nearest the
+# last one placed, and within a leaf the nearest flop each time. Every scan net carries the functional
+# output of its flop too, so its length costs power as well as wire.
+proc leaf_walk {by_leaf first} {
+  set centers {}
+  dict for {leaf flops} $by_leaf {
+    foreach flop $flops {
+      dict set centers $flop [flop_center $flop]
+    }
+  }
+  lassign [dict get $centers $first] x y
+  set walk {}
+  while {[dict size $by_leaf] > 0} {
+    set best_leaf ""
+    set best_distance ""
+    dict for {leaf flops} $by_leaf {
+      foreach flop $flops {
+        lassign [dict get $centers $flop] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_leaf $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    set left [dict get $by_leaf $best_leaf]
+    set by_leaf [dict remove $by_leaf $best_leaf]
+    while {[llength $left] > 0} {
+      set best_index 0
+      set best_distance ""
+      set index 0
+      foreach flop $left {
+        lassign [dict get $centers $flop] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_index $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $left $best_index]
+      set left [lreplace $left $best_index $best_index]
+      lappend walk $flop
+      lassign [dict get $centers $flop] x y
+    }
+  }
+  return $walk
+}
+
+# Restitch each chain so that the flops on one leaf of the clock tree follow each other, in the walk
+# above. Along a leaf the clock skew is nil, so hold padding is left only where a chain passes from
+# one leaf to the next.
 proc restitch_by_leaf {} {
   set block [ord::get_db_block]
   set followers [lindex [scan_flops] 2]
 
   set report [open [file join $::report_dir scan_chains_by_leaf.txt] w]
   set old_buffers {}
+  set restitched {}
   set before 0
   set after 0
   foreach {domain chains} $::scan_chains {
@@ -536,10 +599,11 @@ proc restitch_by_leaf {} {
       set tail_port [lindex $chain 0]
       set walked [chain_flops $tail_port]
       if {$walked eq ""} {
-        puts "scan: $tail_port passes an inverter or a flop's other pin, so its order is kept"
+        puts "scan: $tail_port passes a hold cell, an odd count of inverters or a flop's other pin, so its order is kept"
         continue
       }
       lassign $walked head_net order buffers
+      lappend restitched $tail_port
       foreach buffer $buffers {
         lappend old_buffers [$buffer getName]
       }
@@ -555,7 +619,7 @@ proc restitch_by_leaf {} {
         }
         set last $leaf
       }
-      set new_order [order_sync_stages [concat {*}[dict values $by_leaf]] $followers]
+      set new_order [order_sync_stages [leaf_walk $by_leaf [lindex $order 0]] $followers]
       wire_chain $head_net $new_order $tail_port
       incr before $changes
       incr after [dict size $by_leaf]
@@ -575,7 +639,41 @@ proc restitch_by_leaf {} {
       prune_unloaded $output
     }
   }
+  foreach tail_port $restitched {
+    buffer_scan_out $tail_port
+  }
   puts "scan: chains restitched by clock leaf, leaf changes along the chains $before before and $after after"
+}
+
+# Give a restitched chain's scan-out port a buffer of its own beside the port, where the walk took out
+# the one that stood there, since the sign-off wants a buffer at every port that switches
+proc buffer_scan_out {tail_port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $tail_port]
+  set net [$bterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match *dbBTerm* $driver]} {
+    return
+  }
+  if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
+    return
+  }
+  set index 0
+  while {[$block findInst "port_buffer$index"] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "port_buffer$index"]
+  set port_net [odb::dbNet_create $block "port_net$index"]
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [term_center $bterm] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max([dbu $x], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([dbu $y], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
 }
 
 # Give a test port that reaches most flops a trunk of its own: a root buffer in the lowest row above

@@ -36,7 +36,10 @@ set scan_exclude {}
 set scan_sync_first_patterns {}
 set async_inputs {}
 set scan_band_height 4.32
-set scan_restitch_by_leaf 0
+# Once the tree is built, each chain is restitched so that flops on one clock leaf follow each other.
+# Stitched by place alone, the chains changed leaf 2,968 times, and 1,048 of the tile's 1,366 hold
+# buffers padded shift paths alone (release 1.1).
+set scan_restitch_by_leaf 1
 set scan_chains {
   clk {{scan_out[0] scan_in[0]} {scan_out[1] scan_in[1]} {scan_out[2] scan_in[2]} {scan_out[3] scan_in[3]}}
 }
@@ -70,6 +73,9 @@ set placement_guides {
 
 # Clock tree
 # SLVT buffers keep the tree short, which limits what the 5% derates take from every path.
+# LVT ones cut the tree's leakage from 8.8 to 1.1 uW at TT, but the tree needed 76 more of them,
+# its workload power rose from 1.14 to 1.22 mW, and the ports launched some 45 ps later, which the
+# top's SRAM write paths missed (run record *Power and area recovery*).
 # The skew bound leaves the registers at the ports within the sign-off's 30 ps of their mean.
 set repair_corners {SS FF}
 set clock_wire_layer M5
