@@ -103,8 +103,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 # The placer aims at the utilization itself, so that the bands fill evenly. Routability-driven
 # placement swells cells where trial routes are crowded (target 90% of the routing capacity).
+# Timing-driven placement repairs slew and timing at two points of its own, the first at 30% density
+# overflow, while the cells still stand far from their final places. Kept, those repairs added 15.9%
+# of cell area (release 1.1), most of which setup repair then held on to; the placement stage repairs
+# once the cells stand, and the clock tree stage repairs setup, so the placer leaves the netlist alone.
 set density_margin 0.0
-set placement_options {-routability_driven -routability_target_rc_metric 0.9}
+set placement_options {-routability_driven -routability_target_rc_metric 0.9 -keep_resize_below_overflow 0}
 set placement_guides {}
 # The registers of each feeder, reader and drain stage start over the SRAM pairs that they write or
 # read (a unit, the classes of its pairs, the band). Left free, the placer pulled the readers of
