@@ -135,8 +135,10 @@ set unit_seeds {
 # builder would else clock them early from a macro tree of their own.
 set repair_corners {SS FF}
 set clock_wire_layer M5
-set cts_root_buffer BUFx16f_ASAP7_75t_SL
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# LVT buffers: SLVT ones held 47.3 of the top's 119.8 uW of leakage at TT in release 1.1, ten times
+# the LVT figure, for a clock latency at SS of 330 ps against 353 ps with LVT ones.
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 25
 set cts_max_sink_slew 50
 set cts_hung_pins {fakeregfile_128x64 {rclk wclk}}
