@@ -482,6 +482,11 @@ by 16 ps, since a tile's port registers arrive that much ahead of the top's own
 registers once routed. An SRAM is so clocked with the tile that reads and writes it
 (at most 30 ps apart).
 
+The top's tree is built of LVT buffers, which leak a tenth of what SLVT ones do. The
+tile's tree is built of SLVT buffers: with LVT ones it needed more buffers, took more
+power on the workload and launched the tile's ports later, which the top's SRAM write
+paths could not take.
+
 Resets
 ------
 
@@ -545,9 +550,11 @@ registers ``scan_in[2t]`` and ``scan_in[2t+1]`` on ``clk`` ahead of tile t, beca
 top's scan input budget and the tile's each take half the cycle, which leaves nothing
 for a wire from a top port straight into a tile. The RTL carries the scan ports with ``scan_out`` tied to
 0, and the flow swaps in scan flops and stitches the chains by location after the first
-global placement. Once the clock tree is built, each top chain is stitched again so that
-the flops on one leaf of the tree follow each other, which leaves clock skew, and hold
-buffers, only on the hops between leaves. No chain ends on the first stage of a synchronizer. The kit's scan
+global placement. Once the clock tree is built, each chain of both levels is stitched again
+so that the flops on one leaf of the tree follow each other, which leaves clock skew, and
+hold buffers, only on the hops between leaves. The chain keeps its flops and visits them
+leaf by leaf, each time going on to the nearest flop, since every scan net also carries
+its flop's functional output and its length costs power. No chain ends on the first stage of a synchronizer. The kit's scan
 flop has only an inverting output, so a chain inverts the shifted data once per
 flop unless the flow corrects it, and the scan shift simulation takes the chain's
 polarity from the stitched netlist.
@@ -657,6 +664,15 @@ fourth column 1.63%. Taking the whole rise as the rails' own part, that part is 
 about 2.9 mV at 21.6 µm, and would be about 6.5 mV at 32.4 µm, which leaves too little of
 the 15.8 mV. The rail pieces in the SRAM channels are short and carry the SRAM clock
 buffers, so they keep every stack.
+
+The gcell edges that the global route leaves over capacity stand in the strap columns that
+keep their stacks. After the global route the flow therefore moves the stacks under each
+such edge one strap column aside, away from the edge, where the rail piece is long and the
+next column holds the net's strap and no stack on that rail, and routes again, for a few
+rounds, keeping the round with the fewest edges. A moved rail is fed from 27 µm and
+16.2 µm away instead of 21.6 µm on both sides, which raises its own part of the drop by
+at most a factor of (27 / 21.6)², about 1.6. Taking such stacks out instead would feed
+the rail from 43.2 µm apart, four times the rail's part.
 
 
 Timing budgets

@@ -13,6 +13,214 @@ proc route_all_nets {congestion_file} {
   }
 }
 
+# Gcell edges over capacity in a congestion report, each as {x0 y0 x1 y1} in microns. Every entry
+# must give its box, or the report is not read as one.
+proc congested_edges {congestion_file} {
+  set in [open $congestion_file]
+  set text [read $in]
+  close $in
+  set entries [regexp -all {violation type:} $text]
+  set edges {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend edges [list $x0 $y0 $x1 $y1]
+  }
+  if {[llength $edges] != $entries} {
+    error "grt: $congestion_file has $entries entries but [llength $edges] boxes"
+  }
+  return $edges
+}
+
+# Pieces of each net's M2 rails, as {net y} -> list of {x_min x_max}, in database units
+proc rail_pieces {} {
+  set pieces {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+          dict lappend pieces [list $net_name [expr {([$box yMin] + [$box yMax]) / 2}]] \
+            [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return $pieces
+}
+
+# Rail feed stacks of the core grid: each net's via stacks from an M2 rail up to an M5 strap, by net
+# and centre, with the shapes of each. Their M3 and M4 pads take tracks from the routes that cross
+# the strap column. Stacks of the SRAMs' pins, which have no via from M2, are left out.
+proc rail_feed_stacks {} {
+  set stacks {}
+  set rails {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set from_rail 0
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL" || $via eq ""} {
+            set via [$box getBlockVia]
+          }
+          if {![regexp {^VIA(23|34|45)_} [$via getName]]} {
+            continue
+          }
+          set from_rail [string match VIA23_* [$via getName]]
+        } elseif {[[$box getTechLayer] getName] ni {M3 M4} || [$box getDX] >= [dbu 0.2] || [$box getDY] >= [dbu 0.2]} {
+          continue
+        }
+        set key [list $net_name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict lappend stacks $key $box
+        if {$from_rail} {
+          dict set rails $key 1
+        }
+      }
+    }
+  }
+  return [dict filter $stacks script {key boxes} {dict exists $rails $key}]
+}
+
+# Strap columns of one net's M5 straps: the x of each strap's centre, with its extent in y
+proc strap_columns {net_name} {
+  set columns {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  return $columns
+}
+
+# Move the shapes of one stack sideways by dx database units, and return the new shapes
+proc shift_stack {boxes dx} {
+  set shifted {}
+  foreach box $boxes {
+    set swire [$box getSWire]
+    if {[$box isVia]} {
+      set via [$box getTechVia]
+      if {$via eq "NULL" || $via eq ""} {
+        set via [$box getBlockVia]
+      }
+      lassign [$box getViaXY] x y
+      lappend shifted [odb::dbSBox_create $swire $via [expr {$x + $dx}] $y [$box getWireShapeType]]
+    } else {
+      lappend shifted [odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] \
+        [$box yMin] [expr {[$box xMax] + $dx}] [$box yMax] [$box getWireShapeType]]
+    }
+    odb::dbSBox_destroy $box
+  }
+  return $shifted
+}
+
+# Move the rail feed stacks under gcell edges that the route leaves over capacity one strap column
+# aside, away from the edge, and route again, for a few rounds. A stack moves once at most, only on a
+# long rail piece, only onto its net's strap in the next column and only where that column holds no
+# stack on the rail; its rail then stands one strap pitch further from one feed and nearer to the next.
+# Each full route spreads the last tracks of the band anew, so the count of edges does not fall in every
+# round: the design of the round with the fewest edges, its routes and its report are kept. The stacks
+# moved up to that round are listed in the report.
+proc relieve_rail_feeds {congestion_file report_file} {
+  set out [open $report_file w]
+  puts $out "# Rail feed stacks moved one strap column aside from gcell edges over capacity after global routing"
+  set stacks [rail_feed_stacks]
+  set pieces [rail_pieces]
+  set min_length [dbu $::rail_feed_min_length]
+  set pitch [dbu [dict get $::m5_strap pitch]]
+  set margin [dbu $::feed_relief_margin]
+  set columns [dict create VDD [strap_columns VDD] VSS [strap_columns VSS]]
+  set moved {}
+  set best_round 0
+  set best_count [llength [congested_edges $congestion_file]]
+  set best_file $congestion_file.best
+  file copy -force $congestion_file $best_file
+  keep_design feed_relief_best
+  puts $out "round 0: $best_count edges over"
+  for {set round 1} {$round <= $::feed_relief_rounds && $best_count > 0} {incr round} {
+    set moves 0
+    foreach edge [congested_edges $congestion_file] {
+      lassign $edge x0 y0 x1 y1
+      set edge_x [expr {([dbu $x0] + [dbu $x1]) / 2}]
+      dict for {key boxes} $stacks {
+        lassign $key net_name x y
+        if {$x < [dbu $x0] - $margin || $x > [dbu $x1] + $margin || $y < [dbu $y0] - $margin ||
+            $y > [dbu $y1] + $margin || [dict exists $moved $key]} {
+          continue
+        }
+        # A long rail piece under the stack that reaches the next column
+        set dx [expr {$x >= $edge_x ? $pitch : -$pitch}]
+        set target_x [expr {$x + $dx}]
+        set on_piece 0
+        if {[dict exists $pieces [list $net_name $y]]} {
+          foreach span [dict get $pieces [list $net_name $y]] {
+            lassign $span x_min x_max
+            if {$x >= $x_min && $x <= $x_max && $target_x >= $x_min && $target_x <= $x_max &&
+                $x_max - $x_min >= $min_length} {
+              set on_piece 1
+              break
+            }
+          }
+        }
+        # The net's strap in the next column over the rail, with no stack there yet
+        set on_strap 0
+        dict for {column spans} [dict get $columns $net_name] {
+          if {abs($column - $target_x) > 1} {
+            continue
+          }
+          foreach span $spans {
+            if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+              set on_strap 1
+            }
+          }
+        }
+        set target [list $net_name $target_x $y]
+        if {!$on_piece || !$on_strap || [dict exists $stacks $target]} {
+          continue
+        }
+        set stacks [dict remove $stacks $key]
+        dict set stacks $target [shift_stack $boxes $dx]
+        dict set moved $target [list $round $key]
+        incr moves
+      }
+    }
+    if {$moves == 0} {
+      break
+    }
+    route_all_nets $congestion_file
+    set count [llength [congested_edges $congestion_file]]
+    puts $out "round $round: $moves stacks moved, $count edges over"
+    if {$count < $best_count} {
+      set best_count $count
+      set best_round $round
+      file copy -force $congestion_file $best_file
+      keep_design feed_relief_best
+    }
+  }
+
+  # Go back to the best round, with its routes and report
+  restore_design feed_relief_best
+  file rename -force $best_file $congestion_file
+  set left [llength [congested_edges $congestion_file]]
+  set kept 0
+  dict for {target item} $moved {
+    lassign $item round key
+    if {$round <= $best_round} {
+      incr kept
+    }
+  }
+  puts $out "kept round $best_round: $kept stacks moved, $left edges over"
+  dict for {target item} $moved {
+    lassign $item round key
+    if {$round <= $best_round} {
+      puts $out [format "  %s from %.3f to %.3f at %.3f" [lindex $key 0] [microns [lindex $key 1]] \
+        [microns [lindex $target 1]] [microns [lindex $target 2]]]
+    }
+  }
+  close $out
+  puts "grt: $kept rail feed stacks moved a strap column aside from crowded edges, $left edges over"
+}
+
 set step [expr {[info exists ::env(PFL_ROUTE_STEP)] ? $::env(PFL_ROUTE_STEP) : "global"}]
 
 if {$step eq "global"} {
@@ -58,6 +266,9 @@ if {$step eq "global"} {
   # touched and keeps the overflow of the first routes; on the top a full route left 35 gcell edges
   # over capacity where the incremental one left 58.
   route_all_nets $congestion_file
+  if {[info exists feed_relief_rounds]} {
+    relieve_rail_feeds $congestion_file [file join $report_dir 5_1_grt.rail_feeds.txt]
+  }
 
   # Check the antenna rules on the routes, and repair where a diode is given
   set antenna_count [check_antennas -report_file [file join $report_dir 5_1_grt.antenna.txt]]

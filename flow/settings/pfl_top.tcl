@@ -168,6 +168,14 @@ set scan_hold_margin -0.001
 # 15% of the tracks, against the platform's 25%, at which the spine showed overflow that detailed routing
 # did not need. The SRAM pins are reached from the side on M4, with M5 blocked over each SRAM.
 set global_route_adjustments {M2-M7 0.15}
+# The gcell edges that the route left over capacity stood in strap columns that keep their rail feed
+# stacks, whose M3 and M4 pads take tracks from the routes across the column. Within this margin (um)
+# of each such edge the stacks move one strap column aside, away from the edge, and the nets are routed
+# again, for a few rounds. A moved rail stands 27 um from one feed and 16.2 um from the next, in place
+# of 21.6 um from both. Taking the stacks out instead left rails fed 43.2 um apart, and the drop rose
+# to 2.1% on VDD and, with a wider margin, 2.7% on VSS (run record *Power and area recovery*).
+set feed_relief_rounds 12
+set feed_relief_margin 0.9
 set antenna_diode ""
 set macro_access_blocks {fakeregfile_128x64 M5}
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
