@@ -10,10 +10,10 @@ the views contain, where the pins and supplies are, how the block is clocked, re
 tested, and which figures are still estimates. The ports and registers are specified in
 *PFL Partition Interface*, and the design in *PFL Partition Specification*.
 
-Every figure below comes from the clean ``make signoff`` run of release 1.1, commit
-606f9c4. That run built both levels from a fresh clone of commit 606f9c4 with an empty
+Every figure below comes from the clean ``make signoff`` run of release 1.2, commit
+c4dd4d2. That run built both levels from a fresh clone of commit c4dd4d2 with an empty
 ``build/``, wrote and read back the views, signed off each level whole and then ran the
-project's own checks, all as one command (run record *Release 1.1 clean make signoff
+project's own checks, all as one command (run record *Release 1.2 clean make signoff
 run*). Each figure names the report it was read from, so you can renew it from a
 later build by reading the same files.
 
@@ -93,9 +93,9 @@ These figures rest on views that are not the real ones:
   only.
 * The top's power and IR drop count each SRAM at the 3 mW that the specification gives,
   and each tile at the power of the top's workload, because neither view carries power
-  of its own at the top. In the clean run the top reads 124.0 mW, of which 104.2 mW are
-  the SRAMs and tiles (72.0 and 32.2 mW), and a static drop of 1.87% (13.1 mV), and the
-  tile alone reads 4.01 mW and a drop of 0.26% (``build/signoff/LEVEL/report.json``).
+  of its own at the top. In the clean run the top reads 122.2 mW, of which 104.3 mW are
+  the SRAMs and tiles (72.1 and 32.2 mW), and a static drop of 1.71% (12.0 mV), and the
+  tile alone reads 4.02 mW and a drop of 0.28% (``build/signoff/LEVEL/report.json``).
 
 Read-back
 ---------
@@ -105,9 +105,9 @@ against the DIEAREA of ``build/LEVEL/6_final.def``. It links each LEF and Libert
 under a wrapper module in the router's timer, at each corner, and compares their pins.
 It links each netlist with the cell, SRAM and tile views of the corner, reads the SPEF
 and fails on any net with loads and no parasitics, and reads the SDC of each mode. The
-clean ``make signoff`` run of release 1.1 (606f9c4) gave:
+clean ``make signoff`` run of release 1.2 (c4dd4d2) gave:
 
-.. list-table:: Read-back of the clean make signoff run of release 1.1 (``build/handoff/check_views.log``)
+.. list-table:: Read-back of the clean make signoff run of release 1.2 (``build/handoff/check_views.log``)
    :header-rows: 1
 
    * - Figure
@@ -120,14 +120,14 @@ clean ``make signoff`` run of release 1.1 (606f9c4) gave:
      - 340, 340
      - 667, 667
    * - Clock to output at SS / TT / FF (ps)
-     - 127.2 to 203.4 / 82.5 to 126.9 / 58.1 to 81.9
-     - 124.6 to 262.4 / 90.0 to 175.9 / 68.0 to 127.7
+     - 127.0 to 219.6 / 82.2 to 157.4 / 58.3 to 122.0
+     - 122.4 to 263.7 / 86.1 to 172.8 / 64.6 to 121.1
    * - Netlist instances, unlinked modules, nets without parasitics
-     - 52,200, 0, 0
-     - 154,282, 0, 0
+     - 51,158, 0, 0
+     - 137,843, 0, 0
    * - Setup at SS / hold at FF under the func SDC (ps)
-     - +19.7 / +7.6
-     - +39.0 / +6.8
+     - +18.1 / +10.0
+     - +40.6 / +8.1
 
 The slack is that of the handed-off SDC in the router's timer, not the sign-off's. The
 check was seen to fail on a tile GDS whose top cell was renamed and on a SPEF with one
@@ -143,7 +143,7 @@ Pins
 
 The tables give each port group's edge, layers and span along the edge, from
 ``scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL`` on the clean ``make signoff``
-run of release 1.1 (606f9c4). Positions are in um from the lower-left corner of the block in R0, along
+run of release 1.2 (c4dd4d2). Positions are in um from the lower-left corner of the block in R0, along
 x for the north and south edges and along y for the west and east edges.
 
 Tile
@@ -338,7 +338,7 @@ sized and placed to arrive at the mean arrival of the top's registers, shifted b
 tile's clock-pin lead or lag and led by 16 ps, so that it is clocked with the port
 registers of the tile that reads and writes it (*PFL Partition Specification*, section
 "Clocks"). With the estimated wires of the clock tree stage, the 24 SRAMs of the clean
-run arrive between 10.4 ps before and 7.8 ps after their aims
+run arrive between 8.2 ps before and 10.5 ps after their aims
 (``build/pfl_top/reports/4_cts.macro_clocks.txt``). The targets check measures the
 routed result: at most 30 ps between a tile's port registers and its SRAMs' clock pins.
 
@@ -346,7 +346,7 @@ The insertion delay that the port budgets count from is the mean clock arrival a
 level's own registers. The whole sign-off of each level in the clean run gives it in
 ``build/signoff/LEVEL/report.json``:
 
-.. list-table:: Clock arrival and skew of the clean make signoff run of release 1.1 (sign-off)
+.. list-table:: Clock arrival and skew of the clean make signoff run of release 1.2 (sign-off)
    :header-rows: 1
 
    * - Level
@@ -357,29 +357,30 @@ level's own registers. The whole sign-off of each level in the clean run gives i
      - Clock slew (ps)
    * - ``pfl_tile``
      - ``clk``
-     - 147.1 / 111.2 / 92.0
-     - 14.1
-     - 6.6
-     - 28.1
+     - 147.3 / 111.3 / 92.0
+     - 14.4
+     - 7.8
+     - 27.7
    * - ``pfl_top``
      - ``clk``
-     - 330.3 / 255.1 / 214.8
-     - 25.7 (both clocks)
-     - 13.4 (both clocks)
-     - 26.4 (both clocks)
+     - 355.6 / 267.5 / 218.2
+     - 30.0 (both clocks)
+     - 16.2 (both clocks)
+     - 25.9 (both clocks)
    * - ``pfl_top``
      - ``pclk``
-     - 130.3 / 97.9 / 80.4
+     - 172.4 / 126.6 / 101.0
      -
      -
      -
 
 The skew at the ports is the largest distance of a port register's arrival from the
 mean. The flow's own report (``build/LEVEL/reports/6_final.skew.txt``) gives the spread
-of the rising edge from the port. In the tile it is 128.5 to 169.8 ps at SS and 79.1 to
-106.4 ps at FF, and for ``pclk`` at the top 117.0 to 142.9 ps and 71.7 to 87.4 ps. The
-top's ``clk`` reaches the tile clock pins from 168.8 ps at SS, ahead of its own
-registers, because the tile's insertion delay follows behind the pin.
+of the rising edge from the port. In the tile it is 128.5 to 169.7 ps at SS and 78.1 to
+106.3 ps at FF, and for ``pclk`` at the top 155.2 to 188.5 ps and 90.1 to 110.2 ps. The
+top's ``clk`` reaches the tile clock pins from 184.2 ps at SS, ahead of its own
+registers, because the tile's insertion delay follows behind the pin. The top's trees are
+built of LVT buffers and the tile's of SLVT ones.
 
 The timing views hold the insertion delay in their clock-to-output and setup arcs, so
 you time the block from its clock pin with an ideal clock there.
@@ -485,9 +486,10 @@ scan entry register in the top, pass through two of tile t's four chains and end
 segment of the top's own flops, so that a flop drives each ``scan_out``. Chain 16 holds
 the ``pclk`` flops. The kit's scan flop has only an inverting output, so each flop
 inverts the data shifted through it. Once the clock tree is built, the flow stitches
-each top segment again so that the flops on one leaf of the tree follow each other. The
+each top segment and each tile chain again so that the flops on one leaf of the tree
+follow each other, and the order of the flops within a chain changes with each layout. The
 counts come from ``build/LEVEL/reports/scan_chains.txt`` of the clean ``make signoff`` run
-of release 1.1 (606f9c4).
+of release 1.2 (c4dd4d2).
 
 .. list-table:: Scan chains of ``pfl_top``
    :header-rows: 1
@@ -520,9 +522,9 @@ edge (see `Pins`_). Inside the tile, chain k runs from the tile's ``scan_in[k]``
 You shift at 100 MHz (10 ns) on both clocks, with ``scan_en`` and ``test_mode`` high.
 Both are buffered straight to every scan flop and clock gate, without a register. The
 constraints of both modes hold them constant by case analysis, so no timing path from
-them is checked. At SS, ``scan_en`` reaches the farthest pin of the top 765.4 ps after
-its port, and the farthest pin inside a tile 696.2 ps after the tile's own pin, so the
-whole tree settles within 1.5 ns. ``test_mode`` reaches its farthest pin after 880.6 ps,
+them is checked. At SS, ``scan_en`` reaches the farthest pin of the top 703.1 ps after
+its port, and the farthest pin inside a tile 690.4 ps after the tile's own pin, so the
+whole tree settles within 1.5 ns. ``test_mode`` reaches its farthest pin after 880.5 ps,
 and nothing inside the tile (``build/handoff/check_views.log``). You must therefore set
 both at least one shift period before the first clock edge that uses them.
 
@@ -530,14 +532,15 @@ both at least one shift period before the first clock edge that uses them.
 Open items
 ==========
 
-* ``signoff/pending``: the top's global route, done again in full after repair, leaves 1
-  gcell edge over the adjusted capacity, by one track, in the lower logic band east of
-  column 2's output pair (``build/pfl_top/reports/5_1_grt.congestion.rpt``; 26 in
-  release 1.0). Detailed routing of the clean run has no violation and no unrouted net
-  (``build/pfl_top/reports/5_2_route.route.txt``). The cause and the changes tried are
-  in *Global-route overflow of pfl_top*.
+* ``signoff/pending``: the top's global route, done again in full after repair and after
+  the rail feed relief, leaves 1 gcell edge over the adjusted capacity, by one track, in
+  the lower logic band at the west end of column 2 (``build/pfl_top/reports/5_1_grt.congestion.rpt``;
+  26 in release 1.0, 1 in release 1.1). Detailed routing of the clean run has no
+  violation and no unrouted net (``build/pfl_top/reports/5_2_route.route.txt``). The
+  cause and the changes tried are in *Global-route overflow of pfl_top* and *Power and
+  area recovery*.
 * The SRAM's layout, power and corner timing are missing (see `Estimates`_).
 * Both levels' whole sign-offs in the clean run gave SIGNOFF PASS, and the project's own
   checks that follow them (equivalence, scan shift, four-state reset, flat timing,
-  targets) passed (run record *Release 1.1 clean make signoff run*). ``signoff run
+  targets) passed (run record *Release 1.2 clean make signoff run*). ``signoff run
   --release`` on the same build gave SIGNOFF PASS at both levels.

@@ -1,8 +1,9 @@
 Cells of the top by the step that added them
 ============================================
 
-The top's own cells grow from about 37,000 after synthesis and the scan swap to
-about 70,000 after routing. ``make cell-classes`` (``scripts/cell_classes.py``)
+The top's own cells grew from about 37,000 after synthesis and the scan swap to
+about 70,000 after routing up to release 1.1, and to about 50,000 in release 1.2
+(section "Release 1.2"). ``make cell-classes`` (``scripts/cell_classes.py``)
 splits a level's placed cells by the step that added them, from the instance
 names that each step gives and, for hold buffers, from what they drive: a hold
 buffer whose chain of hold buffers reaches only scan inputs is counted as
@@ -124,3 +125,73 @@ of the clean run in runs/signoff.csv.
 
 Not done: the tile's own chains were not stitched again (1,048 of its 1,366
 hold buffers reach only scan inputs), and no lockup element was tried.
+
+Release 1.2
+-----------
+
+The clean ``make signoff`` run of release 1.2 (c4dd4d2) counts the top's own cells at
+49,949 after routing, against 67,349 in release 1.1 (606f9c4), from the run's
+``build/pfl_top/reports/6_final.classes.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells, release 1.1
+     - Cells, release 1.2
+     - Leakage (nW), 1.1
+     - Leakage (nW), 1.2
+   * - synthesis and scan
+     - 37,173
+     - 37,271
+     - 12,974.8
+     - 16,647.2
+   * - tie cells
+     - 1,577
+     - 1,577
+     - 0.9
+     - 0.9
+   * - port buffers
+     - 552
+     - 676
+     - 288.9
+     - 151.3
+   * - clock tree
+     - 1,974
+     - 2,064
+     - 47,255.5
+     - 4,945.9
+   * - slew, load and length repair
+     - 10,982
+     - 2,147
+     - 14,326.1
+     - 3,397.8
+   * - setup repair
+     - 11,803
+     - 2,035
+     - 44,889.5
+     - 2,893.3
+   * - hold, functional
+     - 2,657
+     - 3,107
+     - 69.3
+     - 79.1
+   * - hold, shift
+     - 631
+     - 1,072
+     - 16.1
+     - 27.4
+   * - all but taps and fill
+     - 67,349
+     - 49,949
+     - 119,821.1
+     - 28,142.8
+
+Most of release 1.1's slew, load and length repair buffers were cures against crosstalk
+on nets into and over the tiles and SRAMs, which the router makes without any sign-off
+aim and which no limit asks for; most of its setup repair buffers were put in by the
+timing-driven placer's own repair at 30% density overflow. The flow now makes neither,
+and the clock tree is built of LVT buffers. The tile's own chains are now stitched again
+along its clock leaves, and 203 of its 555 hold buffers reach only scan inputs. The
+causes, the changes and the power on the workload are in the run record *Power and area
+recovery*.

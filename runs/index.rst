@@ -1175,3 +1175,245 @@ Each run that decided something has its run record, named by its title in the la
      - 
      - 
      - Release 1.1 clean make signoff run
+   * - 61: noise cures off at global routing, from release 1.1's clock tree database
+     - working tree after b6aa478 (hooks in 6ce1e11)
+     - pfl_top
+     - global route
+     - +24.4
+     - 0
+     - +6.7
+     - 4
+     - n/a
+     - 61,677
+     - Power and area recovery
+   * - 62: as 61, and the placer keeps none of its own repairs, from release 1.1's power grid database
+     - working tree after b6aa478 (bade296)
+     - pfl_top
+     - global route
+     - +24.6
+     - 0
+     - +7.9
+     - 10
+     - n/a
+     - 54,949
+     - Power and area recovery
+   * - 63: as 62, with an LVT clock tree
+     - working tree after b6aa478 (3fbd9cb)
+     - pfl_top
+     - global route
+     - +24.9
+     - 0
+     - +8.1
+     - 12
+     - n/a
+     - 55,466
+     - Power and area recovery
+   * - 64: chains restitched by leaf, in the order the chain first reaches each leaf, from release 1.1's placement
+     - working tree after b6aa478
+     - pfl_tile
+     - global route
+     - +11.1
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 31,013
+     - Power and area recovery
+   * - 65: as 64, with an LVT clock tree
+     - working tree after b6aa478
+     - pfl_tile
+     - global route
+     - +10.8
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 31,398
+     - Power and area recovery
+   * - 66: as 65 in full, whole sign-off: FAIL (electrical: three scan-out ports without a buffer; record)
+     - working tree after b6aa478
+     - pfl_tile
+     - sign-off
+     - +20.0
+     - 0
+     - +9.6
+     - n/a
+     - DRC pass
+     - 51,639
+     - Power and area recovery
+   * - 66: the top on run 66's tile, with 61 and 62
+     - working tree after b6aa478
+     - pfl_top
+     - global route
+     - -7.5
+     - -7.5
+     - +9.6
+     - 12
+     - n/a
+     - 55,546
+     - Power and area recovery
+   * - 67: as 66, band rails fed in every eighth strap column
+     - working tree after b6aa478
+     - pfl_top
+     - global route
+     - -18.5
+     - -69.3
+     - -5.3
+     - 7
+     - n/a
+     - n/a
+     - Power and area recovery
+   * - 68: overflow trials on run 66's global route (padding, region adjustment, stacks taken out or moved)
+     - working tree after b6aa478
+     - pfl_top
+     - global route
+     - see record
+     - 
+     - 
+     - 2 to 20
+     - n/a
+     - n/a
+     - Power and area recovery
+   * - 69: SLVT tree, chains by first reach, scan-out buffers, whole sign-off: FAIL (record only)
+     - working tree after b6aa478
+     - pfl_tile
+     - sign-off
+     - +20.4
+     - 0
+     - +9.5
+     - n/a
+     - DRC pass
+     - 51,333
+     - Power and area recovery
+   * - 70: scan flops padded by 2 and by 4 sites, before the relief
+     - working tree after b6aa478
+     - pfl_top
+     - global route
+     - +32.6 / +18.4
+     - 0
+     - -1.7 / +2.4
+     - 6 / 12
+     - n/a
+     - n/a
+     - Power and area recovery
+   * - 71: chains by nearest flop, whole sign-off, PASS (28 checks)
+     - 78950e0
+     - pfl_tile
+     - sign-off
+     - +24.5
+     - 0
+     - +9.9
+     - n/a
+     - DRC pass
+     - 51,158
+     - Power and area recovery
+   * - 72: as 71, power recovery at global routing
+     - working tree after 78950e0
+     - pfl_tile
+     - global route
+     - +9.9
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - n/a
+     - Power and area recovery
+   * - 73: both levels with 61 to 63 and 71, stacks taken out (0.9 um), whole sign-off: all but the record pass
+     - working tree after 78950e0
+     - pfl_top
+     - sign-off
+     - +45.9
+     - 0
+     - +8.1
+     - 2
+     - DRC pass (the GDS was written again by run 74 while the check ran)
+     - 137,811
+     - Power and area recovery
+   * - 74: as 73, stacks taken out within 1.5 um
+     - working tree after 78950e0
+     - pfl_top
+     - global route
+     - -0.7
+     - -0.7
+     - +7.9
+     - 1
+     - n/a
+     - n/a
+     - Power and area recovery
+   * - 75: as 74, only from long pieces and 43.2 um apart; power and drop: FAIL (VSS 2.71%)
+     - working tree after 78950e0
+     - pfl_top
+     - sign-off (power, ir)
+     - +41.1 (flow)
+     - 0
+     - +8.0 (flow)
+     - 1
+     - 0
+     - n/a
+     - Power and area recovery
+   * - 76: stacks moved a column aside (0.9 um); power and drop: PASS
+     - c4dd4d2
+     - pfl_top
+     - sign-off (power, ir)
+     - +40.6 (flow)
+     - 0
+     - +8.1 (flow)
+     - 1
+     - 0
+     - n/a
+     - Power and area recovery
+   * - release 1.2 clean make signoff, flow
+     - c4dd4d2
+     - pfl_tile
+     - detailed route
+     - +18.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 51,158
+     - Release 1.2 clean make signoff run
+   * - release 1.2 clean make signoff, flow
+     - c4dd4d2
+     - pfl_top
+     - detailed route
+     - +40.6
+     - 0
+     - +8.1
+     - 1
+     - 0
+     - 137,843
+     - Release 1.2 clean make signoff run
+   * - release 1.2 clean make signoff, whole sign-off, PASS
+     - c4dd4d2
+     - pfl_tile
+     - sign-off
+     - +24.5
+     - 0
+     - +9.9
+     - 0
+     - DRC pass
+     - 51,158
+     - Release 1.2 clean make signoff run
+   * - release 1.2 clean make signoff, whole sign-off, PASS
+     - c4dd4d2
+     - pfl_top
+     - sign-off
+     - +45.9
+     - 0
+     - +8.1
+     - 1
+     - DRC pass
+     - 137,843
+     - Release 1.2 clean make signoff run
+   * - release 1.2: the layout of the clean make signoff run
+     - c4dd4d2
+     - both
+     - release
+     - see above
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2 clean make signoff run

@@ -83,6 +83,34 @@ Also in release 1.1: the top bench checks the drain's order in the ``apb_reset``
 "Drain order in the reset and apply runs"), and the targets check fails on a missing
 congestion report and counts an edge by the router's own overflow figure.
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of commit c4dd4d2, as built and signed off by one ``make
+signoff`` from a fresh clone of that commit with an empty ``build/`` (run record *Release
+1.2 clean make signoff run*), with the hand-off views that the same run wrote. Both levels
+give SIGNOFF PASS there, the project's own checks pass, and ``signoff run --release`` on
+that build gives SIGNOFF PASS at both levels.
+
+It takes back power and area that release 1.1 spent beyond the logic, with the RTL,
+benches, outlines, channels and routing adjustments unchanged (run record *Power and area
+recovery*). The router's cures against crosstalk, which no limit asks for, are off; the
+timing-driven placer keeps none of its own repairs; the top's clock trees are built of
+LVT buffers; the tile's scan chains are stitched again along its clock leaves; and after
+the global route the top's rail feed stacks under crowded gcell edges move one strap
+column aside. Against release 1.1 the top's own cells fell from 67,349 to 49,949 (repair
+buffers from 22,785 to 4,182), their workload power from 19.8 to 17.9 mW and their
+leakage at TT from 119.8 to 28.1 uW; the tile's hold buffers on scan paths alone fell from
+1,048 to 203 and its cells from 31,089 to 30,264. Setup at SS rose to +45.9 ps at the top
+and fell to +24.5 ps in the tile, hold is +8.1 and +9.9 ps, and the top's drop fell from
+1.87 to 1.71%.
+
+Two figures do not improve. The tile's workload power is 4.022 mW against 4.010 mW, a
+target of this release that was missed. The top's global route still leaves 1 gcell edge
+over the adjusted capacity, by one track, which stays in ``signoff/pending``: the edges
+stood in the strap columns that keep rail feed stacks, and moving the stacks took the
+count from 6 to 1, with the edge left where four moved stacks now stand.
+
 RTL freeze
 ----------
 

@@ -8,53 +8,61 @@ clusters and write a record of charged and neutral candidates, links and block l
 (`pfl_top`) holds the feeders, the 24 SRAM macros, the drain that sends the records on a 256-bit candidate
 stream, and an APB3 register block on its own clock. `NUM_TRACKS` is 14.
 
-![pfl_top after routing in the release 1.1 run (scripts/layout_image.tcl at 1,200 pixels): four tiles above the SRAM spine and four mirrored below](runs/images/pfl_top_route.png)
+![pfl_top after routing in the release 1.2 run (scripts/layout_image.tcl at 1,200 pixels): four tiles above the SRAM spine and four mirrored below](runs/images/pfl_top_route.png)
 
 ## Status
 
-Release 1.1 is the layout of commit 606f9c4, built and signed off by one `make signoff` from a fresh
-clone of that commit with an empty `build/` (the release run; run record *Release 1.1 clean make
+Release 1.2 is the layout of commit c4dd4d2, built and signed off by one `make signoff` from a fresh
+clone of that commit with an empty `build/` (the release run; run record *Release 1.2 clean make
 signoff run*). Both levels give SIGNOFF PASS in it, the project's own checks pass, and `signoff run
---release` on that build gives SIGNOFF PASS at both levels.
+--release` on that build gives SIGNOFF PASS at both levels. Against release 1.1 it takes back power and
+area that the layout spent beyond the logic (run record *Power and area recovery*): the top's own cells
+fall from 67,349 to 49,949 and their workload power from 19.8 to 17.9 mW, its leakage at TT from 119.8
+to 28.1 uW, and the tile's hold buffers on scan paths alone from 1,048 to 203. The tile's workload power
+is not lower (4.022 against 4.010 mW).
 
 One target of the specification is open, so the partition is not signed off against all of its
 targets: the top's global route leaves 1 gcell edge over the adjusted capacity, by one track (26 in
-release 1.0). It is listed in `signoff/pending` with the cause measured last; detailed routing is
-clean. The history of the overflow and of release 1.0 is in the run records *Global-route overflow of
-pfl_top* and *Releases*. The layout figures hold for the flow's pinned thread count (`THREADS` = 8):
-the same commit built at 6 threads left 9 edges (run 56).
+release 1.0, 1 in release 1.1). It is listed in `signoff/pending` with the cause measured last; detailed
+routing is clean. The history of the overflow and of the earlier releases is in the run records
+*Global-route overflow of pfl_top*, *Power and area recovery* and *Releases*. The layout figures hold
+for the flow's pinned thread count (`THREADS` = 8): release 1.1's commit built at 6 threads left 9 edges
+(run 56).
 
 ## Targets and measured results
 
-Every figure comes from the release run of commit 606f9c4 unless the last column names another run.
+Every figure comes from the release run of commit c4dd4d2 unless the last column names another run.
 
 | Target | Limit | pfl_tile | pfl_top | Run |
 |---|---|---|---|---|
-| Setup at SS, 680 ps, func (sign-off) | >= 0 | +26.8 ps | +41.7 ps | release run |
-| Hold at FF (sign-off) | >= 0 | +8.5 ps | +6.8 ps | release run |
-| Setup in shift at SS, 10 ns (sign-off) | >= 0 | +4.75 ns | +0.37 ns | release run |
-| Clock skew, port skew, clock-pin slew (sign-off) | 5% or 30 ps at ports, 60 ps slew | 14.1 ps, 6.6 ps, 28.1 ps | 25.7 ps, 13.4 ps, 26.4 ps | release run |
-| Setup at SS / hold at FF after routing (flow) | >= 0 | +19.7 / +8.6 ps | +37.3 / +6.8 ps | release run |
-| Flat timing across the levels, func SS / FF | >= 0 |  | setup +19.7 ps between registers, hold +6.8 ps | release run |
+| Setup at SS, 680 ps, func (sign-off) | >= 0 | +24.5 ps | +45.9 ps | release run |
+| Hold at FF (sign-off) | >= 0 | +9.9 ps | +8.1 ps | release run |
+| Setup in shift at SS, 10 ns (sign-off) | >= 0 | +4.73 ns | +0.38 ns | release run |
+| Clock skew, port skew, clock-pin slew (sign-off) | 5% or 30 ps at ports, 60 ps slew | 14.4 ps, 7.8 ps, 27.7 ps | 30.0 ps, 16.2 ps, 25.9 ps | release run |
+| Setup at SS / hold at FF after routing (flow) | >= 0 | +18.1 / +10.0 ps | +40.6 / +8.1 ps | release run |
+| Flat timing across the levels, func SS / FF | >= 0 |  | setup +18.1 ps between registers, hold +8.1 ps | release run |
 | Router markers, unrouted nets | 0 | 0, 0 | 0, 0 | release run |
-| Global-route overflow at the starting utilization | 0 | 0 | **1 edge, by one track (open)**; 26 in release 1.0 | release run (targets check) |
+| Global-route overflow at the starting utilization | 0 | 0 | **1 edge, by one track (open)**; 26 in release 1.0, 1 in release 1.1 | release run (targets check) |
 | Region interval | <= 64 cycles | 56 |  | release run (tile bench workload) |
 | Region latency | <= 88 cycles | 83 |  | release run (tile bench workload) |
 | Event cycles at one region every 8 cycles | <= 661 |  | 578 | release run (top bench workload) |
-| Cells after routing, without taps and fill | about 310,000 in all | 31,089 | 67,349 own; 316,061 with 8 tiles | release run |
-| Tile outline | 3:2 at 64% start, goal 6,730 um2 | 100.4 x 67.0 um (1.499), 6,721.8 um2, 74.9% after routing |  | release run |
+| Cells after routing, without taps and fill | about 310,000 in all | 30,264 | 49,949 own; 292,061 with 8 tiles | release run |
+| Repair buffers at the top (slew, load and length; setup) | release 1.2: <= 15,950 |  | 2,147 + 2,035 = 4,182 (22,785 in release 1.1) | release run (`make cell-classes`) |
+| Tile hold buffers that reach only scan inputs | release 1.2: <= 260 | 203 of 555 (1,048 of 1,366 in release 1.1) |  | release run (`make cell-classes`) |
+| Tile outline | 3:2 at 64% start, goal 6,730 um2 | 100.4 x 67.0 um (1.499), 6,721.8 um2, 74.2% after routing |  | release run |
 | Top outline | goal 95,800 um2 |  | 438.9 x 218.2 um, 95,753.0 um2 | release run |
 | Channels between tiles | <= 10 um |  | 9.07 um | release run (floorplan log) |
-| SLVT share of cells | <= 28% | 10.4% | 12.8% | release run (targets check) |
-| Skew, tile port register to its SRAM clock pin | <= 30 ps |  | 26.7 ps at SS, 23.7 ps at FF | release run (targets check) |
+| SLVT share of cells | <= 28% | 11.5% | 4.4% | release run (targets check) |
+| Skew, tile port register to its SRAM clock pin | <= 30 ps |  | 19.4 ps at SS, 19.7 ps at FF | release run (targets check) |
 | Scan chains shifted | every chain | 4 of 4 | 17 of 17 | release run (scan shift) |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved | release run |
 | Mutants caught (all / control) | >= 26 of 30 / 14 of 20 | 30 / 20 | 28 / 20 | release run |
 | Line and branch coverage | >= 90% | 100% / 100% | 99.8% / 97.8% | release run |
-| Static IR drop | <= 0.5% tile, 2.5% top | 0.264% | 1.87% | release run |
+| Static IR drop | <= 0.5% tile, 2.5% top | 0.281% | 1.71% | release run |
 | DRC, LVS | clean | pass, pass | pass, pass | release run |
-| Power on the workload |  | 4.01 mW | 124.0 mW: 72.0 mW in the SRAMs, 32.2 mW in the tiles | release run |
-| Worst label-loop path (cell / wire delay) | recorded | +39.3 ps (552.9 / 13.2 ps) |  | release run (`make loops-tile`) |
+| Power on the workload | release 1.2: below release 1.1 (4.010 mW tile, 19.8 mW top's own) | **4.022 mW (not met)** | 122.2 mW: 17.9 mW own cells, 72.1 mW in the SRAMs, 32.2 mW in the tiles | release run |
+| Leakage at TT, class script | recorded | 40.7 uW | 28.1 uW own cells | release run (`make cell-classes`) |
+| Worst label-loop path (cell / wire delay) | recorded | +25.1 ps (577.1 / 4.0 ps) |  | release run (`make loops-tile`) |
 | SIGNOFF verdict | PASS | PASS (27 checks) | PASS (30 checks) | release run |
 | SIGNOFF verdict with `--release` | PASS | PASS (28 checks) | PASS (31 checks) | `signoff run --release` on the release run's build |
 
@@ -75,7 +83,7 @@ routed netlist equal to its RTL.
 |---|---|
 | `make synth-tile`, `make synth-top` | synthesis of each level into `build/LEVEL/synth/` |
 | `make place-tile`, `make place-top` | floorplan, scan swap, power grid and placement with scan stitching |
-| `make route-tile`, `make route-top` | clock tree with the top's chains restitched along its leaves, routing and finishing, with a GDS |
+| `make route-tile`, `make route-top` | clock tree with each level's chains restitched along its leaves, routing with the rail feed relief at the top, and finishing, with a GDS |
 | `make views` | hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) under `build/handoff/`, each read back by `scripts/check_views.py`, with the integration guide |
 | `make bench`, `make bench-sizes` | the benches through the sign-off command, and at other track counts |
 | `make scan-shift`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks |
@@ -99,12 +107,18 @@ The project needs these tools:
 ## Open
 
 - `signoff/pending`: the top's global route leaves 1 gcell edge over the adjusted capacity, by one
-  track, in the lower logic band east of column 2's output pair. The lower band carries both buses that
-  the architecture runs along the spine (the stream into the feed stage and the drain's beats) and runs
-  within a few tracks of its adjusted capacity in the middle of the spine. The count moved between 1 and
-  24 with each change of placement over runs 41 to 56; it rose to 34 to 71 where M6 was closed over the
-  band or the band was made taller (runs 57 to 59), and was 4 with the band made shorter (run 60). The
-  runs are in the run record *Global-route overflow of pfl_top*.
+  track, in the lower logic band at the west end of column 2. The lower band carries both buses that the
+  architecture runs along the spine (the stream into the feed stage and the drain's beats) and runs
+  within a few tracks of its adjusted capacity in the middle of the spine, and the router stops once the
+  edges left over have free tracks under the full capacity. The count moved between 1 and 24 with each
+  change of placement over runs 41 to 60 (run record *Global-route overflow of pfl_top*). In release 1.2
+  the edges stood in the strap columns that keep rail feed stacks; the routing step moves those stacks a
+  column aside and routes again, which took the count from 6 to 1 (run record *Power and area recovery*).
+- The tile's workload power is 4.022 mW against 4.010 mW in release 1.1, a target of release 1.2 that was
+  missed: the restitched scan chains took 845 small hold buffers off the shift paths but lengthened the
+  scan wires, which also carry the functional outputs, and setup repair left more cells in faster
+  flavours. The tile is smaller (30,264 cells against 31,089) and its other figures are within their
+  limits (run record *Power and area recovery*).
 - Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
   held high, which is equivalent by a proof of the tile's rank reads (`make prove-sort-window`) and an
   argument about the sort itself that was not proved (run record *Mutant runs and the tests they called
@@ -118,8 +132,9 @@ The project needs these tools:
   a proof.
 - The own equivalence proof holds `scan_en` low, leaves out the scan outputs and, at the top, does not look
   at glitches or clock-domain crossings; the scan shift simulation covers the chains.
-- The tile's own scan chains are not stitched again along its clock leaves; 1,048 of its 1,366 hold buffers
-  reach only scan inputs (run record *Cells of the top by the step that added them*).
+- The router's cures against crosstalk noise are off at both levels, since no limit of the specification
+  and no check of the sign-off asks for them, and no crosstalk or noise analysis is run (*Team tools*,
+  section "Router hooks").
 - The SRAM has no layout, a typical timing view only and no power view, so the top's DRC and LVS cover
   its pins and obstructions only, and its timing and power are estimates.
 
