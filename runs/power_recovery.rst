@@ -332,12 +332,14 @@ Against the targets of this release:
 * Clock tree leakage: 47.3 to 4.9 uW at the top. The tile's tree keeps 8.8 uW, for the
   reasons above.
 * Workload power: the top's own cells 19.83 to 17.91 mW (-9.7%). Met. The tile reads
-  4.022 mW against 4.010 mW (+0.3%). Missed. The 845 fewer hold buffers on scan paths
-  were small delay cells, whose switching the longer restitched scan wires (153,856
-  against 150,985 um of wire) took back; setup repair in the new layout left more cells in
-  faster flavours (tile leakage 65.6 against 61.8 uW at sign-off, SLVT 11.5% of cells
-  against 10.4%). The LVT tree (run 66) and power recovery at global routing (run 72)
-  did not lower it. The tile is smaller (30,264 cells and 4,695.7 um2 against 31,089 and
+  4.022 mW against 4.010 mW (+0.3%). Missed. The split was not measured cell by cell;
+  what moved is this: switching power stayed at 1.286 mW, internal power rose by 0.007
+  mW and leakage by 0.004 mW. The 845 hold buffers that left the scan paths are small
+  delay cells (61.3 um2 in all), while the restitched scan wires, which also carry the
+  functional outputs, lengthened the tile's wire from 150,985 to 153,856 um, and setup
+  repair left more cells in faster flavours (leakage 65.6 against 61.8 uW at sign-off,
+  SLVT 11.5% of cells against 10.4%). The LVT tree (run 66) and power recovery at
+  global routing (run 72) did not lower it. The tile is smaller (30,264 cells and 4,695.7 um2 against 31,089 and
   4,744.9).
 * Lower band between x = 140 and 340 um, placed cells other than taps, fill and blocks,
   counted in the placement DEFs as the overflow record counts them: 8,422 against 10,851

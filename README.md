@@ -117,7 +117,7 @@ The project needs these tools:
 - The tile's workload power is 4.022 mW against 4.010 mW in release 1.1, a target of release 1.2 that was
   missed: the restitched scan chains took 845 small hold buffers off the shift paths but lengthened the
   scan wires, which also carry the functional outputs, and setup repair left more cells in faster
-  flavours. The tile is smaller (30,264 cells against 31,089) and its other figures are within their
+  flavours; the power was not split by these causes. The tile is smaller (30,264 cells against 31,089) and its other figures are within their
   limits (run record *Power and area recovery*).
 - Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
   held high, which is equivalent by a proof of the tile's rank reads (`make prove-sort-window`) and an
