@@ -166,7 +166,7 @@ signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib
 	@status=0; \
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
-	for check in equivalence scan-shift xcheck flat-timing check-targets loops-tile cell-classes congestion-images; do \
+	for check in equivalence scan-shift xcheck flat-timing check-targets loops-tile cell-classes cell-power congestion-images; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

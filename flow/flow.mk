@@ -26,7 +26,7 @@ LEVEL_GDS_pfl_top := $(CELL_GDS) build/pfl_tile/6_final.gds
 LEVEL_EMPTY_pfl_top := fakeregfile_*
 
 .PHONY: place-tile place-top tile-views grt-tile grt-top route-tile route-top eco-tile eco-top \
-        gds-tile gds-top check-route loops-tile cell-classes congestion-images crossing-top
+        gds-tile gds-top check-route loops-tile cell-classes cell-power congestion-images crossing-top
 
 place-tile: build/pfl_tile/3_place.odb build/pfl_tile/3_place.png
 place-top: build/pfl_top/3_place.odb build/pfl_top/3_place.png
@@ -138,6 +138,13 @@ build/%/reports/6_final.classes.txt: build/%/6_final.def scripts/cell_classes.py
 	$(PYTHON) scripts/cell_classes.py $< $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(TT_LIBS)) --output $@
 
 cell-classes: build/pfl_tile/reports/6_final.classes.txt build/pfl_top/reports/6_final.classes.txt
+
+# The same with each class's power on the workload, from the whole sign-off's table of instance power
+build/%/reports/6_final.class_power.txt: build/%/6_final.def build/signoff/%/power/instances.tsv scripts/cell_classes.py
+	$(PYTHON) scripts/cell_classes.py $< $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(TT_LIBS)) \
+	  --power build/signoff/$*/power/instances.tsv --output $@
+
+cell-power: build/pfl_tile/reports/6_final.class_power.txt build/pfl_top/reports/6_final.class_power.txt
 
 # Gcell edges at or over capacity after global routing, drawn over the macros
 build/%/reports/5_1_grt.congestion.png: build/%/5_1_grt.def scripts/congestion_image.py

@@ -108,6 +108,29 @@ def hold_kinds(masters, net_pins):
     return kinds
 
 
+def read_power(path, masters):
+    """Internal, switching and leakage power of each instance in uW, from the sign-off's instance table"""
+    power = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        needed = ["instance", "internal_w", "switching_w", "leakage_w"]
+        if any(column not in header for column in needed):
+            raise SystemExit(f"cell_classes: {path} lacks one of the columns {needed}")
+        index = [header.index(column) for column in needed]
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise SystemExit(f"cell_classes: {path} line {number} has {len(fields)} fields, not {len(header)}")
+            name = fields[index[0]].replace("\\", "")
+            if name not in masters:
+                raise SystemExit(f"cell_classes: {path} line {number} names {name}, which the DEF does not hold")
+            try:
+                power[name] = tuple(1e6 * float(fields[column]) for column in index[1:])
+            except ValueError:
+                raise SystemExit(f"cell_classes: {path} line {number} has a power that is not a number")
+    return power
+
+
 def classify(name, master, hold):
     if re.match(r"^(TAPCELL|FILLER|DECAP)", master):
         return "taps and fill"
@@ -126,6 +149,7 @@ def main():
     parser.add_argument("def_file", help="DEF of the layout")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, for areas")
     parser.add_argument("--liberty", action="append", default=[], help="cell Liberty, for leakage")
+    parser.add_argument("--power", help="the sign-off's instance power table (power/instances.tsv), for power by class")
     parser.add_argument("--output", help="write the table here too")
     args = parser.parse_args()
 
@@ -134,10 +158,12 @@ def main():
     sizes = read_macro_sizes(args.lef)
     leakage = read_leakage(args.liberty) if args.liberty else {}
     hold = hold_kinds(masters, net_pins)
+    power = read_power(args.power, masters) if args.power else None
 
     count = defaultdict(int)
     area = defaultdict(float)
     leak = defaultdict(float)
+    dynamic = defaultdict(lambda: [0.0, 0.0, 0.0])
     missing = set()
     for name, master in masters.items():
         if master not in sizes:
@@ -149,6 +175,11 @@ def main():
         count[label] += 1
         width, height = sizes[master]
         area[label] += width * height
+        if power is not None:
+            if name not in power:
+                raise SystemExit(f"cell_classes: the power table has no line for {name}")
+            for column, value in enumerate(power[name]):
+                dynamic[label][column] += value
         if leakage:
             if master not in leakage and label != "taps and fill":
                 missing.add(master)
@@ -166,6 +197,15 @@ def main():
     lines.append(f"{'all but taps and fill':32s} {total:8d} {sum(area[label] for label in order):10.1f} "
                  f"{sum(leak[label] for label in order):11.1f}")
     lines.append(f"{'taps and fill':32s} {count['taps and fill']:8d} {area['taps and fill']:10.1f}")
+    if power is not None:
+        lines.append("")
+        lines.append(f"{'power on the workload, uW':32s} {'internal':>10s} {'switching':>10s} {'leakage':>10s} {'total':>10s}")
+        for label in order + ["taps and fill"]:
+            internal, switching, leaking = dynamic[label]
+            lines.append(f"{label:32s} {internal:10.1f} {switching:10.1f} {leaking:10.2f} "
+                         f"{internal + switching + leaking:10.1f}")
+        sums = [sum(dynamic[label][column] for label in order) for column in range(3)]
+        lines.append(f"{'all but taps and fill':32s} {sums[0]:10.1f} {sums[1]:10.1f} {sums[2]:10.2f} {sum(sums):10.1f}")
     for line in lines:
         print(line)
     if args.output:

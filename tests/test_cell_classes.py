@@ -46,3 +46,33 @@ def test_unknown_cell_cannot_run():
                             capture_output=True, text=True, timeout=60)
     assert result.returncode != 0
     assert "no size or leakage" in result.stdout + result.stderr
+
+
+def test_power_by_class():
+    result = run("small.def", "--power", os.path.join(CASES, "small_power.tsv"))
+    assert result.returncode == 0
+    lines = [line for line in result.stdout.splitlines() if line.startswith("synthesis and scan ")]
+    assert lines[1].split()[3:] == ["9.0", "3.0", "0.01", "12.0"]
+    power_rows = result.stdout.split("power on the workload, uW")[1]
+    assert "port buffers" in power_rows
+    assert row(power_rows, "port buffers") == ["2.0", "3.0", "0.00", "5.0"]
+    assert row(power_rows, "hold, shift") == ["0.5", "0.5", "0.00", "1.0"]
+    assert row(power_rows, "all but taps and fill") == ["12.0", "7.0", "0.01", "19.0"]
+
+
+def test_power_table_missing_an_instance_cannot_run():
+    result = run("small.def", "--power", os.path.join(CASES, "missing_instance_power.tsv"))
+    assert result.returncode != 0
+    assert "the power table has no line for hold2" in result.stdout + result.stderr
+
+
+def test_power_table_with_a_foreign_instance_cannot_run():
+    result = run("small.def", "--power", os.path.join(CASES, "unknown_instance_power.tsv"))
+    assert result.returncode != 0
+    assert "which the DEF does not hold" in result.stdout + result.stderr
+
+
+def test_power_table_without_a_column_cannot_run():
+    result = run("small.def", "--power", os.path.join(CASES, "no_switching_power.tsv"))
+    assert result.returncode != 0
+    assert "lacks one of the columns" in result.stdout + result.stderr
