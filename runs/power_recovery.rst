@@ -322,6 +322,132 @@ one-off script and checked against them.
 The top's own cells are the top's total less its blocks (104.22 and 104.30 mW: the
 SRAMs at 3 mW each and the tiles at their own runs' power).
 
+By class, from ``make cell-power`` (``scripts/cell_classes.py --power``, which sums the
+sign-off's table of instance power, ``build/signoff/LEVEL/power/instances.tsv``, over the
+classes of the DEF), run after the release runs on the release 1.2 build and on the
+release 1.1 build (606f9c4) kept from that release's run:
+
+.. list-table:: Workload power of pfl_tile by class at TT, uW
+   :header-rows: 1
+
+   * - Class
+     - Total, 1.1
+     - Total, 1.2
+     - Internal, 1.1 / 1.2
+     - Switching, 1.1 / 1.2
+     - Leakage, 1.1 / 1.2
+   * - synthesis and scan
+     - 2,771.9
+     - 2,794.5
+     - 2,131.1 / 2,144.0
+     - 600.9 / 606.9
+     - 39.94 / 43.66
+   * - port buffers
+     - 40.0
+     - 39.5
+     - 16.6 / 16.3
+     - 23.4 / 23.2
+     - 0.04 / 0.04
+   * - clock tree
+     - 1,093.7
+     - 1,091.8
+     - 489.7 / 489.7
+     - 588.7 / 586.8
+     - 15.26 / 15.26
+   * - slew, load and length repair
+     - 0.0
+     - 0.0
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - 0.00 / 0.00
+   * - setup repair
+     - 88.1
+     - 87.1
+     - 16.4 / 15.6
+     - 65.2 / 64.8
+     - 6.49 / 6.62
+   * - hold, functional
+     - 6.4
+     - 6.7
+     - 3.3 / 3.5
+     - 3.0 / 3.2
+     - 0.01 / 0.01
+   * - hold, shift
+     - 10.4
+     - 2.0
+     - 6.0 / 1.1
+     - 4.4 / 0.8
+     - 0.04 / 0.01
+   * - all but taps and fill
+     - 4,010.4
+     - 4,021.6
+     - 2,663.0 / 2,670.2
+     - 1,285.7 / 1,285.8
+     - 61.79 / 65.60
+
+.. list-table:: Workload power of pfl_top's own cells by class at TT, uW
+   :header-rows: 1
+
+   * - Class
+     - Total, 1.1
+     - Total, 1.2
+     - Internal, 1.1 / 1.2
+     - Switching, 1.1 / 1.2
+     - Leakage, 1.1 / 1.2
+   * - synthesis and scan
+     - 8,178.4
+     - 9,378.0
+     - 7,280.5 / 7,284.1
+     - 873.9 / 2,065.8
+     - 23.92 / 28.04
+   * - port buffers
+     - 177.3
+     - 238.2
+     - 57.4 / 55.9
+     - 119.4 / 182.1
+     - 0.47 / 0.23
+   * - clock tree
+     - 6,092.4
+     - 5,850.1
+     - 2,383.0 / 2,196.0
+     - 3,626.5 / 3,645.6
+     - 82.97 / 8.49
+   * - slew, load and length repair
+     - 2,188.6
+     - 1,456.5
+     - 698.8 / 246.6
+     - 1,467.5 / 1,204.4
+     - 22.39 / 5.49
+   * - setup repair
+     - 3,087.5
+     - 745.9
+     - 922.1 / 77.1
+     - 2,092.7 / 664.3
+     - 72.74 / 4.55
+   * - hold, functional
+     - 96.7
+     - 230.1
+     - 57.7 / 70.1
+     - 38.9 / 159.9
+     - 0.09 / 0.11
+   * - hold, shift
+     - 7.4
+     - 11.4
+     - 4.4 / 6.9
+     - 3.0 / 4.5
+     - 0.02 / 0.04
+   * - all but taps and fill
+     - 19,828.5
+     - 17,910.3
+     - 11,403.9 / 9,936.7
+     - 8,221.9 / 7,926.6
+     - 202.60 / 46.95
+
+At the top the repair classes lost 3,074 uW, and the cells that drive long nets without
+their buffers now (synthesis and scan, switching) took back 1,192 uW of it. In the tile the
+hold buffers on shift paths fell from 10.4 to 2.0 uW, and the synthesis and scan class
+rose by 22.6 uW (internal +12.9, switching +6.0, leakage +3.7).
+
 Against the targets of this release:
 
 * Tile hold buffers that reach only scan inputs: 203, against at most 260 (1,048 in
@@ -332,13 +458,11 @@ Against the targets of this release:
 * Clock tree leakage: 47.3 to 4.9 uW at the top. The tile's tree keeps 8.8 uW, for the
   reasons above.
 * Workload power: the top's own cells 19.83 to 17.91 mW (-9.7%). Met. The tile reads
-  4.022 mW against 4.010 mW (+0.3%). Missed. The split was not measured cell by cell;
-  what moved is this: switching power stayed at 1.286 mW, internal power rose by 0.007
-  mW and leakage by 0.004 mW. The 845 hold buffers that left the scan paths are small
-  delay cells (61.3 um2 in all), while the restitched scan wires, which also carry the
-  functional outputs, lengthened the tile's wire from 150,985 to 153,856 um, and setup
-  repair left more cells in faster flavours (leakage 65.6 against 61.8 uW at sign-off,
-  SLVT 11.5% of cells against 10.4%). The LVT tree (run 66) and power recovery at
+  4.022 mW against 4.010 mW (+0.3%). Missed. By class, the 845 hold buffers that left
+  the scan paths saved 8.4 uW, and the synthesis and scan class, the flops and logic
+  whose outputs now drive the restitched scan wires (the tile's wire grew from 150,985
+  to 153,856 um) and which setup repair left in faster flavours more often (SLVT 11.5% of
+  cells against 10.4%), took 22.6 uW more. The LVT tree (run 66) and power recovery at
   global routing (run 72) did not lower it. The tile is smaller (30,264 cells and 4,695.7 um2 against 31,089 and
   4,744.9).
 * Lower band between x = 140 and 340 um, placed cells other than taps, fill and blocks,

@@ -90,7 +90,7 @@ routed netlist equal to its RTL.
 | `make prove-sort-window`, `make prove-sort-window-selftest` | proof that the tile reads its track ranks only from a settled sort, and a run with the sort start held low that must fail |
 | `make equivalence`, `make equivalence-selftest` | proof that each level's routed netlist equals its RTL, and a run that must find a changed gate |
 | `make loops-tile` | the worst path of each half of the label network's round, with cell and wire delay |
-| `make cell-classes`, `make congestion-images` | each level's cells by the step that added them, with area and leakage, and pictures of the global route's congested edges |
+| `make cell-classes`, `make cell-power`, `make congestion-images` | each level's cells by the step that added them, with area and leakage, and with their power on the workload from the whole sign-off's instance table, and pictures of the global route's congested edges |
 | `make signoff` | the hand-off views, the whole sign-off of each level with `--record`, then the project's own checks and reports (`SIGNOFF_TOP_CORES=8` for the top's jobs on a 48 GB machine) |
 
 The project needs these tools:
@@ -115,9 +115,9 @@ The project needs these tools:
   the edges stood in the strap columns that keep rail feed stacks; the routing step moves those stacks a
   column aside and routes again, which took the count from 6 to 1 (run record *Power and area recovery*).
 - The tile's workload power is 4.022 mW against 4.010 mW in release 1.1, a target of release 1.2 that was
-  missed: the restitched scan chains took 845 small hold buffers off the shift paths but lengthened the
-  scan wires, which also carry the functional outputs, and setup repair left more cells in faster
-  flavours; the power was not split by these causes. The tile is smaller (30,264 cells against 31,089) and its other figures are within their
+  missed: the 845 hold buffers that the restitched chains took off the shift paths saved 8.4 uW, and
+  the flops and logic that drive the longer scan wires, which also carry the functional outputs, took
+  22.6 uW more (`make cell-power`). The tile is smaller (30,264 cells against 31,089) and its other figures are within their
   limits (run record *Power and area recovery*).
 - Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
   held high, which is equivalent by a proof of the tile's rank reads (`make prove-sort-window`) and an
