@@ -297,5 +297,8 @@ No CI run and no flow job shared the machine with the release runs; the layout p
 the pin maps and the band count of the run records were made while the tile's release run
 ran. The commits after
 c4dd4d2 change run records, documents, pictures, ``runs/signoff.csv`` (as this run
-recorded it) and the wording of the pending row, and nothing that the layout or a check
-reads apart from those two files. Nothing in this record was run on another machine.
+recorded it) and the wording of the pending row, and add ``make cell-power``, a report
+that ``make signoff`` now runs after the cell classes and that this run did not run; it
+was run on this build afterwards (run record *Power and area recovery*). Nothing that the
+layout or a check of this run reads changed apart from ``runs/signoff.csv`` and the
+pending row. Nothing in this record was run on another machine.
