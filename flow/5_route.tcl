@@ -31,53 +31,27 @@ proc congested_edges {congestion_file} {
   return $edges
 }
 
-# Pieces of each net's M2 rails, as {net y} -> list of {x_min x_max}, in database units
-proc rail_pieces {} {
+# Rail pieces and rail feed stacks of both nets, keyed {net y} and {net x y}, in database units. The
+# stacks' M3 and M4 pads take tracks from the routes that cross the strap column. A stack without a via
+# from M2, as at the SRAMs' pins, is left out.
+proc rail_feeds {} {
   set pieces {}
-  foreach net_name {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
-          dict lappend pieces [list $net_name [expr {([$box yMin] + [$box yMax]) / 2}]] \
-            [list [$box xMin] [$box xMax]]
-        }
-      }
-    }
-  }
-  return $pieces
-}
-
-# Rail feed stacks of the core grid: each net's via stacks from an M2 rail up to an M5 strap, by net
-# and centre, with the shapes of each. Their M3 and M4 pads take tracks from the routes that cross
-# the strap column. Stacks of the SRAMs' pins, which have no via from M2, are left out.
-proc rail_feed_stacks {} {
   set stacks {}
-  set rails {}
   foreach net_name {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        set from_rail 0
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL" || $via eq ""} {
-            set via [$box getBlockVia]
-          }
-          if {![regexp {^VIA(23|34|45)_} [$via getName]]} {
-            continue
-          }
-          set from_rail [string match VIA23_* [$via getName]]
-        } elseif {[[$box getTechLayer] getName] ni {M3 M4} || [$box getDX] >= [dbu 0.2] || [$box getDY] >= [dbu 0.2]} {
-          continue
-        }
-        set key [list $net_name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        dict lappend stacks $key $box
-        if {$from_rail} {
-          dict set rails $key 1
+    lassign [rail_feed_shapes $net_name] rails shapes
+    dict for {y spans} $rails {
+      dict set pieces [list $net_name $y] $spans
+    }
+    dict for {center boxes} $shapes {
+      foreach box $boxes {
+        if {[$box isVia] && [string match VIA23_* [[box_via $box] getName]]} {
+          dict set stacks [list $net_name {*}$center] $boxes
+          break
         }
       }
     }
   }
-  return [dict filter $stacks script {key boxes} {dict exists $rails $key}]
+  return [list $pieces $stacks]
 }
 
 # Strap columns of one net's M5 straps: the x of each strap's centre, with its extent in y
@@ -99,12 +73,8 @@ proc shift_stack {boxes dx} {
   foreach box $boxes {
     set swire [$box getSWire]
     if {[$box isVia]} {
-      set via [$box getTechVia]
-      if {$via eq "NULL" || $via eq ""} {
-        set via [$box getBlockVia]
-      }
       lassign [$box getViaXY] x y
-      lappend shifted [odb::dbSBox_create $swire $via [expr {$x + $dx}] $y [$box getWireShapeType]]
+      lappend shifted [odb::dbSBox_create $swire [box_via $box] [expr {$x + $dx}] $y [$box getWireShapeType]]
     } else {
       lappend shifted [odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] \
         [$box yMin] [expr {[$box xMax] + $dx}] [$box yMax] [$box getWireShapeType]]
@@ -124,8 +94,7 @@ proc shift_stack {boxes dx} {
 proc relieve_rail_feeds {congestion_file report_file} {
   set out [open $report_file w]
   puts $out "# Rail feed stacks moved one strap column aside from gcell edges over capacity after global routing"
-  set stacks [rail_feed_stacks]
-  set pieces [rail_pieces]
+  lassign [rail_feeds] pieces stacks
   set min_length [dbu $::rail_feed_min_length]
   set pitch [dbu [dict get $::m5_strap pitch]]
   set margin [dbu $::feed_relief_margin]

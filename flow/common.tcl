@@ -197,6 +197,41 @@ proc instance_area {inst} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# The via of a special wire's via shape: a technology via, or else one of the block's own
+proc box_via {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL" || $via eq ""} {
+    set via [$box getBlockVia]
+  }
+  return $via
+}
+
+# One supply net's shapes of the rail feeds, in database units: its M2 rail pieces by height, each a
+# list of {x_min x_max}, and by centre {x y} the shapes of each via stack up to an M5 strap, the V2 to
+# V4 cuts and the small M3 and M4 pads between them
+proc rail_feed_shapes {net_name} {
+  set rails {}
+  set stacks {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {![$box isVia]} {
+        set layer_name [[$box getTechLayer] getName]
+        if {$layer_name eq "M2"} {
+          dict lappend rails [lindex $center 1] [list [$box xMin] [$box xMax]]
+        } elseif {$layer_name in {M3 M4} && [$box getDX] < [dbu 0.2] && [$box getDY] < [dbu 0.2]} {
+          dict lappend stacks $center $box
+        }
+        continue
+      }
+      if {[regexp {^VIA(23|34|45)_} [[box_via $box] getName]]} {
+        dict lappend stacks $center $box
+      }
+    }
+  }
+  return [list $rails $stacks]
+}
+
 # Instances whose master name matches a glob pattern
 proc find_instances {master_pattern} {
   set found {}

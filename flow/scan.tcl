@@ -533,6 +533,23 @@ proc chain_flops {tail_port} {
   return [list $net $flops $buffers]
 }
 
+# Index in a list of flops of the one nearest to x, y, the first of equals, with its distance
+proc nearest_flop {flops centers x y} {
+  set best_index ""
+  set best_distance ""
+  set index 0
+  foreach flop $flops {
+    lassign [dict get $centers $flop] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_index $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list $best_index $best_distance]
+}
+
 # Flops of a chain leaf by leaf, from the first flop on: next comes the leaf with the flop nearest the
 # last one placed, and within a leaf the nearest flop each time. Every scan net carries the functional
 # output of its flop too, so its length costs power as well as wire.
@@ -549,32 +566,18 @@ proc leaf_walk {by_leaf first} {
     set best_leaf ""
     set best_distance ""
     dict for {leaf flops} $by_leaf {
-      foreach flop $flops {
-        lassign [dict get $centers $flop] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set best_leaf $leaf
-          set best_distance $distance
-        }
+      set distance [lindex [nearest_flop $flops $centers $x $y] 1]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_leaf $leaf
+        set best_distance $distance
       }
     }
     set left [dict get $by_leaf $best_leaf]
     set by_leaf [dict remove $by_leaf $best_leaf]
     while {[llength $left] > 0} {
-      set best_index 0
-      set best_distance ""
-      set index 0
-      foreach flop $left {
-        lassign [dict get $centers $flop] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set best_index $index
-          set best_distance $distance
-        }
-        incr index
-      }
-      set flop [lindex $left $best_index]
-      set left [lreplace $left $best_index $best_index]
+      set index [lindex [nearest_flop $left $centers $x $y] 0]
+      set flop [lindex $left $index]
+      set left [lreplace $left $index $index]
       lappend walk $flop
       lassign [dict get $centers $flop] x y
     }

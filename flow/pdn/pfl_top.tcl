@@ -53,29 +53,7 @@ proc edit_grid {} {
   set kept 0
   foreach net_name {VDD VSS} {
     # Rail pieces on M2 by height, and the shapes of each stack by its centre
-    set rails {}
-    set stacks {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {![$box isVia]} {
-          set layer_name [[$box getTechLayer] getName]
-          if {$layer_name eq "M2"} {
-            dict lappend rails [lindex $center 1] [list [$box xMin] [$box xMax]]
-          } elseif {$layer_name in {M3 M4} && [$box getDX] < [dbu 0.2] && [$box getDY] < [dbu 0.2]} {
-            dict lappend stacks $center $box
-          }
-          continue
-        }
-        set via [$box getTechVia]
-        if {$via eq "NULL" || $via eq ""} {
-          set via [$box getBlockVia]
-        }
-        if {[regexp {^VIA(23|34|45)_} [$via getName]]} {
-          dict lappend stacks $center $box
-        }
-      }
-    }
+    lassign [rail_feed_shapes $net_name] rails stacks
 
     # Stacks by the rail piece they stand on
     set pieces {}
