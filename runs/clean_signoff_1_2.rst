@@ -299,6 +299,10 @@ ran. The commits after
 c4dd4d2 change run records, documents, pictures, ``runs/signoff.csv`` (as this run
 recorded it) and the wording of the pending row, and add ``make cell-power``, a report
 that ``make signoff`` now runs after the cell classes and that this run did not run; it
-was run on this build afterwards (run record *Power and area recovery*). Nothing that the
-layout or a check of this run reads changed apart from ``runs/signoff.csv`` and the
-pending row. Nothing in this record was run on another machine.
+was run on this build afterwards (run record *Power and area recovery*). Commit 4bca536
+then made the power grid stage and the routing step read the rail feed shapes through one
+procedure and the scan restitch search for the nearest flop through one: from this run's
+databases, the tile's clock tree stage with its scan hold, the top's power grid stage and
+the top's global routing step wrote DEFs equal to this run's, line for line, and the same
+rail feed report; the other stages were not run again. Nothing else that the layout or a
+check of this run reads changed apart from ``runs/signoff.csv`` and the pending row. Nothing in this record was run on another machine.
