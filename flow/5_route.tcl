@@ -171,23 +171,18 @@ proc relieve_rail_feeds {congestion_file report_file} {
   restore_design feed_relief_best
   file rename -force $best_file $congestion_file
   set left [llength [congested_edges $congestion_file]]
-  set kept 0
+  set kept {}
   dict for {target item} $moved {
     lassign $item round key
     if {$round <= $best_round} {
-      incr kept
-    }
-  }
-  puts $out "kept round $best_round: $kept stacks moved, $left edges over"
-  dict for {target item} $moved {
-    lassign $item round key
-    if {$round <= $best_round} {
-      puts $out [format "  %s from %.3f to %.3f at %.3f" [lindex $key 0] [microns [lindex $key 1]] \
+      lappend kept [format "  %s from %.3f to %.3f at %.3f" [lindex $key 0] [microns [lindex $key 1]] \
         [microns [lindex $target 1]] [microns [lindex $target 2]]]
     }
   }
+  puts $out "kept round $best_round: [llength $kept] stacks moved, $left edges over"
+  puts $out [join $kept \n]
   close $out
-  puts "grt: $kept rail feed stacks moved a strap column aside from crowded edges, $left edges over"
+  puts "grt: [llength $kept] rail feed stacks moved a strap column aside from crowded edges, $left edges over"
 }
 
 set step [expr {[info exists ::env(PFL_ROUTE_STEP)] ? $::env(PFL_ROUTE_STEP) : "global"}]
