@@ -304,5 +304,6 @@ then made the power grid stage and the routing step read the rail feed shapes th
 procedure and the scan restitch search for the nearest flop through one: from this run's
 databases, the tile's clock tree stage with its scan hold, the top's power grid stage and
 the top's global routing step wrote DEFs equal to this run's, line for line, and the same
-rail feed report; the other stages were not run again. Nothing else that the layout or a
+rail feed report; commit f7249eb wrote the relief's report in one pass, and the global
+routing step again gave the same DEF and report. The other stages were not run again. Nothing else that the layout or a
 check of this run reads changed apart from ``runs/signoff.csv`` and the pending row. Nothing in this record was run on another machine.
