@@ -23,6 +23,7 @@ TOP_RTL := $(call design_files,designs/pfl_top.json)
 
 # Hardened tile views, once the flow has written them
 TILE_LIB ?= $(wildcard build/pfl_tile/views/pfl_tile_SS.lib)
+TILE_SLOW_VIEW := build/pfl_tile/views/pfl_tile_SS.lib
 
 # Placed layouts
 TILE_PLACED ?= build/pfl_tile/3_place.def
@@ -30,6 +31,7 @@ TOP_PLACED ?= build/pfl_top/3_place.def
 
 include flow/flow.mk
 include flow/checks.mk
+include eco/eco.mk
 
 .PHONY: help synth-tile synth-top vectors vectors-check bench bench-sizes early-tile early-top early-synth \
         check-floorplan bumps test ci ci-sources ci-flow ci-signoff ci-layout ci-equivalence signoff
@@ -49,8 +51,10 @@ synth-top: build/pfl_top/synth/1_synth.v
 build/pfl_tile/synth/1_synth.v: designs/pfl_tile.json constraints/pfl_tile.sdc tools/synth.tcl tools/tools.mk $(TILE_RTL)
 	$(call synth_level,pfl_tile,$(TILE_RTL))
 
-build/pfl_top/synth/1_synth.v: designs/pfl_top.json constraints/pfl_top.sdc tools/synth.tcl tools/tools.mk $(TOP_RTL) $(TILE_LIB)
-	$(call synth_level,pfl_top,$(TOP_RTL),$(TILE_LIB))
+# The top reads the tile's slow view, so the tile is laid out first
+build/pfl_top/synth/1_synth.v: designs/pfl_top.json constraints/pfl_top.sdc tools/synth.tcl tools/tools.mk $(TOP_RTL) \
+    $(TILE_SLOW_VIEW)
+	$(call synth_level,pfl_top,$(TOP_RTL),$(TILE_SLOW_VIEW))
 
 # Test vectors
 vectors:
@@ -68,12 +72,17 @@ vectors-check:
 	diff -r build/vectors/tests/cases/top tests/cases/top
 	@echo "vectors-check: committed vectors match their generators"
 
-# Benches
+# Benches of the tile, the release 1.2 top and the top with the counter saturation ECO
 BENCH_CHECKS ?= design,bench
+TILE_BENCH_CHECKS ?= $(BENCH_CHECKS)
+TOP_BENCH_CHECKS ?= $(BENCH_CHECKS)
+ECO_BENCH_CHECKS ?= $(BENCH_CHECKS)
 
-bench: $(MACRO_VIEWS)/fakeregfile_128x64.lib
-	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out build/signoff/pfl_tile.bench
-	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out build/signoff/pfl_top.bench
+bench: $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-sources
+	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --only $(TILE_BENCH_CHECKS) --out build/signoff/pfl_tile.bench
+	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_CORES) --only $(TOP_BENCH_CHECKS) --out build/signoff/pfl_top.bench
+	$(SIGNOFF) run signoff/pfl_top_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_BENCH_CHECKS) \
+	  --out build/signoff/pfl_top_eco.bench
 
 bench-sizes:
 	bash tb/run_sizes.sh
@@ -126,13 +135,17 @@ ci:
 	echo "ci: all checks passed"
 
 ci-sources:
-	@$(call run_steps,ci-signoff bench-sizes vectors-check test)
+	@$(call run_steps,ci-signoff prove-counters prove-counters-selftest bench-sizes vectors-check test)
 
 ci-flow:
 	@$(call run_steps,ci-layout ci-equivalence)
 
+# The release 1.2 top's RTL and bench are frozen, and the release run holds their mutants and coverage.
+# Those of the top run on the ECO's patched RTL and bench.
 ci-signoff:
-	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,mutants,coverage SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+	$(MAKE) --no-print-directory bench TILE_BENCH_CHECKS=lock,design,bench,mutants,coverage \
+	  TOP_BENCH_CHECKS=lock,design,bench ECO_BENCH_CHECKS=lock,design,bench,mutants,coverage \
+	  SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 # Placement of both levels, then their constraints, routing and the equivalence of the routed netlists,
 # or the constraints on the netlists alone
