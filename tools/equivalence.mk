@@ -8,7 +8,8 @@ EQUIVALENCE_TOP_NETLIST ?= build/pfl_top/6_final.v
 EQUIVALENCE_RUN = SYNTH=$(SYNTH) EQ=$(EQ) $(PYTHON) tools/equivalence.py \
   --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
 
-.PHONY: equivalence equivalence-tile equivalence-top equivalence-selftest
+.PHONY: equivalence equivalence-tile equivalence-top equivalence-selftest equivalence-eco equivalence-eco-selftest \
+        equivalence-eco-unpatched
 
 # Prove both levels, the second even when the first fails
 equivalence:
@@ -38,3 +39,28 @@ equivalence-selftest: build/pfl_tile/synth/1_synth.v
 	  echo "equivalence-selftest: FAIL, the mutant was not shown to differ (exit $$status)"; exit 1; \
 	fi; \
 	echo "equivalence-selftest: PASS, the mutant differs from the RTL"
+
+# The top with the counter saturation ECO, against the patched RTL
+EQUIVALENCE_ECO_NETLIST ?= build/pfl_top_eco/6_final.v
+EQUIVALENCE_ECO_BUDGET ?= 600
+
+equivalence-eco: build/pfl_top_eco/synth/1_synth.v
+	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO_NETLIST) --design eco/pfl_top_eco.json \
+	  --stages build/pfl_top_eco/synth/stages --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco
+
+# The ECO top against the frozen design must differ, and at the changed registers of the five error counters only.
+# Against release 1.2's routed netlist, which equivalence-top proves equal to the frozen RTL, the registers pair
+# by name and the differences show in one clock.
+ECO_CHANGED_REGISTERS := u_core_counters\.gen_counter\[([2-6])\]\.(low_q\[[0-3]\]|carry_q)\$$_DFF_P_:data
+
+equivalence-eco-selftest: build/pfl_top/6_final.v
+	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO_NETLIST) --golden-netlist build/pfl_top/6_final.v \
+	  --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco_release_1_2 \
+	  --expect-differences '$(ECO_CHANGED_REGISTERS)' --expect-groups 2,3,4,5,6
+
+# The proof against the frozen RTL itself, which must fail at the APB read data. A difference shows there only
+# after 65,535 counted events, and the proof has not found one within its budget, so the run stays open.
+equivalence-eco-unpatched:
+	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO_NETLIST) --budget $(EQUIVALENCE_ECO_BUDGET) \
+	  --stages build/pfl_top/synth/stages --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco_unpatched \
+	  --expect-differences 'prdata\[([0-9]+)\]' --open-as pfl_top_eco_equivalence_unpatched

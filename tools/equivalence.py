@@ -38,8 +38,8 @@ def need_file(path, what):
         raise CheckError(f"no {what} at {path}")
 
 
-def design_description(level):
-    path = os.path.join(ROOT, "designs", f"{level}.json")
+def design_description(level, path=None):
+    path = os.path.join(ROOT, path or os.path.join("designs", f"{level}.json"))
     need_file(path, "design description")
     with open(path) as stream:
         return json.load(stream)
@@ -160,26 +160,33 @@ def quoted(names):
     return "[" + ", ".join(f"'{name}'" for name in names) + "]"
 
 
-def write_job(path, level, design, libraries, threads, budget_s):
+def write_job(path, level, design, libraries, threads, budget_s, paired=False):
     clocks = [clock["port"] for clock in design["clocks"]]
+    golden = "in/golden.v" if paired else "in/ref.v"
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
         "  - ['in/netlist.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{level}'",
         f"verilog_design2_top: '{level}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
         "golden_x: free",
-        "coarse_cells: true",
         f"clock: {quoted(clocks)}",
         f"constants: {{{SCAN_ENABLE}: 0}}",
-        "hints: ['in/stages']",
         f"budget_wall_s: {budget_s}",
         f"threads: {threads}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+
+    # Against the RTL, registers pair freely, guided by the synthesis stages. Against another netlist of
+    # the same flops, each register pairs with the one of its name, so that a difference shows at the
+    # register whose next state differs, in one clock.
+    if paired:
+        lines += ["registers: paired", "max_reported_differences: 256"]
+    else:
+        lines += ["coarse_cells: true", "hints: ['in/stages']"]
 
     # Turn the pulse guard off, which the tool requires with several clocks. Glitches and crossings then go
     # unchecked in this proof.
@@ -222,14 +229,44 @@ def verdict(folder, status):
         say(f"hints: {report.get('hints')}")
         say(f"compared {counted.get('outputs_compared')} outputs and {counted.get('box_pins_compared')} "
             f"black-box pins, {counted.get('stores')} stores in reference and netlist")
-        return 0
+        return 0, []
 
-    for difference in report.get("comparison", {}).get("differences", [])[:8]:
+    differences = report.get("comparison", {}).get("differences", [])
+    for difference in differences[:8]:
         say(f"difference at {difference.get('golden')} (netlist {difference.get('candidate')}) "
             f"after {difference.get('frames')} clocks")
     if report.get("why"):
         say(f"why: {report['why']}")
-    return 1 if status == 1 and reported == "NOT-EQUIVALENT" else 2
+    if status == 1 and reported == "NOT-EQUIVALENT":
+        if report.get("comparison", {}).get("differences_truncated"):
+            raise CheckError("the report lists only some of the differences")
+        return 1, [str(difference.get("candidate")) for difference in differences]
+    return 2, []
+
+
+# Keys of the open items, one a line with its reason
+def pending_keys():
+    path = os.path.join(ROOT, "signoff", "pending")
+    need_file(path, "list of open items")
+    with open(path) as stream:
+        return {line.split()[0] for line in stream if line.strip()}
+
+
+# Hold the differences of a failing proof to the registers that a change is meant to alter
+# Every difference must match the pattern, and its first group must take each expected value.
+def expected_differences(points, pattern, groups):
+    rule = re.compile(pattern)
+    if not points:
+        raise CheckError("the report lists no difference")
+    strays = [point for point in points if not rule.fullmatch(point)]
+    for point in strays[:8]:
+        say(f"difference outside the change: {point}")
+    seen = sorted({rule.fullmatch(point).group(1) for point in points if rule.fullmatch(point)})
+    missing = [group for group in groups if group not in seen]
+    say(f"{len(points)} differences, {len(strays)} outside the change; groups seen: {', '.join(seen) or 'none'}")
+    if missing:
+        say(f"no difference in groups {', '.join(missing)}")
+    return not strays and not missing
 
 
 def main():
@@ -241,16 +278,30 @@ def main():
     parser.add_argument("--tile-lib", help="slow timing view of pfl_tile, as synthesis of the top read it")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget of the proof in seconds")
+    parser.add_argument("--design", help="design description, designs/LEVEL.json by default")
+    parser.add_argument("--expect-differences", metavar="PATTERN",
+                        help="pass only if the proof fails, at registers that all match PATTERN")
+    parser.add_argument("--expect-groups", default="",
+                        help="comma-separated values that PATTERN's first group must each take")
+    parser.add_argument("--golden-netlist", help="compare with this netlist of the same flops, register by register, "
+                        "in place of the RTL")
+    parser.add_argument("--open-as", metavar="KEY",
+                        help="with --expect-differences: a proof without an answer is open, not failed, while "
+                        "signoff/pending lists KEY")
     args = parser.parse_args()
 
     start = time.monotonic()
     try:
         os.chdir(ROOT)
-        design = design_description(args.level)
+        design = design_description(args.level, args.design)
         netlist = os.path.abspath(args.netlist)
         need_file(netlist, "netlist")
+        golden = os.path.abspath(args.golden_netlist) if args.golden_netlist else ""
+        if golden:
+            need_file(golden, "golden netlist")
         stages = os.path.abspath(args.stages or os.path.join("build", args.level, "synth", "stages"))
-        need_file(os.path.join(stages, "hints.lec"), "synthesis stages (hints.lec)")
+        if not golden:
+            need_file(os.path.join(stages, "hints.lec"), "synthesis stages (hints.lec)")
         tile_lib = os.path.realpath(args.tile_lib) if args.tile_lib and args.level == "pfl_top" else ""
         libraries = liberty_files(design, tile_lib)
 
@@ -259,18 +310,41 @@ def main():
         inputs = os.path.join(folder, "in")
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(inputs)
-        say(f"{args.level}: {args.netlist} against the RTL in {folder}")
+        say(f"{args.level}: {args.netlist} against {args.golden_netlist or 'the RTL'} in {folder}")
 
+        # The reference also gives the black boxes' ports, which a netlist comparison needs too
         write_reference(args.level, design, libraries, folder, args.threads, tile_lib)
         copy_netlist(args.level, netlist, os.path.join(inputs, "netlist.v"))
-        shutil.copytree(stages, os.path.join(inputs, "stages"))
-        write_job(os.path.join(folder, "job.yaml"), args.level, design, libraries, args.threads, args.budget)
+        if golden:
+            copy_netlist(args.level, golden, os.path.join(inputs, "golden.v"))
+        else:
+            shutil.copytree(stages, os.path.join(inputs, "stages"))
+        write_job(os.path.join(folder, "job.yaml"), args.level, design, libraries, args.threads, args.budget,
+                  paired=bool(golden))
 
         proof_start = time.monotonic()
         status = run_logged([EQ, "--config", "job.yaml"], os.path.join(folder, "run.log"), folder,
                             timeout_s=args.budget + 60 + args.budget // 10, echo=True)
         say(f"proof took {time.monotonic() - proof_start:.0f} s")
-        result = verdict(folder, status)
+        result, points = verdict(folder, status)
+        if args.expect_differences:
+            if result == 2 and args.open_as and args.open_as in pending_keys():
+                say(f"OPEN {args.level}: expected differences at {args.expect_differences}, but the proof gave "
+                    f"{EXIT_MEANING.get(status, status)} ({time.monotonic() - start:.0f} s); listed as "
+                    f"{args.open_as} in signoff/pending")
+                return 0
+            if result != 1:
+                say(f"FAIL {args.level}: expected differences at {args.expect_differences}, "
+                    f"but the proof gave {EXIT_MEANING.get(status, status)} ({time.monotonic() - start:.0f} s)")
+                return 1
+            groups = [group for group in args.expect_groups.split(",") if group]
+            if not expected_differences(points, args.expect_differences, groups):
+                say(f"FAIL {args.level}: the differences are not those of the change ({time.monotonic() - start:.0f} s)")
+                return 1
+            say(f"PASS {args.level}: {args.netlist} differs from {args.golden_netlist or 'this RTL'} at the changed "
+                f"registers only "
+                f"({time.monotonic() - start:.0f} s)")
+            return 0
     except (CheckError, OSError) as error:
         say(f"ERROR {error}")
         say(f"FAIL {args.level}: no proof ({time.monotonic() - start:.0f} s)")
