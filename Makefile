@@ -160,9 +160,11 @@ ci-layout:
 	$(MAKE) --no-print-directory route-tile
 	$(MAKE) --no-print-directory route-top
 	$(MAKE) --no-print-directory check-route
+	$(MAKE) --no-print-directory eco-counters
+	$(MAKE) --no-print-directory check-route-eco
 
 ci-equivalence:
-	$(MAKE) --no-print-directory equivalence equivalence-selftest
+	$(MAKE) --no-print-directory equivalence equivalence-selftest equivalence-eco equivalence-eco-selftest
 else
 ci-layout: early-synth
 

@@ -29,3 +29,10 @@ $(ECO)/synth/1_synth.v: $(ECO_SRC)/patched eco/pfl_top_eco.json constraints/pfl_
 	$(call synth_level,pfl_top,$(call design_files,eco/pfl_top_eco.json),$(TILE_SLOW_VIEW),$(ECO)/synth)
 
 include eco/proof.mk
+include eco/stage.mk
+
+# Routing results of the ECO top against the open items
+.PHONY: check-route-eco
+
+check-route-eco: $(ECO)/6_final.odb scripts/check_route.py
+	$(PYTHON) scripts/check_route.py pfl_top_eco

@@ -12,10 +12,43 @@ gds = "build/pfl_top_eco/6_final.gds"
 [frozen]
 start = "build/pfl_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the saturation change is an ECO on the signed-off release 1.2 top; only the cones of the changed counter registers may change"
+# The 55 gates of u_core_counters that drove only the old next state of the changed registers (the low parts and
+# carries of the five error counters), which the ECO stage removes once the patched cones drive those registers
+except = ["_50677_", "_50678_", "_50679_", "_50680_", "_50681_", "_50682_", "_50683_", "_50684_", "_50685_",
+          "_50686_", "_50687_", "_50688_", "_50689_", "_50690_", "_50691_", "_50692_", "_50693_", "_50694_",
+          "_50695_", "_50696_", "_50697_", "_50698_", "_50699_", "_50700_", "_50701_", "_50702_", "_50703_",
+          "_50704_", "_50705_", "_50706_", "_50707_", "_50708_", "_50709_", "_50710_", "_50711_", "_50712_",
+          "_50713_", "_50714_", "_50715_", "_50716_", "_50717_", "_50718_", "_50719_", "_50720_", "_50721_",
+          "_50722_", "_50723_", "_50724_", "_50725_", "_50726_", "_57336_", "_57337_", "_57338_", "_57339_",
+          "_57340_"]
+reason = "the saturation change is an ECO on the signed-off release 1.2 top: only the cones of the changed counter registers may change, and their old gates are removed"
 
+# No start cell may move
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+# The trial ECO run added 179 cells: 174 gates and inverters of the patched cones, with the cones' own copy of
+# each counter's incrementer, and 5 from setup repair. The bound leaves a fifth for repair and hold buffers
+# that a later start or library could call for.
+[[goal]]
+figure = "cells_added"
+max = 215
+
+# Exactly the listed gates of the old cones
+[[goal]]
+figure = "cells_removed"
+max = 55
+
+# The trial ECO run rerouted 427 nets: the new nets, the nets whose pins changed, and neighbours and trunks that
+# the router moved aside. The bound leaves a fifth for the router's choices.
+[[goal]]
+figure = "nets_rerouted"
+max = 512
+
+# Start cells keep their size
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 [[mode]]
