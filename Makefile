@@ -177,12 +177,23 @@ endif
 # holds the whole level in memory.
 SIGNOFF_TOP_CORES ?= 4
 
-signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib
+# The own checks take the top with the counter saturation ECO, release 1.3's, in place of release 1.2's.
+# The four-state simulation runs the RTL, with the patched counters unit.
+ECO_CHECK_SETTINGS := SCAN_SHIFT_ARGS="--top build/pfl_top_eco/6_final.v --top-design eco/pfl_top_eco.json" \
+  XCHECK_REPLACE=build/pfl_top_eco/src/rtl/pfl_core_counters.sv \
+  FLAT_TIMING_ARGS="--top-netlist build/pfl_top_eco/6_final.v --top-spef build/pfl_top_eco/6_final.spef" \
+  CHECK_TARGETS_ARGS="--top-netlist build/pfl_top_eco/6_final.v \
+    --top-congestion build/pfl_top_eco/reports/7_2_eco_grt.congestion.rpt --top-routed build/pfl_top_eco/7_2_eco_grt.odb" \
+  CLASS_TOP=pfl_top_eco
+
+signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-counters
 	@status=0; \
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
-	for check in equivalence scan-shift xcheck flat-timing check-targets loops-tile cell-classes cell-power congestion-images; do \
+	$(SIGNOFF) run signoff/pfl_top_eco.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
+	for check in equivalence equivalence-eco equivalence-eco-selftest equivalence-eco-unpatched scan-shift xcheck \
+	    flat-timing check-targets loops-tile cell-classes cell-power congestion-images; do \
 	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) || status=1; \
 	done; \
 	exit $$status

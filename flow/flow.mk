@@ -6,7 +6,11 @@ FLOW_THREADS ?= $(THREADS)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_VIEWS := build/pfl_tile/views
 TOP_VIEWS := build/pfl_top/views
-HANDOFF := build/handoff
+ECO_TOP_VIEWS := build/pfl_top_eco/views
+
+# Release whose top the hand-off views are written from: 1.3 is the top with the counter saturation ECO
+VIEWS_RELEASE ?= 1.3
+HANDOFF := build/handoff$(if $(filter 1.2,$(VIEWS_RELEASE)),_1.2)
 ABSTRACT_STAGE ?= 6_final
 ROUTED_STAGE ?= 5_2_route
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -137,14 +141,17 @@ TT_LIBS := $(wildcard $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc
 build/%/reports/6_final.classes.txt: build/%/6_final.def scripts/cell_classes.py
 	$(PYTHON) scripts/cell_classes.py $< $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(TT_LIBS)) --output $@
 
-cell-classes: build/pfl_tile/reports/6_final.classes.txt build/pfl_top/reports/6_final.classes.txt
+# The top of the cell reports: pfl_top_eco for the top with the counter saturation ECO
+CLASS_TOP ?= pfl_top
+
+cell-classes: build/pfl_tile/reports/6_final.classes.txt build/$(CLASS_TOP)/reports/6_final.classes.txt
 
 # The same with each class's power on the workload, from the whole sign-off's table of instance power
 build/%/reports/6_final.class_power.txt: build/%/6_final.def build/signoff/%/power/instances.tsv scripts/cell_classes.py
 	$(PYTHON) scripts/cell_classes.py $< $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(TT_LIBS)) \
 	  --power build/signoff/$*/power/instances.tsv --output $@
 
-cell-power: build/pfl_tile/reports/6_final.class_power.txt build/pfl_top/reports/6_final.class_power.txt
+cell-power: build/pfl_tile/reports/6_final.class_power.txt build/$(CLASS_TOP)/reports/6_final.class_power.txt
 
 # Gcell edges at or over capacity after global routing, drawn over the macros
 build/%/reports/5_1_grt.congestion.png: build/%/5_1_grt.def scripts/congestion_image.py

@@ -16,6 +16,13 @@ $(TOP_VIEWS)/pfl_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pfl_top_$
 	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=TT PFL_ABSTRACT_STAGE=6_final,_TT)
 	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=SS PFL_ABSTRACT_STAGE=6_final,_SS)
 
+# The same views of the top with the ECO, from its own build folder
+$(ECO_TOP_VIEWS)/pfl_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_VIEWS)/pfl_top_$(corner).lib) &: \
+    build/pfl_top_eco/6_final.odb flow/abstract.tcl constraints/pfl_top.sdc
+	$(call flow_stage,pfl_top,abstract,PFL_BUILD=build/pfl_top_eco PFL_VIEWS=1 PFL_CORNER=FF PFL_ABSTRACT_STAGE=6_final,_eco_FF)
+	$(call flow_stage,pfl_top,abstract,PFL_BUILD=build/pfl_top_eco PFL_VIEWS=1 PFL_CORNER=TT PFL_ABSTRACT_STAGE=6_final,_eco_TT)
+	$(call flow_stage,pfl_top,abstract,PFL_BUILD=build/pfl_top_eco PFL_VIEWS=1 PFL_CORNER=SS PFL_ABSTRACT_STAGE=6_final,_eco_SS)
+
 # Constraints of each level in each mode, written from its finished layout
 define mode_constraints
 build/$(1)/views/$(1)_%.sdc: build/$(1)/6_final.odb build/$(1)/6_final.spef constraints/$(1).sdc flow/mode_sdc.tcl
@@ -24,17 +31,26 @@ endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call mode_constraints,$(level))))
 .NOTINTERMEDIATE: $(foreach level,$(VIEW_LEVELS),build/$(level)/views/$(level)_%.sdc)
 
+$(ECO_TOP_VIEWS)/pfl_top_%.sdc: build/pfl_top_eco/6_final.odb build/pfl_top_eco/6_final.spef constraints/pfl_top.sdc \
+    flow/mode_sdc.tcl
+	$(call flow_stage,pfl_top,mode_sdc,PFL_BUILD=build/pfl_top_eco PFL_MODE=$*,_eco_$*)
+.NOTINTERMEDIATE: $(ECO_TOP_VIEWS)/pfl_top_%.sdc
+
+# Build folder of each level's views: release 1.3's top is the ECO's
+VIEW_BUILD_pfl_tile := build/pfl_tile
+VIEW_BUILD_pfl_top := $(if $(filter 1.2,$(VIEWS_RELEASE)),build/pfl_top,build/pfl_top_eco)
+
 # Copies under the hand-off folder. The extraction has one set of rules, so each corner's SPEF is
 # the same file, and the corners differ in the cell views alone.
 copy_view = mkdir -p $(@D) && cp $< $@
 
 define handoff_files
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/6_final.gds ; $$(copy_view)
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/6_final.v ; $$(copy_view)
-$(HANDOFF)/$(1)/$(1).lef: build/$(1)/views/$(1).lef ; $$(copy_view)
-$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib ; $$(copy_view)
-$(HANDOFF)/$(1)/$(1)_%.sdc: build/$(1)/views/$(1)_%.sdc ; $$(copy_view)
-$(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/6_final.spef ; $$(copy_view)
+$(HANDOFF)/$(1)/$(1).gds: $(VIEW_BUILD_$(1))/6_final.gds ; $$(copy_view)
+$(HANDOFF)/$(1)/$(1).v: $(VIEW_BUILD_$(1))/6_final.v ; $$(copy_view)
+$(HANDOFF)/$(1)/$(1).lef: $(VIEW_BUILD_$(1))/views/$(1).lef ; $$(copy_view)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(VIEW_BUILD_$(1))/views/$(1)_%.lib ; $$(copy_view)
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(VIEW_BUILD_$(1))/views/$(1)_%.sdc ; $$(copy_view)
+$(HANDOFF)/$(1)/$(1)_%.spef: $(VIEW_BUILD_$(1))/6_final.spef ; $$(copy_view)
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call handoff_files,$(level))))
 
@@ -44,7 +60,16 @@ HANDOFF_VIEWS := $(foreach level,$(VIEW_LEVELS),$(addprefix $(HANDOFF)/$(level)/
 # The integration guide goes with the views
 $(HANDOFF)/integration.rst: doc/integration.rst ; $(copy_view)
 
+# Release 1.3's top keeps release 1.2's pins in its abstract and timing views
+.PHONY: view-pins
+
+view-pins: $(TOP_VIEWS)/pfl_top.lef $(ECO_TOP_VIEWS)/pfl_top.lef scripts/view_pins.py \
+    $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pfl_top_$(corner).lib $(ECO_TOP_VIEWS)/pfl_top_$(corner).lib)
+	$(PYTHON) scripts/view_pins.py pfl_top --lef $(TOP_VIEWS)/pfl_top.lef $(ECO_TOP_VIEWS)/pfl_top.lef \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(TOP_VIEWS)/pfl_top_$(corner).lib $(ECO_TOP_VIEWS)/pfl_top_$(corner).lib)
+
 # Read every view back in the tool that takes it, and fail on any that does not read
-views: $(HANDOFF_VIEWS) $(HANDOFF)/integration.rst scripts/check_views.py scripts/check_views.tcl scripts/annotation.tcl scripts/inputs.tcl
+views: $(HANDOFF_VIEWS) $(HANDOFF)/integration.rst scripts/check_views.py scripts/check_views.tcl scripts/annotation.tcl scripts/inputs.tcl \
+    $(if $(filter 1.2,$(VIEWS_RELEASE)),,view-pins)
 	$(KLAYOUT_PYTHON) scripts/check_views.py $(VIEW_LEVELS) --handoff $(HANDOFF) \
 	  --timer $(VIEWS_TIMER) --jobs $(VIEWS_JOBS) 2>&1 | tee $(HANDOFF)/check_views.log
