@@ -10,21 +10,38 @@ the views contain, where the pins and supplies are, how the block is clocked, re
 tested, and which figures are still estimates. The ports and registers are specified in
 *PFL Partition Interface*, and the design in *PFL Partition Specification*.
 
+Release 1.3 makes the five error counters saturate at 0xFFFF instead of wrapping
+(*PFL Partition Interface*, section "Register map"). It is an ECO on the routed top of
+release 1.2, commit c4dd4d2. The tile and its views are those of release 1.2. The top
+gains the cells of the changed counters, placed near the counters unit, and their nets
+are routed into the finished layout, which can move some neighbouring wires. No cell of
+release 1.2 may move, and the sign-off of release 1.3 checks that the outline, pins,
+placement and clock tree are those of release 1.2. The LEF and Liberty views of release
+1.3 keep the pins of release 1.2, so you connect release 1.3 as you connect release 1.2,
+but its netlist, parasitics and timing arcs are its own.
+
 Every figure below comes from the clean ``make signoff`` run of release 1.2, commit
 c4dd4d2. That run built both levels from a fresh clone of commit c4dd4d2 with an empty
 ``build/``, wrote and read back the views, signed off each level whole and then ran the
 project's own checks, all as one command (run record *Release 1.2 clean make signoff
 run*). Each figure names the report it was read from, so you can renew it from a
-later build by reading the same files.
+later build by reading the same files. The figures of release 1.3 come from its own
+release run and are not given here. The layout reports of its top are under
+``build/pfl_top_eco/`` in place of ``build/pfl_top/``.
 
 
 Views
 =====
 
-``make views`` writes the views under ``build/handoff/LEVEL/`` for both levels and then
-reads each one back in the tool that takes it (``scripts/check_views.py``). It fails if
-a view is missing or does not read. Its report is ``build/handoff/check_views.log``, and
-this guide is copied beside it.
+``make views`` writes the views of release 1.3 under ``build/handoff/LEVEL/`` for both
+levels, with the top's views taken from the ECO's layout in ``build/pfl_top_eco/``.
+``make views VIEWS_RELEASE=1.2`` writes those of release 1.2 under
+``build/handoff_1.2/LEVEL/``, from ``build/pfl_top/``. The tile's views are the same in
+both. For release 1.3 the step first compares the pins of the top's LEF and Liberty
+views with those of release 1.2 (``make view-pins``) and fails on any difference. It then
+reads each view back in the tool that takes it (``scripts/check_views.py``) and fails if
+a view is missing or does not read. Its report is ``check_views.log`` in the hand-off
+folder, and this guide is copied beside it.
 
 .. list-table:: Hand-off views of each level
    :header-rows: 1
@@ -48,10 +65,10 @@ this guide is copied beside it.
      - The gate-level netlist of the routed level, with taps, fill and decap cells. The
        top refers to ``pfl_tile`` and ``fakeregfile_128x64`` as modules without defining
        them.
-     - the finishing stage
+     - the finishing stage, or the ECO stage for the top of release 1.3
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - Extracted wires of the level, without the tile's inner wires at the top.
-     - the finishing stage
+     - the finishing stage, or the ECO stage for the top of release 1.3
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The constraints of each mode, with every port delay written out against a
        register clock pin near the mean clock arrival.
@@ -144,7 +161,8 @@ Pins
 The tables give each port group's edge, layers and span along the edge, from
 ``scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL`` on the clean ``make signoff``
 run of release 1.2 (c4dd4d2). Positions are in um from the lower-left corner of the block in R0, along
-x for the north and south edges and along y for the west and east edges.
+x for the north and south edges and along y for the west and east edges. Release 1.3
+keeps these pins.
 
 Tile
 ----
@@ -544,3 +562,6 @@ Open items
   checks that follow them (equivalence, scan shift, four-state reset, flat timing,
   targets) passed (run record *Release 1.2 clean make signoff run*). ``signoff run
   --release`` on the same build gave SIGNOFF PASS at both levels.
+* Release 1.3 is not signed off yet. Its release run signs it off on a configuration of
+  its own, with the top's limits and with release 1.2's final top DEF as the frozen
+  start.

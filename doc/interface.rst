@@ -11,6 +11,9 @@ top. This document gives what is seen at every port of both levels, so that you 
 verify each level from it. The word formats, the record and the algorithm are given in
 *PFL Partition Specification*, sections "Data formats" and "Algorithm".
 
+The document describes release 1.3. Release 1.2 differs from it only in its error
+counters, which wrap (see `Register map`_).
+
 Signals are active high unless the name ends in ``n``. A cycle is one period of the
 port's clock, and "the edge ending cycle k" is the rising edge at which the values of
 cycle k are sampled. Every functional output of both levels is driven by a flop, and
@@ -308,15 +311,20 @@ Address  Name            Access          Reset        Meaning
                                                       bit 2 output buffers. Reads 0.
 0x01C    PARAMS          RO                           [3:0] ``NUM_TRACKS``, [8:4] record words
                                                       (0x19C at 12 tracks)
-0x040    REGIONS_IN      RO              0            Regions accepted at an aligned start
-0x044    RECORDS_OUT     RO              0            Regions sent on the candidate stream
-0x048    FRAMING_ERRORS  RO              0            Framing errors
-0x04C    SLOT_DROPS      RO              0            Regions dropped for an occupied slot
-0x050    TRUNCATIONS     RO              0            Accepted regions with truncated words
+0x040    REGIONS_IN      RO              0            Regions accepted at an aligned start.
+                                                      Wraps.
+0x044    RECORDS_OUT     RO              0            Regions sent on the candidate stream.
+                                                      Wraps.
+0x048    FRAMING_ERRORS  RO              0            Framing errors. Saturates at 0xFFFF.
+0x04C    SLOT_DROPS      RO              0            Regions dropped for an occupied slot.
+                                                      Saturates at 0xFFFF.
+0x050    TRUNCATIONS     RO              0            Accepted regions with truncated words.
+                                                      Saturates at 0xFFFF.
 0x054    PARITY_ELEMENT  RO              0            Regions in which a tile read an element
-                                                      word with bad parity
+                                                      word with bad parity. Saturates at
+                                                      0xFFFF.
 0x058    PARITY_OUTPUT   RO              0            Output buffer words that failed parity at
-                                                      the drain
+                                                      the drain. Saturates at 0xFFFF.
 =======  ==============  ==============  ===========  ==========================================
 
 The shadow registers, the applied copy and the APB side of every handshake are reset
@@ -345,10 +353,29 @@ A busy bit reads 1 in every transfer that starts after the write that began its
 handshake completes, and it stays 1 until the handshake has fully ended. Bits 1, 2 and 4
 follow the core two or three ``pclk`` cycles late.
 
-The counters are 16 bits wide, wrap, and live in the core domain. They are reset by the
+The seven counters are 16 bits wide and live in the core domain. They are cleared by the
 core reset only. A read returns the snapshot register in bits [15:0] and zero above. A
 counter may rise by more than one in a cycle: PARITY_ELEMENT and PARITY_OUTPUT by up to
 eight and FRAMING_ERRORS by up to three.
+
+The traffic counters REGIONS_IN and RECORDS_OUT wrap from 0xFFFF to 0. At the full
+region rate of 72 regions every 450 ns they wrap every 0.41 ms, and at the streams' peak
+of one region every eight cycles every 0.36 ms. A rate taken from the difference of two
+snapshots is therefore right only if the snapshots are less than 0.36 ms apart.
+
+The five error counters (FRAMING_ERRORS, SLOT_DROPS, TRUNCATIONS, PARITY_ELEMENT and
+PARITY_OUTPUT) saturate at 0xFFFF, so that a large count never reads as a small one.
+
+* Until it reaches 0xFFFF, an error counter counts every event.
+* An increment that would take it past 0xFFFF leaves it at 0xFFFF. This includes an
+  increment of several events in one cycle.
+* An error counter at 0xFFFF stays there until a core reset clears it.
+* Between two core resets, the value that a snapshot copies never exceeds 0xFFFF and is
+  never lower than the value of the previous snapshot. This holds for every pattern of
+  increments, including increments in consecutive cycles.
+
+Release 1.2 wraps all seven counters, so an error counter of release 1.2 that has seen
+65,536 events or more reads as the number of events modulo 65,536.
 
 
 Clock-domain handshakes
@@ -551,7 +578,7 @@ Counter read during increments                         Safe. A read returns the 
                                                        copies all counters at one ``clk`` edge,
                                                        so they agree with each other. An event
                                                        in the cycle of the copy appears in this
-                                                       snapshot or the next, and is never lost.
+                                                       snapshot or the next.
 APB access during a core reset                         Shadow registers, STATUS and PARAMS work
                                                        as usual. A counter read fails with
                                                        ``pslverr`` until the automatic re-apply
@@ -600,5 +627,6 @@ Two records complete in one cycle at the drain         Both are sent and their b
                                                        west goes first, then tile 2c, then tile
                                                        2c+1 (`Order of beats`_).
 Several counter events in one cycle                    All are counted. The counters add the
-                                                       number of events.
+                                                       number of events, and an error counter
+                                                       stops at 0xFFFF.
 =====================================================  =========================================

@@ -51,9 +51,9 @@ around them, including all 24 SRAM macros.
                                      32 words.
    Drain                             Read all eight output buffers at once, check parity and
                                      send four words a beat on the candidate stream.
-   APB block and core configuration  Hold the threshold registers, their applied copy and the
-                                     counters' snapshots on ``pclk``, and the configuration copy
-                                     and counters on ``clk``, joined by level handshakes.
+   APB block and core configuration  Hold the threshold registers and their applied copy on
+                                     ``pclk``, and the configuration copy, the counters and their
+                                     snapshots on ``clk``, joined by level handshakes.
    Reset and clock support           Synchronize both resets, pipeline the core reset to the
                                      tiles, and wrap the clock gates, synchronizers and SRAMs.
    ================================  ===========================================================
@@ -379,9 +379,24 @@ Error handling
 ==============
 
 Each error is detected, flagged where a record exists and counted. The counters are
-16 bits wide and wrap, and you read them over APB through a snapshot. The exact
-counting rules are given in *PFL Partition Interface*, sections "Framing rules" and
-"Register map".
+16 bits wide, and you read them over APB through a snapshot. The exact counting rules
+are given in *PFL Partition Interface*, sections "Framing rules" and "Register map".
+
+Software polls the counters every few milliseconds, and a wrapped error counter can
+read as a handful of errors after 65,536 of them. From release 1.3 the five error
+counters therefore saturate at 0xFFFF. The traffic counters REGIONS_IN and RECORDS_OUT
+keep wrapping, and their wrap period limits how far apart the two snapshots of a rate
+may be (*PFL Partition Interface*, section "Register map"). Release 1.2 wraps all seven
+counters.
+
+Each counter registers the carry out of its low four bits, and the count that a snapshot
+copies adds a carry that is still in flight. An error counter must therefore decide
+saturation on that count, so that increments in consecutive cycles cannot carry it past
+0xFFFF while a carry is on its way.
+
+Release 1.3 changes the counters unit of the top alone. It is built as an ECO on the
+routed top of release 1.2, with the tile, the SRAMs, the ports and every other unit of
+release 1.2.
 
 Framing errors
 --------------

@@ -12,26 +12,21 @@ stream, and an APB3 register block on its own clock. `NUM_TRACKS` is 14.
 
 ## Status
 
-Release 1.2 is the layout of commit c4dd4d2, built and signed off by one `make signoff` from a fresh
-clone of that commit with an empty `build/` (the release run; run record *Release 1.2 clean make
-signoff run*). Both levels give SIGNOFF PASS in it, the project's own checks pass, and `signoff run
---release` on that build gives SIGNOFF PASS at both levels. Against release 1.1 it takes back power and
-area that the layout spent beyond the logic (run record *Power and area recovery*): the top's own cells
-fall from 67,349 to 49,949 and their workload power from 19.8 to 17.9 mW, its leakage at TT from 119.8
-to 28.1 uW, and the tile's hold buffers on scan paths alone from 1,048 to 203. The tile's workload power
-is not lower (4.022 against 4.010 mW).
+Release 1.2, the layout of commit c4dd4d2, is signed off. One `make signoff` from a fresh clone of that
+commit with an empty `build/` (the release run) gives SIGNOFF PASS at both levels, the project's own checks
+pass, and `signoff run --release` on that build gives SIGNOFF PASS at both levels (run record *Release 1.2
+clean make signoff run*). The partition is not signed off against every target of the specification,
+because the top's global route leaves 1 gcell edge over the adjusted capacity (see [Open](#open)).
 
-One target of the specification is open, so the partition is not signed off against all of its
-targets: the top's global route leaves 1 gcell edge over the adjusted capacity, by one track (26 in
-release 1.0, 1 in release 1.1). It is listed in `signoff/pending` with the cause measured last; detailed
-routing is clean. The history of the overflow and of the earlier releases is in the run records
-*Global-route overflow of pfl_top*, *Power and area recovery* and *Releases*. The layout figures hold
-for the flow's pinned thread count (`THREADS` = 8): release 1.1's commit built at 6 threads left 9 edges
-(run 56).
+Release 1.3, the counter saturation ECO, is in progress. It makes the five error counters saturate at
+0xFFFF instead of wrapping (*PFL Partition Interface*, section "Register map"), as an ECO on the routed top
+of release 1.2. The sources of release 1.2 stay frozen, so `make` still builds release 1.2, and the change
+is kept as patches under `eco/`. Its figures come from its release run, which has not been made yet.
 
 ## Targets and measured results
 
-Every figure comes from the release run of commit c4dd4d2 unless the last column names another run.
+The figures are those of release 1.2. Every figure comes from the release run of commit c4dd4d2 unless the
+last column names another run.
 
 | Target | Limit | pfl_tile | pfl_top | Run |
 |---|---|---|---|---|
@@ -66,81 +61,67 @@ Every figure comes from the release run of commit c4dd4d2 unless the last column
 | SIGNOFF verdict | PASS | PASS (27 checks) | PASS (30 checks) | release run |
 | SIGNOFF verdict with `--release` | PASS | PASS (28 checks) | PASS (31 checks) | `signoff run --release` on the release run's build |
 
-Top power and IR drop count each SRAM at the 3 mW that the specification gives, and are estimates, since
-the SRAM and tile views carry no power of their own at the top. The SRAM has a typical timing view only,
-which the top's timing derates by 10% at every corner.
+Top power and IR drop are estimates, because the SRAM and tile views carry no power of their own at the
+top, so each SRAM is counted at the 3 mW that the specification gives. The SRAM has a typical timing view
+only, which the top's timing derates by 10% at every corner.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after it installs pytest. It runs two sides at once
-and fails if either fails. One side runs the sign-off command's lock, design, bench, mutant and coverage
-checks at both levels, the testbenches at 6, 12 and 13 tracks (`make bench-sizes`), the vector check and
-the unit tests. The other runs the layout flow at full size through detailed routing at both levels, with
-the early sign-off on each placed level, the floorplan check and the route check, and then proves each
-routed netlist equal to its RTL.
-
 | Command | What it does |
 |---|---|
-| `make synth-tile`, `make synth-top` | synthesis of each level into `build/LEVEL/synth/` |
-| `make place-tile`, `make place-top` | floorplan, scan swap, power grid and placement with scan stitching |
-| `make route-tile`, `make route-top` | clock tree with each level's chains restitched along its leaves, routing with the rail feed relief at the top, and finishing, with a GDS |
-| `make views` | hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) under `build/handoff/`, each read back by `scripts/check_views.py`, with the integration guide |
-| `make bench`, `make bench-sizes` | the benches through the sign-off command, and at other track counts |
+| `make synth-tile`, `make place-tile`, `make route-tile`, and the same for `top` | synthesis, placement with scan stitching, and clock tree, routing and finishing with a GDS, under `build/LEVEL/` |
+| `make eco-sources` | a copy of the frozen sources under `build/pfl_top_eco/src` with the patches of `eco/` applied |
+| `make synth-eco` | synthesis of the patched RTL into `build/pfl_top_eco/synth/` |
+| `make eco-counters` | the ECO stage on the routed top of release 1.2, which writes the top of release 1.3 under `build/pfl_top_eco/` |
+| `make prove-counters`, `make prove-counters-selftest` | proof of the patched counters unit against a saturating reference, and the same proof on the unpatched unit, which must fail |
+| `make views` | hand-off views of release 1.3 under `build/handoff/`, each read back, with the integration guide; `VIEWS_RELEASE=1.2` writes those of release 1.2 under `build/handoff_1.2/` |
+| `make bench`, `make bench-sizes` | the benches through the sign-off command, and at 6, 12 and 13 tracks |
 | `make scan-shift`, `make xcheck`, `make flat-timing`, `make check-targets` | the project's own checks |
-| `make prove-sort-window`, `make prove-sort-window-selftest` | proof that the tile reads its track ranks only from a settled sort, and a run with the sort start held low that must fail |
-| `make equivalence`, `make equivalence-selftest` | proof that each level's routed netlist equals its RTL, and a run that must find a changed gate |
-| `make loops-tile` | the worst path of each half of the label network's round, with cell and wire delay |
-| `make cell-classes`, `make cell-power`, `make congestion-images` | each level's cells by the step that added them, with area and leakage, and with their power on the workload from the whole sign-off's instance table, and pictures of the global route's congested edges |
+| `make prove-sort-window`, `make equivalence` | proof of the tile's rank reads, and proof that each level's routed netlist equals its RTL, each with a `-selftest` run that must fail |
+| `make loops-tile`, `make cell-classes`, `make cell-power`, `make congestion-images` | reports on the label loop, the cells by the step that added them, their power and the congested edges |
 | `make signoff` | the hand-off views, the whole sign-off of each level with `--record`, then the project's own checks and reports (`SIGNOFF_TOP_CORES=8` for the top's jobs on a 48 GB machine) |
 
-The project needs these tools:
+The test command is `make ci`, which `.ci/run` calls after it installs pytest. One side of it runs the
+benches through the sign-off command (mutants and coverage on the tile and the ECO's top), the counters
+proof and its must-fail run, the benches at other sizes, the vector check and the unit tests. The other
+builds both levels through routing, runs the ECO stage and proves each routed netlist equal to its RTL.
 
-- `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as signed off.
-- The team's synthesis, place-and-route, simulation and equivalence tools. `tools/` names them, with
-  their versions and the steps they run (*Team tools*).
-- Verilator, OpenROAD (for pictures), Yosys (for cell models in the scan simulation), SymbiYosys with the
-  Yosys slang front end (for the sort proof), and Python 3 with pytest.
-- The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+The top of release 1.3 has a sign-off configuration of its own, `signoff/pfl_top_eco.toml`, with the top's
+limits, the final top DEF of release 1.2 as its frozen start, and goals on what the ECO changes (no cell of
+release 1.2 moves).
 
-`build/` may be a link to a folder outside the checkout. Every result rebuilds from the committed files.
+The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts as signed off.
+The team's synthesis, place-and-route, simulation and equivalence tools are named in `tools/`, with their
+versions and the steps they run (*Team tools*). The project also needs Verilator, OpenROAD (for pictures),
+Yosys (for cell models in the scan simulation), SymbiYosys with the Yosys slang front end (for the proofs),
+Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+`build/` may be a link to a folder outside the checkout, and every result rebuilds from the committed files.
 
 ## Open
 
-- `signoff/pending`: the top's global route leaves 1 gcell edge over the adjusted capacity, by one
-  track, in the lower logic band at the west end of column 2. The lower band carries both buses that the
-  architecture runs along the spine (the stream into the feed stage and the drain's beats) and runs
-  within a few tracks of its adjusted capacity in the middle of the spine, and the router stops once the
-  edges left over have free tracks under the full capacity. The count moved between 1 and 24 with each
-  change of placement over runs 41 to 60 (run record *Global-route overflow of pfl_top*). In release 1.2
-  the edges stood in the strap columns that keep rail feed stacks; the routing step moves those stacks a
-  column aside and routes again, which took the count from 6 to 1 (run record *Power and area recovery*).
-- The tile's workload power is 4.022 mW against 4.010 mW in release 1.1, a target of release 1.2 that was
-  missed: the 845 hold buffers that the restitched chains took off the shift paths saved 8.4 uW, and
-  the flops and logic that drive the longer scan wires, which also carry the functional outputs, took
-  22.6 uW more (`make cell-power`). The tile is smaller (30,264 cells against 31,089) and its other figures are within their
-  limits (run record *Power and area recovery*).
-- Two mutants survive at the top, both over all modules: one bit that no input reaches, and the sort start
-  held high, which is equivalent by a proof of the tile's rank reads (`make prove-sort-window`) and an
-  argument about the sort itself that was not proved (run record *Mutant runs and the tests they called
-  for*).
-- The top bench checks the drain's order in its timed groups, now also in the `apb_reset` run (all
-  1,680 beats) and the `core_reset` run (2,100 beats in 8 of 17 groups; the other groups hold regions
-  that a reset may cut). The `apply` run has no timed group: 9 of its regions reach a tile that is still
-  busy, so the order between regions is not fixed by the stream alone (*PFL Partition Interface*,
-  section "Order of beats"), and the bench checks its records but not their order (run record *Mutant
-  runs and the tests they called for*). The drain's wait bounds come from a search with the model, not
-  a proof.
+- `signoff/pending`: the top's global route leaves 1 gcell edge over the adjusted capacity, by one track,
+  in the lower logic band at the west end of column 2. Detailed routing is clean. The count holds for the
+  flow's pinned thread count (`THREADS` = 8). Cause and history are in the run records *Global-route
+  overflow of pfl_top* and *Power and area recovery*.
+- The tile's workload power is 4.022 mW against 4.010 mW in release 1.1, a missed target of release 1.2
+  (run record *Power and area recovery*).
+- Two mutants survive at the top: one bit that no input reaches, and the sort start held high, which rests
+  on `make prove-sort-window` and an argument about the sort that was not proved (run record *Mutant runs
+  and the tests they called for*).
+- The top bench checks the drain's order in only 8 of the 17 groups of its `core_reset` run and not at all in
+  its `apply` run (run record *Mutant runs and the tests they called for*). The drain's wait bounds come
+  from a search with the model, not a proof (*PFL Partition Specification*, section "Drain waits").
 - The own equivalence proof holds `scan_en` low, leaves out the scan outputs and, at the top, does not look
-  at glitches or clock-domain crossings; the scan shift simulation covers the chains.
-- The router's cures against crosstalk noise are off at both levels, since no limit of the specification
-  and no check of the sign-off asks for them, and no crosstalk or noise analysis is run (*Team tools*,
-  section "Router hooks").
-- The SRAM has no layout, a typical timing view only and no power view, so the top's DRC and LVS cover
-  its pins and obstructions only, and its timing and power are estimates.
+  at glitches or clock-domain crossings. The scan shift simulation covers the chains.
+- The router's cures against crosstalk noise are off at both levels, and no crosstalk or noise analysis is
+  run (*Team tools*, section "Router hooks").
+- The SRAM has no layout, a typical timing view only and no power view, so the top's DRC and LVS cover its
+  pins and obstructions only, and its timing and power are estimates.
 
 ## Documents
 
-The specification (*PFL Partition Specification*), the ports and registers (*PFL Partition Interface*),
-the design review (*PFL Design Review*) and the chip integrator's guide to the hand-off views (*PFL
-Partition Integration Guide*) are in `doc/`. The runs table (*Runs*) and the run records are in `runs/`,
-with the sign-off figures of the recorded runs in `runs/signoff.csv`.
+The specification (*PFL Partition Specification*), the ports and registers (*PFL Partition Interface*), the
+design review (*PFL Design Review*), with the review of the counter saturation ECO, and the chip
+integrator's guide to the hand-off views (*PFL Partition Integration Guide*) are in `doc/`. The runs table
+(*Runs*) and the run records are in `runs/`, with the sign-off figures of the recorded runs in
+`runs/signoff.csv`.
