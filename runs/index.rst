@@ -1417,3 +1417,36 @@ Each run that decided something has its run record, named by its title in the la
      - 
      - 
      - Release 1.2 clean make signoff run
+   * - 77: counter saturation ECO stage, trial on release 1.2's top
+     - working tree before a2eb402
+     - pfl_top_eco
+     - ECO detailed route
+     - +40.6 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0 (ECO's route)
+     - 0
+     - 137,932
+     - Counter saturation ECO
+   * - 78: ECO rebuilt from the patches by make views, own checks on the ECO top: PASS
+     - 858d70b
+     - pfl_top_eco
+     - ECO detailed route
+     - +40.6 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0 (ECO's route)
+     - 0
+     - 137,932
+     - Counter saturation ECO
+   * - 79: whole sign-off of run 78: all but the record pass
+     - 858d70b
+     - pfl_top_eco
+     - sign-off
+     - +45.85
+     - 0
+     - +8.08
+     - 0 (ECO's route)
+     - DRC pass
+     - 137,932
+     - Counter saturation ECO
