@@ -238,9 +238,8 @@ def verdict(folder, status):
     if report.get("why"):
         say(f"why: {report['why']}")
     if status == 1 and reported == "NOT-EQUIVALENT":
-        if report.get("comparison", {}).get("differences_truncated"):
-            raise CheckError("the report lists only some of the differences")
-        return 1, [str(difference.get("candidate")) for difference in differences]
+        complete = not report.get("comparison", {}).get("differences_truncated")
+        return 1, [str(difference.get("candidate")) for difference in differences] if complete else None
     return 2, []
 
 
@@ -256,6 +255,8 @@ def pending_keys():
 # Every difference must match the pattern, and its first group must take each expected value.
 def expected_differences(points, pattern, groups):
     rule = re.compile(pattern)
+    if points is None:
+        raise CheckError("the report lists only some of the differences")
     if not points:
         raise CheckError("the report lists no difference")
     strays = [point for point in points if not rule.fullmatch(point)]
