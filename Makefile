@@ -186,7 +186,8 @@ ECO_CHECK_SETTINGS := SCAN_SHIFT_ARGS="--top build/pfl_top_eco/6_final.v --top-d
     --top-congestion build/pfl_top_eco/reports/7_2_eco_grt.congestion.rpt --top-routed build/pfl_top_eco/7_2_eco_grt.odb" \
   CLASS_TOP=pfl_top_eco
 
-signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-counters
+# Release 1.3's views come from the ECO top, so release 1.2's top GDS is named here for its own sign-off
+signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-counters gds-top
 	@status=0; \
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
