@@ -130,13 +130,13 @@ unchanged, and the change is kept as patches to the counters unit, the reference
 the vector generator and the top bench, which the build applies to a copy of the
 sources. Findings E1 to E6 are the results of the review of the ECO's plan.
 
-The status of each row is planned, because none of the tests that cover these findings
-has run on the ECO yet. Their outcomes come from the release run of release 1.3.
+The status of each row comes from the release run of release 1.3 (commit 36c22e4, run
+record *Counter saturation ECO*, section "Release run") and from CI.
 
 ===  ========================================  ========  ====================================  ==============================  =======
 ID   Failing case                              Severity  Fix, or reason for none               Covered by                      Status
 ===  ========================================  ========  ====================================  ==============================  =======
-E1   A saturation fault in four of the five    serious   A formal proof of the patched         make prove-counters and make    planned
+E1   A saturation fault in four of the five    serious   A formal proof of the patched         make prove-counters and make    passed
      error counters cannot be caught in                  counters unit: every error counter    prove-counters-selftest in CI,
      simulation. PARITY_OUTPUT counts only               equals a saturating reference, never  mutant record of the ECO
      injected words, one for each injection              exceeds 0xFFFF and never falls        configuration
@@ -151,7 +151,7 @@ E1   A saturation fault in four of the five    serious   A formal proof of the p
      mutants only in the design under the top            the proof that covers them, not
      bench. A mutant that makes PARITY_OUTPUT            counted as caught.
      wrap again survives.
-E2   A check that every existing run treats    serious   The top bench's expected counts       Counters proof (E1), top bench  planned
+E2   A check that every existing run treats    serious   The top bench's expected counts       Counters proof (E1), top bench  passed
      the error counters as saturating cannot             follow the saturating rule, and no    saturation
      fail, because no existing run takes a               coverage of saturation is claimed
      counter near 0xFFFF.                                from the existing runs. A top run
@@ -159,25 +159,25 @@ E2   A check that every existing run treats    serious   The top bench's expecte
                                                          0xFFFF through the streams is added
                                                          if all runs together stay under
                                                          40 s, else the proof covers it.
-E3   CI cannot stay within 30 minutes with     serious   CI runs the mutants and coverage on   CI time in the run record of    planned
+E3   CI cannot stay within 30 minutes with     serious   CI runs the mutants and coverage on   CI time in the run record of    passed
      the ECO top's mutants and coverage                  the ECO configuration in place of     the release run
      beside those of the release 1.2 top,                the frozen release 1.2 top's, keeps
      since both repeat the same top runs. The            that top's lock, design and bench
      top's mutants alone took 18 to 30                   checks, and reports its time.
      minutes.
-E4   Bounds on nets rerouted, cells added and  serious   cells_moved = 0 is fixed in advance.  Goals of the ECO configuration  planned
+E4   Bounds on nets rerouted, cells added and  serious   cells_moved = 0 is fixed in advance.  Goals of the ECO configuration  passed
      cells removed that are set from                     The other bounds are set from a       in the release run
      synthesis alone fail. The router moves              trial ECO run before the release
      neighbouring nets and clock trunks, and             run, each with its reason written
      the routed cones carry repair and hold              beside it.
      buffers that synthesis never saw. A goal
      past its bound fails the ECO's sign-off.
-E5   A frozen start given as the released      minor     The frozen start is the final top     Frozen check of the ECO         planned
+E5   A frozen start given as the released      minor     The frozen start is the final top     Frozen check of the ECO         passed
      top's database may not be readable by               DEF of release 1.2.                   configuration
      the sign-off's own tools, while the
      released top already reaches the
      sign-off as a DEF.
-E6   Keeping the traffic counters wrapping so  minor     The traffic counters are unchanged    *PFL Partition Interface*,      planned
+E6   Keeping the traffic counters wrapping so  minor     The traffic counters are unchanged    *PFL Partition Interface*,      done
      that software can take their differences            and outside the ECO. The interface    section "Register map"
      fails at a 2 ms poll, where 320,000                 states that they wrap every 0.41 ms
      regions read as 57,856.                             at the full region rate, so a rate

@@ -20,14 +20,24 @@ placement and clock tree are those of release 1.2. The LEF and Liberty views of 
 1.3 keep the pins of release 1.2, so you connect release 1.3 as you connect release 1.2,
 but its netlist, parasitics and timing arcs are its own.
 
-Every figure below comes from the clean ``make signoff`` run of release 1.2, commit
-c4dd4d2. That run built both levels from a fresh clone of commit c4dd4d2 with an empty
-``build/``, wrote and read back the views, signed off each level whole and then ran the
-project's own checks, all as one command (run record *Release 1.2 clean make signoff
-run*). Each figure names the report it was read from, so you can renew it from a
-later build by reading the same files. The figures of release 1.3 come from its own
-release run and are not given here. The layout reports of its top are under
-``build/pfl_top_eco/`` in place of ``build/pfl_top/``.
+Every figure below comes from the clean ``make signoff`` run of release 1.3, commit
+36c22e4 (run record *Counter saturation ECO*, section "Release run"). The run started from a fresh clone of commit 36c22e4 with an empty
+``build/``. It built the tile and release 1.2's top, took the ECO into that top under
+``build/pfl_top_eco/``, wrote and read back the views of release 1.3, signed off the
+tile, release 1.2's top and the ECO top, each whole, and then ran the project's own
+checks on the ECO top, all as one command. The tile and release 1.2's top came out with
+final DEFs equal to those of release 1.2, line for line, so every figure of the tile is
+the same as in release 1.2.
+
+Each figure names the report it was read from, so you can renew it from a later build by
+reading the same files. The layout reports of the top are under ``build/pfl_top_eco/`` in
+place of ``build/pfl_top/``. The ECO stage keeps the floorplan, power grid, clock tree and
+scan chains of release 1.2's top and writes no report of them, so those figures are read
+from ``build/pfl_top/`` of the same run. The run's sign-off report of the ECO top was
+replaced before it was read (see `Open items`_), so the top's power, drop and clock
+figures come from ``signoff run --release`` of the ECO top on the same build, in
+``build/signoff_release/pfl_top_eco/report.json``. If you are still on release 1.2, the
+top figures that differ are listed in `Release 1.2`_.
 
 
 Views
@@ -41,7 +51,9 @@ both. For release 1.3 the step first compares the pins of the top's LEF and Libe
 views with those of release 1.2 (``make view-pins``) and fails on any difference. It then
 reads each view back in the tool that takes it (``scripts/check_views.py``) and fails if
 a view is missing or does not read. Its report is ``check_views.log`` in the hand-off
-folder, and this guide is copied beside it.
+folder, and this guide is copied beside it. In the release run of 1.3 the pin comparison
+passed, with 669 LEF pins (the supplies included) and 680 Liberty pins and buses at each
+corner, the same count as release 1.2's top.
 
 .. list-table:: Hand-off views of each level
    :header-rows: 1
@@ -85,9 +97,9 @@ without a driving cell, so that no arc counts a driver's delay. Every other inpu
 the ``BUFx4_ASAP7_75t_L`` driver and every output a 5 fF load, as in the sign-off. The
 views are written after the extracted wires are read. The timer leaves exceptions with
 ``-through`` or ``-to`` out of a view, and warns so in
-``build/pfl_top/logs/abstract_SS.log``. At the top these are the bounds and hold
-exclusions between ``clk`` and ``pclk``, so an arc of the top's view that crosses the two
-clocks can be tighter than the level's constraints.
+``build/pfl_top/logs/abstract_eco_SS.log`` for the top of release 1.3. At the top these
+are the bounds and hold exclusions between ``clk`` and ``pclk``, so an arc of the top's
+view that crosses the two clocks can be tighter than the level's constraints.
 
 The flow extracts each level once, with the platform's only set of rules
 (``rcx_patterns.rules``), so the three SPEF files of a level are the same file. The
@@ -110,9 +122,11 @@ These figures rest on views that are not the real ones:
   only.
 * The top's power and IR drop count each SRAM at the 3 mW that the specification gives,
   and each tile at the power of the top's workload, because neither view carries power
-  of its own at the top. In the clean run the top reads 122.2 mW, of which 104.3 mW are
-  the SRAMs and tiles (72.1 and 32.2 mW), and a static drop of 1.71% (12.0 mV), and the
-  tile alone reads 4.02 mW and a drop of 0.28% (``build/signoff/LEVEL/report.json``).
+  of its own at the top. The top of release 1.3 reads 122.2 mW, of which 104.3 mW are
+  the SRAMs and tiles (72.1 and 32.2 mW), and a static drop of 1.71% (12.0 mV)
+  (``build/signoff_release/pfl_top_eco/report.json``), as release 1.2's top does. The
+  tile alone reads 4.02 mW and a drop of 0.28% in the release run, as in release 1.2
+  (``build/signoff/pfl_tile/report.json``).
 
 Read-back
 ---------
@@ -122,9 +136,9 @@ against the DIEAREA of ``build/LEVEL/6_final.def``. It links each LEF and Libert
 under a wrapper module in the router's timer, at each corner, and compares their pins.
 It links each netlist with the cell, SRAM and tile views of the corner, reads the SPEF
 and fails on any net with loads and no parasitics, and reads the SDC of each mode. The
-clean ``make signoff`` run of release 1.2 (c4dd4d2) gave:
+clean ``make signoff`` run of release 1.3 (36c22e4) gave:
 
-.. list-table:: Read-back of the clean make signoff run of release 1.2 (``build/handoff/check_views.log``)
+.. list-table:: Read-back of the clean make signoff run of release 1.3 (``build/handoff/check_views.log``)
    :header-rows: 1
 
    * - Figure
@@ -138,17 +152,17 @@ clean ``make signoff`` run of release 1.2 (c4dd4d2) gave:
      - 667, 667
    * - Clock to output at SS / TT / FF (ps)
      - 127.0 to 219.6 / 82.2 to 157.4 / 58.3 to 122.0
-     - 122.4 to 263.7 / 86.1 to 172.8 / 64.6 to 121.1
+     - 122.5 to 263.8 / 86.2 to 172.8 / 64.6 to 121.1
    * - Netlist instances, unlinked modules, nets without parasitics
      - 51,158, 0, 0
-     - 137,843, 0, 0
+     - 137,932, 0, 0
    * - Setup at SS / hold at FF under the func SDC (ps)
      - +18.1 / +10.0
      - +40.6 / +8.1
 
-The slack is that of the handed-off SDC in the router's timer, not the sign-off's. The
-check was seen to fail on a tile GDS whose top cell was renamed and on a SPEF with one
-net taken out.
+The tile's column is the same as in release 1.2. The slack is that of the handed-off SDC
+in the router's timer, not the sign-off's. The check was seen to fail on a tile GDS whose
+top cell was renamed and on a SPEF with one net taken out.
 
 The top's LEF read back with 11 supply pins of each net on M9 and one obstruction on
 each of M1 to M8 (see `Power`_ and `Blockages`_), and the tile's with 12 supply pins of
@@ -160,9 +174,10 @@ Pins
 
 The tables give each port group's edge, layers and span along the edge, from
 ``scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL`` on the clean ``make signoff``
-run of release 1.2 (c4dd4d2). Positions are in um from the lower-left corner of the block in R0, along
-x for the north and south edges and along y for the west and east edges. Release 1.3
-keeps these pins.
+run of release 1.3 (36c22e4). Positions are in um from the lower-left corner of the block
+in R0, along x for the north and south edges and along y for the west and east edges. The
+LEF of each level in that run is the same file as in release 1.2, so the pins are those
+of release 1.2.
 
 Tile
 ----
@@ -269,7 +284,7 @@ layers of their edge.
      - 329.360
 
 The west and east groups face the spine, which is 73.44 um high and lies between
-y = 73.44 and 146.88 um (``build/pfl_top/logs/1_floorplan.log``).
+y = 73.44 and 146.88 um (``build/pfl_top/logs/1_floorplan.log``, kept by the ECO).
 The north group comes down the channel between tile columns 1 and 2, and each south
 group lies in the gap west of the tile column whose chains it carries.
 
@@ -286,7 +301,8 @@ V6 vias at a cut pitch of 0.078 um (``flow/pdn/pfl_top.tcl``).
 
 The top's mesh covers the whole die (``flow/pdn/pfl_top.tcl``, sizes in
 ``flow/settings/pfl_top.tcl``). The first strap of each net below is read from the
-final DEF's special wires.
+final DEF's special wires, which are the same in ``build/pfl_top_eco/6_final.def`` as in
+release 1.2's top.
 
 .. list-table:: Supply straps of ``pfl_top``
    :header-rows: 1
@@ -321,9 +337,9 @@ You must feed the top from bumps on its M9 straps. The sign-off's drop analysis 
 the straps centred at x = 31.08 + 40k um in rows at y = 19.08, 59.08, 99.08, 139.08 and
 179.08 um, and VSS on the straps centred at x = 11.08 + 40k um in the rows halfway
 between. The feed points are listed in ``signoff/pfl_top.bumps.toml``, which is rebuilt
-from the power grid stage and equals the clean run's ``build/pfl_top/bumps.toml``. The
-pitch must stay at 40 um or less, which the specification derives from the top's 2.5%
-share of the drop.
+from the power grid stage and equals the release run's ``build/pfl_top/bumps.toml``. The
+sign-off of the ECO top uses the same feed points. The pitch must stay at 40 um or less,
+which the specification derives from the top's 2.5% share of the drop.
 
 The top's LEF gives as ``VDD`` and ``VSS`` pin shapes the whole M9 straps, 11 of each
 net, 4.0 um wide and running the height of the die (``flow/abstract.tcl``). You land the
@@ -355,16 +371,19 @@ own, hung on the leaf net nearest it or on one of the three nets above that leaf
 sized and placed to arrive at the mean arrival of the top's registers, shifted by its own
 tile's clock-pin lead or lag and led by 16 ps, so that it is clocked with the port
 registers of the tile that reads and writes it (*PFL Partition Specification*, section
-"Clocks"). With the estimated wires of the clock tree stage, the 24 SRAMs of the clean
-run arrive between 8.2 ps before and 10.5 ps after their aims
-(``build/pfl_top/reports/4_cts.macro_clocks.txt``). The targets check measures the
-routed result: at most 30 ps between a tile's port registers and its SRAMs' clock pins.
+"Clocks"). The ECO keeps this tree. With the estimated wires of the clock tree stage,
+the 24 SRAMs arrive between 8.2 ps before and 10.5 ps after their aims
+(``build/pfl_top/reports/4_cts.macro_clocks.txt`` of the release run, the same as in
+release 1.2). The targets check measures the routed result, which must keep at most 30 ps
+between a tile's port registers and its SRAMs' clock pins.
 
 The insertion delay that the port budgets count from is the mean clock arrival at the
-level's own registers. The whole sign-off of each level in the clean run gives it in
-``build/signoff/LEVEL/report.json``:
+level's own registers. The whole sign-off of each level gives it, for the tile in
+``build/signoff/pfl_tile/report.json`` of the release run and for the top of release 1.3
+in ``build/signoff_release/pfl_top_eco/report.json`` of the release sign-off on the same
+build:
 
-.. list-table:: Clock arrival and skew of the clean make signoff run of release 1.2 (sign-off)
+.. list-table:: Clock arrival and skew of release 1.3, commit 36c22e4 (sign-off)
    :header-rows: 1
 
    * - Level
@@ -381,9 +400,9 @@ level's own registers. The whole sign-off of each level in the clean run gives i
      - 27.7
    * - ``pfl_top``
      - ``clk``
-     - 355.6 / 267.5 / 218.2
+     - 355.7 / 267.5 / 218.3
      - 30.0 (both clocks)
-     - 16.2 (both clocks)
+     - 16.5 (both clocks)
      - 25.9 (both clocks)
    * - ``pfl_top``
      - ``pclk``
@@ -397,8 +416,10 @@ mean. The flow's own report (``build/LEVEL/reports/6_final.skew.txt``) gives the
 of the rising edge from the port. In the tile it is 128.5 to 169.7 ps at SS and 78.1 to
 106.3 ps at FF, and for ``pclk`` at the top 155.2 to 188.5 ps and 90.1 to 110.2 ps. The
 top's ``clk`` reaches the tile clock pins from 184.2 ps at SS, ahead of its own
-registers, because the tile's insertion delay follows behind the pin. The top's trees are
-built of LVT buffers and the tile's of SLVT ones.
+registers, because the tile's insertion delay follows behind the pin. The ECO stage
+writes no such report, so the top's figures are those of release 1.2's top in the
+release run, whose clock tree the ECO keeps. The top's trees are built of LVT buffers
+and the tile's of SLVT ones.
 
 The timing views hold the insertion delay in their clock-to-output and setup arcs, so
 you time the block from its clock pin with an ideal clock there.
@@ -507,7 +528,9 @@ inverts the data shifted through it. Once the clock tree is built, the flow stit
 each top segment and each tile chain again so that the flops on one leaf of the tree
 follow each other, and the order of the flops within a chain changes with each layout. The
 counts come from ``build/LEVEL/reports/scan_chains.txt`` of the clean ``make signoff`` run
-of release 1.2 (c4dd4d2).
+of release 1.3 (36c22e4). The ECO adds no flop and rewires no scan pin, so the chains of
+release 1.3's top are those of release 1.2's top in ``build/pfl_top/``, and both reports
+are the same as in release 1.2.
 
 .. list-table:: Scan chains of ``pfl_top``
    :header-rows: 1
@@ -542,7 +565,7 @@ Both are buffered straight to every scan flop and clock gate, without a register
 constraints of both modes hold them constant by case analysis, so no timing path from
 them is checked. At SS, ``scan_en`` reaches the farthest pin of the top 703.1 ps after
 its port, and the farthest pin inside a tile 690.4 ps after the tile's own pin, so the
-whole tree settles within 1.5 ns. ``test_mode`` reaches its farthest pin after 880.5 ps,
+whole tree settles within 1.5 ns. ``test_mode`` reaches its farthest pin after 882.3 ps,
 and nothing inside the tile (``build/handoff/check_views.log``). You must therefore set
 both at least one shift period before the first clock edge that uses them.
 
@@ -550,18 +573,81 @@ both at least one shift period before the first clock edge that uses them.
 Open items
 ==========
 
-* ``signoff/pending``: the top's global route, done again in full after repair and after
-  the rail feed relief, leaves 1 gcell edge over the adjusted capacity, by one track, in
-  the lower logic band at the west end of column 2 (``build/pfl_top/reports/5_1_grt.congestion.rpt``;
-  26 in release 1.0, 1 in release 1.1). Detailed routing of the clean run has no
-  violation and no unrouted net (``build/pfl_top/reports/5_2_route.route.txt``). The
-  cause and the changes tried are in *Global-route overflow of pfl_top* and *Power and
+* ``signoff/pending``: the global route of release 1.2's top, done again in full after
+  repair and after the rail feed relief, leaves 1 gcell edge over the adjusted capacity,
+  by one track, in the lower logic band at the west end of column 2
+  (``build/pfl_top/reports/5_1_grt.congestion.rpt``; 26 in release 1.0, 1 in releases 1.1
+  and 1.2). Release 1.3 keeps the detailed wires of that layout, which have no violation
+  and no unrouted net. The ECO stage routed its 380 changed nets again on gcells around
+  them and left no edge over capacity (``build/pfl_top_eco/logs/eco_counters_grt.log`` and
+  ``build/pfl_top_eco/reports/7_2_eco_grt.congestion.rpt``), and its detailed routing has
+  no violation and no unrouted net (``build/pfl_top_eco/reports/7_3_eco_route.route.txt``).
+  The cause and the changes tried are in *Global-route overflow of pfl_top* and *Power and
   area recovery*.
+* ``signoff/pending``: the proof of the ECO top against the frozen RTL, which must find
+  the changed counters, ends with no answer (``make equivalence-eco-unpatched``, 502 s in
+  the release run). In its place the ECO netlist is compared register by register with
+  release 1.2's routed netlist and differs at exactly the 25 changed registers
+  (``make equivalence-eco-selftest``), as the run record *Counter saturation ECO*
+  describes in section "What failed or went unchecked".
 * The SRAM's layout, power and corner timing are missing (see `Estimates`_).
-* Both levels' whole sign-offs in the clean run gave SIGNOFF PASS, and the project's own
-  checks that follow them (equivalence, scan shift, four-state reset, flat timing,
-  targets) passed (run record *Release 1.2 clean make signoff run*). ``signoff run
-  --release`` on the same build gave SIGNOFF PASS at both levels.
-* Release 1.3 is not signed off yet. Its release run signs it off on a configuration of
-  its own, with the top's limits and with release 1.2's final top DEF as the frozen
-  start.
+* The clean ``make signoff`` run of release 1.3 (36c22e4) gave SIGNOFF PASS for the tile
+  (27 checks passed), for release 1.2's top built again (30) and for the ECO top (31,
+  the frozen check among them). Of the project's own checks that follow, the equivalence
+  of both levels with the RTL and of the ECO top with the patched RTL, the comparison of
+  the ECO top with release 1.2's top, scan shift, four-state reset, flat timing and the
+  targets check passed, and the proof against the frozen RTL gave no answer, as above.
+  The cell power report of the ECO top failed (``lacks one of the columns``), because it
+  read ``build/signoff/pfl_top_eco/power/instances.tsv`` while a power-only sign-off was
+  still writing it, so the run ended with rc=2. Sign-offs started in
+  ``build/signoff/pfl_tile/`` and ``build/signoff/pfl_top_eco/`` while the own checks ran
+  had emptied both folders, and the run's reports with them. The tile's sign-off was run
+  again into its folder and gave the same figures.
+* ``signoff run --release`` on the same build gave SIGNOFF PASS for the tile (28 checks
+  passed, the record check among them) and for the ECO top (32 passed), in
+  ``build/signoff_release/pfl_tile/`` and ``build/signoff_release/pfl_top_eco/``.
+
+
+Release 1.2
+===========
+
+If you still integrate release 1.2, ``make views VIEWS_RELEASE=1.2`` writes its views (see
+`Views`_). Its tile, pins, supplies, clock tree, scan chains and budgets are those given
+above, and its error counters wrap. Release 1.2 was signed off by the clean ``make
+signoff`` run of release 1.2, commit c4dd4d2, and by ``signoff run --release`` on that
+build, all with SIGNOFF PASS (run record *Release 1.2 clean make signoff run*). The
+figures of its top that differ from release 1.3's are these:
+
+.. list-table:: Top figures of the release 1.2 run (c4dd4d2) and the release 1.3 runs (36c22e4)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Report
+   * - Clock to output of the top's views at SS / TT (ps)
+     - 122.4 to 263.7 / 86.1 to 172.8
+     - 122.5 to 263.8 / 86.2 to 172.8
+     - ``build/handoff/check_views.log``
+   * - Netlist instances of the top
+     - 137,843
+     - 137,932
+     - ``build/handoff/check_views.log``
+   * - ``test_mode`` to its farthest pin at SS (ps)
+     - 880.5
+     - 882.3
+     - ``build/handoff/check_views.log``
+   * - Gcell edges over capacity at the last global route of the top
+     - 1
+     - 0
+     - ``build/pfl_top/reports/5_1_grt.congestion.rpt``,
+       ``build/pfl_top_eco/reports/7_2_eco_grt.congestion.rpt``
+   * - Mean arrival of ``clk`` at SS / FF (ps)
+     - 355.6 / 218.2
+     - 355.7 / 218.3
+     - ``build/signoff/pfl_top/report.json``,
+       ``build/signoff_release/pfl_top_eco/report.json``
+   * - Skew at the ports (ps)
+     - 16.2
+     - 16.5
+     - the same

@@ -146,3 +146,82 @@ saturation decided before the low part's carry, a snapshot taken again while ack
 a clock gate that ignores the reset) each failed
 the proof in 2 to 5 s. The proof does not cover the APB read path, where the events come
 from, scan mode or the synchronizer of the snapshot request.
+
+Release run
+-----------
+
+Release 1.3 is the layout of commit 36c22e4. One ``make signoff SIGNOFF_TOP_CORES=8``
+ran from a fresh clone of that commit with ``build/`` a link to an empty folder and
+nothing pulled in, from 23:56 to 01:23 (5,212 s). It built the tile and release 1.2's top
+again, and each of their 14 stage DEFs (floorplan to final, both levels) is equal to the
+release 1.2 run's, byte for byte (``cmp`` against the kept release 1.2 build). It then
+built the patched sources, their synthesis, the ECO stage and release 1.3's views, whose
+LEF and Liberty keep release 1.2's 669 LEF pins and 680 Liberty pins and buses.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfl_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pfl_top: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS pfl_top_eco: 31 passed; not applicable: antenna, faults, record
+   equivalence: PASS pfl_top: build/pfl_top_eco/6_final.v equals the RTL (10 s)
+   equivalence: PASS pfl_top: build/pfl_top_eco/6_final.v differs from build/pfl_top/6_final.v at the changed registers only (4 s)
+   equivalence: OPEN pfl_top: expected differences at prdata\[([0-9]+)\], but the proof gave no answer (502 s); listed as pfl_top_eco_equivalence_unpatched in signoff/pending
+   scan_shift: SCAN SHIFT PASS: pfl_tile, pfl_top
+   XCHECK PASS
+   flat_timing: FLAT TIMING PASS
+   check_targets: TARGETS PASS
+
+The own checks ran on the ECO top: both levels' and the ECO's equivalence proofs, scan
+shift of the tile's 4 chains and the top's 17 in the ECO netlist, the four-state reset
+simulation on the patched RTL, flat timing (func SS setup +18.1 ps between registers,
+FF hold +8.1 ps) and the targets (SLVT 4.4% of 50,073 cells, SRAM skew 19.4 ps at SS
+and 19.7 ps at FF, no gcell edge over capacity in the ECO's route).
+
+``make signoff`` itself ended with an error, in ``make cell-power`` for the ECO top,
+after every sign-off and own check above had passed. The cause was an operator error.
+While the own checks ran, ``signoff run --release`` was started on the tile and then on
+the ECO top without their own ``--out``, and stopped within seconds. Each run empties its
+sign-off folder first, so ``build/signoff/pfl_tile`` and ``build/signoff/pfl_top_eco``
+lost the reports of their passing runs. The verdicts stand in the run's log, and the
+figures in ``runs/signoff.csv``, which ``--record`` wrote. ``signoff run
+signoff/pfl_tile.toml -j 8`` was run again into the tile's folder (SIGNOFF PASS, 28
+checks, the record check now passing against the new rows), and ``--only power`` into the
+ECO's folder to restore the power table that ``make cell-power`` reads. That report read
+the table while the power run was still writing it and failed. Run again afterwards, it
+gave 17.91 mW for the top's own cells on the workload, as in release 1.2. The sign-off
+figures of the ECO top below come from the ``--release`` run on the same build.
+
+``signoff run --release`` on that build, each with its own ``--out``: ``pfl_tile`` SIGNOFF
+PASS, 28 checks, 459 s. ``pfl_top_eco`` SIGNOFF PASS, 32 checks (the record check passing against the rows that ``--record``
+wrote), 1,711 s. The --release run caught 28 of 30 mutants and 20 of 20 in control, with
+the same two survivors as release 1.2's top, and no mutant fell in the saturation logic.
+
+CI (``.ci/run`` from a clean checkout of 36c22e4 with an empty ``HOME``) passed in 1,167 s
+(19.4 minutes), within its 30-minute aim, while the ``--release`` run of the ECO top ran
+beside it. It ran the lock, design and bench of ``pfl_tile``, ``pfl_top`` and
+``pfl_top_eco``, with mutants and coverage of ``pfl_tile`` and ``pfl_top_eco``, the
+counters proof (88 s) and its must-fail run, the flow of both levels and the ECO stage
+with their route checks, and the equivalence proofs of both levels and of the ECO top,
+with their must-fail runs.
+
+Two earlier attempts at the release run were stopped: one from 0dd0c3d, once CI of 3c6c20d
+had found that the tile's must-fail equivalence run stopped with no verdict (fixed in
+62748df), and one from 62748df, whose top sign-off failed DRC and LVS with no
+``build/pfl_top/6_final.gds``, because release 1.3's views no longer pull in release
+1.2's top GDS (fixed in 36c22e4).
+
+.. table:: Release 1.3 against release 1.2, from the two release runs (sign-off of the top)
+
+   ==============================  ==================  ==================
+   Figure                          Release 1.2         Release 1.3
+   ==============================  ==================  ==================
+   Setup at SS, func               +45.9 ps            +45.85 ps
+   Hold at FF                      +8.1 ps             +8.08 ps
+   Setup in shift at SS            +0.38 ns            +0.375 ns
+   Port skew at SS, clk            16.2 ps             16.5 ps
+   Cells, own                      49,949              50,073
+   Power on the workload           122.2 mW            122.2 mW
+   Drop, worst rail                1.71%               1.71%
+   Mutants caught, all / control   28 / 20             28 / 20
+   Line / branch coverage          99.8% / 97.8%       99.8% / 97.8%
+   ==============================  ==================  ==================

@@ -1450,3 +1450,58 @@ Each run that decided something has its run record, named by its title in the la
      - DRC pass
      - 137,932
      - Counter saturation ECO
+   * - release 1.3 clean make signoff, flow and ECO stage
+     - 36c22e4
+     - pfl_top_eco
+     - ECO detailed route
+     - +40.6 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0 (ECO's route)
+     - 0
+     - 137,932
+     - Counter saturation ECO
+   * - release 1.3 clean make signoff, whole sign-off, PASS (27 checks); tile rebuilt equal to release 1.2
+     - 36c22e4
+     - pfl_tile
+     - sign-off
+     - +24.5
+     - 0
+     - +9.9
+     - 0
+     - DRC pass
+     - 51,158
+     - Counter saturation ECO
+   * - release 1.3 clean make signoff, whole sign-off of release 1.2's top rebuilt equal, PASS (30 checks)
+     - 36c22e4
+     - pfl_top
+     - sign-off
+     - +45.9
+     - 0
+     - +8.1
+     - 1
+     - DRC pass
+     - 137,843
+     - Counter saturation ECO
+   * - release 1.3 clean make signoff, whole sign-off, PASS (31 checks); own checks pass
+     - 36c22e4
+     - pfl_top_eco
+     - sign-off
+     - +45.85
+     - 0
+     - +8.08
+     - 0 (ECO's route)
+     - DRC pass
+     - 137,932
+     - Counter saturation ECO
+   * - release 1.3: the layout of the clean make signoff run; signoff run --release PASS, pfl_tile (28 checks) and pfl_top_eco (32 checks)
+     - 36c22e4
+     - both
+     - release
+     - see above
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Counter saturation ECO

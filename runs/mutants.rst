@@ -364,7 +364,8 @@ Mutants of the counter saturation ECO
 From release 1.3 the top's mutants and coverage run on the ECO's configuration
 (``signoff/pfl_top_eco.toml``), whose design is the patched RTL under the patched top
 bench, in place of the frozen top's. Its whole sign-off before the release run (run 79
-of *Runs*) caught 28 of 30 mutants over all modules and 20 of 20 in control. The two
+of *Runs*) and ``signoff run --release`` on release 1.3's build (commit 36c22e4) each caught
+28 of 30 mutants over all modules and 20 of 20 in control. The two
 survivors are those of the release 1.2 top: bit 188 of a drain entry's data stuck at 0,
 and the sort start held high. One mutant of the draw fell in the counters unit, an
 inverted bit of REGIONS_IN's low part, and the ``short_regions`` run caught it. None fell

@@ -111,11 +111,47 @@ over the adjusted capacity, by one track, which stays in ``signoff/pending``: th
 stood in the strap columns that keep rail feed stacks, and moving the stacks took the
 count from 6 to 1, with the edge left where four moved stacks now stand.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the counter saturation ECO: the five error counters
+stop at 0xFFFF instead of wrapping (*PFL Partition Interface*, section "Register map").
+It is the layout of commit 36c22e4, as built and signed off by one ``make signoff``
+from a fresh clone of that commit with an empty ``build/`` (run record *Counter
+saturation ECO*, section "Release run"), with the hand-off views that the same run wrote.
+That run gives SIGNOFF PASS for ``pfl_tile``, ``pfl_top`` (release 1.2's top, rebuilt) and
+``pfl_top_eco`` (release 1.3's top), the project's own checks pass on the ECO top, and
+``signoff run --release`` on that build gives SIGNOFF PASS for ``pfl_tile`` (28 checks) and
+``pfl_top_eco`` (32 checks). The ``make signoff`` command itself ended with an error in a
+power report, after an operator error had emptied two sign-off folders; the run record
+gives the details.
+
+The frozen sources of release 1.2 are unchanged, and that run built release 1.2's tile
+and top again with DEFs equal to release 1.2's, line for line, before the ECO stage took
+the patched counters' cones into the routed top. The tile, its views, the SRAMs, the
+ports, the outline, the placement of every release 1.2 cell and the clock tree are those
+of release 1.2. The top gains 179 cells and loses 55, and 427 nets are routed again.
+
+Against release 1.2 the top's sign-off figures barely move: setup at SS +45.85 ps, hold
+at FF +8.08 ps, shift setup +0.375 ns, port skew 16.5 ps against 16.2, drop 1.71%,
+workload power 122.2 mW, and 28 of 30 mutants caught with the same two survivors. The
+own checks pass on the ECO top, and flat timing, SRAM skew (19.4 ps at SS, 19.7 ps at FF)
+and the SLVT share (4.4%) are those of release 1.2. The ECO's route of its changed nets
+leaves no gcell edge over capacity.
+
+Open at release 1.3, besides what stays open from release 1.2 (the edge of its global
+route, the tile's power target, the two mutants and the rest of the README's list): the
+own equivalence proof of the ECO top against the frozen RTL, which must fail, ends with
+no answer and stands in ``signoff/pending``, with a comparison against release 1.2's
+netlist in its place; and only FRAMING_ERRORS is taken to saturation in simulation, so
+the other counters' saturation rests on the proof of the counters unit.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit c5a5a14 and changed once after that, at 9174bdc, because the top's
 worst sign-off path ran from ``trk_data`` through the chunk parity trees at +7.0 ps (design review F1). Every
 element-stream pin now goes straight into a register and the chunk parity is computed a stage later, so the
-streams take one more cycle to reach the feeders. The RTL has been frozen at 9174bdc since, and no ECO has
-been needed.
+streams take one more cycle to reach the feeders. The RTL has been frozen at 9174bdc since. Release 1.3 changes the function of the
+counters unit as an ECO: its RTL change stands as a patch in ``eco/``, which make applies
+to a copy, so the frozen RTL is still that of 9174bdc.

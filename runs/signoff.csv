@@ -27,3 +27,17 @@ pfl_top,setup_slack_ns,0.04585
 pfl_top,synth_cells,37352
 pfl_top,timed_endpoints,85792
 pfl_top,wire_length_um,782948
+pfl_top_eco,bench_event_cycles,578
+pfl_top_eco,cell_area_um2,10078.9
+pfl_top_eco,core_area_um2,32075.1
+pfl_top_eco,die_area_um2,95753
+pfl_top_eco,excepted_endpoints,457
+pfl_top_eco,exceptions,13
+pfl_top_eco,hold_slack_ns,0.008083
+pfl_top_eco,max_delays_ns,10.68
+pfl_top_eco,period_ns,0.68
+pfl_top_eco,power_mw,122.214
+pfl_top_eco,setup_slack_ns,0.04585
+pfl_top_eco,synth_cells,38109
+pfl_top_eco,timed_endpoints,85792
+pfl_top_eco,wire_length_um,783893
