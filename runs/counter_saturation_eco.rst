@@ -202,7 +202,8 @@ beside it. It ran the lock, design and bench of ``pfl_tile``, ``pfl_top`` and
 ``pfl_top_eco``, with mutants and coverage of ``pfl_tile`` and ``pfl_top_eco``, the
 counters proof (88 s) and its must-fail run, the flow of both levels and the ECO stage
 with their route checks, and the equivalence proofs of both levels and of the ECO top,
-with their must-fail runs.
+with their must-fail runs. CI of b69b85e, the commit of these records, passed in 997 s
+(16.6 minutes) with nothing beside it.
 
 Two earlier attempts at the release run were stopped: one from 0dd0c3d, once CI of 3c6c20d
 had found that the tile's must-fail equivalence run stopped with no verdict (fixed in
