@@ -8,33 +8,29 @@ VIEWS_JOBS ?= 4
 
 .PHONY: views
 
-# The top's abstract and timing views, from its finished layout, each corner in a session of its own.
-# PFL_VIEWS leaves the clock ports without a driving cell, which would else count into every arc.
-$(TOP_VIEWS)/pfl_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pfl_top_$(corner).lib) &: \
-    build/pfl_top/6_final.odb flow/abstract.tcl constraints/pfl_top.sdc
-	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=FF PFL_ABSTRACT_STAGE=6_final,_FF)
-	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=TT PFL_ABSTRACT_STAGE=6_final,_TT)
-	$(call flow_stage,pfl_top,abstract,PFL_VIEWS=1 PFL_CORNER=SS PFL_ABSTRACT_STAGE=6_final,_SS)
-
-# The same views of the top with the ECO, from its own build folder
-$(ECO_TOP_VIEWS)/pfl_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_VIEWS)/pfl_top_$(corner).lib) &: \
-    build/pfl_top_eco/6_final.odb flow/abstract.tcl constraints/pfl_top.sdc
-	$(call flow_stage,pfl_top,abstract,PFL_BUILD=build/pfl_top_eco PFL_VIEWS=1 PFL_CORNER=FF PFL_ABSTRACT_STAGE=6_final,_eco_FF)
-	$(call flow_stage,pfl_top,abstract,PFL_BUILD=build/pfl_top_eco PFL_VIEWS=1 PFL_CORNER=TT PFL_ABSTRACT_STAGE=6_final,_eco_TT)
-	$(call flow_stage,pfl_top,abstract,PFL_BUILD=build/pfl_top_eco PFL_VIEWS=1 PFL_CORNER=SS PFL_ABSTRACT_STAGE=6_final,_eco_SS)
-
-# Constraints of each level in each mode, written from its finished layout
-define mode_constraints
-build/$(1)/views/$(1)_%.sdc: build/$(1)/6_final.odb build/$(1)/6_final.spef constraints/$(1).sdc flow/mode_sdc.tcl
-	$$(call flow_stage,$(1),mode_sdc,PFL_MODE=$$*,_$$*)
+# The top's abstract and timing views, from its finished layout in build folder $(1), each corner in a session
+# of its own, with $(2) in the log names. PFL_VIEWS leaves the clock ports without a driving cell, which would
+# else count into every arc.
+define top_views
+$(1)/views/pfl_top.lef $(foreach corner,$(VIEW_CORNERS),$(1)/views/pfl_top_$(corner).lib) &: \
+    $(1)/6_final.odb flow/abstract.tcl constraints/pfl_top.sdc
+	$$(call flow_stage,pfl_top,abstract,PFL_BUILD=$(1) PFL_VIEWS=1 PFL_CORNER=FF PFL_ABSTRACT_STAGE=6_final,$(2)_FF)
+	$$(call flow_stage,pfl_top,abstract,PFL_BUILD=$(1) PFL_VIEWS=1 PFL_CORNER=TT PFL_ABSTRACT_STAGE=6_final,$(2)_TT)
+	$$(call flow_stage,pfl_top,abstract,PFL_BUILD=$(1) PFL_VIEWS=1 PFL_CORNER=SS PFL_ABSTRACT_STAGE=6_final,$(2)_SS)
 endef
-$(foreach level,$(VIEW_LEVELS),$(eval $(call mode_constraints,$(level))))
-.NOTINTERMEDIATE: $(foreach level,$(VIEW_LEVELS),build/$(level)/views/$(level)_%.sdc)
 
-$(ECO_TOP_VIEWS)/pfl_top_%.sdc: build/pfl_top_eco/6_final.odb build/pfl_top_eco/6_final.spef constraints/pfl_top.sdc \
-    flow/mode_sdc.tcl
-	$(call flow_stage,pfl_top,mode_sdc,PFL_BUILD=build/pfl_top_eco PFL_MODE=$*,_eco_$*)
-.NOTINTERMEDIATE: $(ECO_TOP_VIEWS)/pfl_top_%.sdc
+# Constraints of a level in each mode, written from its finished layout in build folder $(2)
+define mode_constraints
+$(2)/views/$(1)_%.sdc: $(2)/6_final.odb $(2)/6_final.spef constraints/$(1).sdc flow/mode_sdc.tcl
+	$$(call flow_stage,$(1),mode_sdc,PFL_BUILD=$(2) PFL_MODE=$$*,$(3)_$$*)
+endef
+
+# Both for release 1.2's top and for the top with the ECO, from its own build folder
+$(eval $(call top_views,build/pfl_top,))
+$(eval $(call top_views,build/pfl_top_eco,_eco))
+$(foreach level,$(VIEW_LEVELS),$(eval $(call mode_constraints,$(level),build/$(level))))
+$(eval $(call mode_constraints,pfl_top,build/pfl_top_eco,_eco))
+.NOTINTERMEDIATE: $(foreach level,$(VIEW_LEVELS),build/$(level)/views/$(level)_%.sdc) $(ECO_TOP_VIEWS)/pfl_top_%.sdc
 
 # Build folder of each level's views: release 1.3's top is the ECO's
 VIEW_BUILD_pfl_tile := build/pfl_tile
