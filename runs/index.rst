@@ -1450,6 +1450,17 @@ Each run that decided something has its run record, named by its title in the la
      - DRC pass
      - 137,932
      - Counter saturation ECO
+   * - release 1.3 attempt from 62748df, whole sign-off of release 1.2's top: FAIL (drc, lvs: no build/pfl_top/6_final.gds); stopped, fixed in 36c22e4
+     - 62748df
+     - pfl_top
+     - sign-off
+     - +45.9
+     - 0
+     - +8.1
+     - 1
+     - not run (no GDS)
+     - 137,843
+     - Counter saturation ECO
    * - release 1.3 clean make signoff, flow and ECO stage
      - 36c22e4
      - pfl_top_eco
