@@ -60,8 +60,13 @@ Top-level ports
 
 The outputs take these values during a reset of their domain and until their first
 transfer. ``cand_valid``, ``cand_first``, ``cand_last`` and ``cand_error`` are 0, and
-so are ``pready``, ``pslverr`` and ``prdata``. ``cand_region`` and ``cand_data`` are
-meaningful only while ``cand_valid`` is 1.
+so are ``pready``, ``pslverr`` and ``prdata``. At a core reset the four candidate flags
+are sampled 0 from the sixth ``clk`` edge after ``rst_n`` falls, or one edge later if
+the ``rst_n`` synchronizer adds a cycle. A beat sampled before that can still leave, and
+a record cut there ends without ``cand_last``.
+
+``cand_first``, ``cand_last`` and ``cand_error`` are 0 whenever ``cand_valid`` is 0.
+``cand_region`` and ``cand_data`` are meaningful only while ``cand_valid`` is 1.
 
 
 Element streams
@@ -268,10 +273,10 @@ are driven by flops. The address is a byte address, and only word-aligned addres
    ========  =======================  ===========  ==========  ========================================
    Setup     1                        0            0           ``paddr``, ``pwrite`` and ``pwdata`` are
                                                                valid
-   Access 1  1                        1            0           Wait state
-   Access 2  1                        1            1           ``prdata`` and ``pslverr`` are valid. A
-                                                               write takes effect at the edge that ends
-                                                               this cycle.
+   Access 1  1                        1            0           Wait state. A write takes effect at the
+                                                               edge that ends this cycle, which also
+                                                               raises ``pready``.
+   Access 2  1                        1            1           ``prdata`` and ``pslverr`` are valid
    Next      0, or 1 for a new setup  0            0           Back-to-back transfers are allowed
    ========  =======================  ===========  ==========  ========================================
 
@@ -286,10 +291,11 @@ transfer then changes nothing and returns ``prdata`` = 0.
 * A read of 0x040 to 0x058 happens while a snapshot is busy, the core is in reset or
   the core uses the reset configuration (STATUS bits 3, 4 or 1).
 
-While the APB domain is in reset, ``pready`` stays low and no transfer completes. A
-transfer that is under way when the reset ends completes as if its access phase began
-in the first cycle after the reset. ``presetn`` passes a two-stage synchronizer, so the
-reset ends at the third ``pclk`` edge after ``presetn`` rises.
+While the APB domain is in reset, ``pready`` stays low and no transfer completes.
+``presetn`` passes a two-stage synchronizer. For a transfer that is under way when the
+reset ends, access 1 is the cycle that ends at the third ``pclk`` edge after ``presetn``
+rises, so ``pready`` is sampled 1 at the fourth edge, or one later if the synchronizer
+adds a cycle.
 
 
 Register map
@@ -331,10 +337,10 @@ The shadow registers, the applied copy and the APB side of every handshake are r
 by ``presetn``. A write to a shadow register changes only the shadow. The core sees it
 after the next APPLY.
 
-**APPLY** copies the four shadow registers into the applied copy at the edge that ends
-the write, and starts the apply handshake. **SNAPSHOT** starts the snapshot handshake.
-**INJECT** starts one injection handshake for each bit set. The core then inverts bit 63
-of the next word written to a buffer of that class in any tile.
+**APPLY** copies the four shadow registers into the applied copy and starts the apply
+handshake. **SNAPSHOT** starts the snapshot handshake. **INJECT** starts one injection
+handshake for each bit set, and each injection inverts bit 63 of one word of its class
+(see `Clock-domain handshakes`_).
 
 .. table:: STATUS
 
@@ -390,8 +396,8 @@ Apply, snapshot and each injection class use a four-phase level handshake. ``req
    ====  ========  =============================================================================
    Step  Domain    Event
    ====  ========  =============================================================================
-   1     ``pclk``  The APPLY write completes. The applied copy is loaded and ``req`` rises at
-                   the same edge.
+   1     ``pclk``  At the edge that ends access 1 of the APPLY write, the applied copy is
+                   loaded and ``req`` rises.
    2     ``clk``   Two or three edges later ``req_sync`` is 1.
    3     ``clk``   At the first edge with ``req_sync`` = 1 and ``ack`` = 0, the core loads the
                    applied copy into its configuration, toggles the generation bit, clears
@@ -416,10 +422,21 @@ unchanged. STATUS bit 0 shows this apply like any other.
 their snapshot registers at one edge. The snapshot registers change only in that step
 and at a core reset, which clears them.
 
-**Injection.** The same steps for each class, where the core in step 3 arms the class.
-It inverts bit 63 of the next word written to any buffer of that class, and sets ``ack``
-in the cycle of that write. An injection therefore stays busy until a word of its class
-is written, which needs traffic.
+**Injection.** The same steps for each class, where the core in step 3 arms the class
+and then inverts bit 63 of one word of that class, chosen as follows.
+
+* **Track and calo.** The feeders invert word 0 of the next beat that they take for that
+  class after it is armed, as the word enters a tile's rate-matching store. Words of an
+  earlier region that are still in a store reach their buffer after that, without a
+  flip.
+* **Output.** The core passes a token round the tiles, from tile 0 to tile 7 and back to
+  tile 0, one tile a cycle, starting at tile 0. The first word that a tile writes while
+  the token is at it is inverted, and the token then stops. With the tiles idle at
+  arming, the flip therefore lands on one of the first eight words of the next record,
+  depending on the token's phase.
+
+``ack`` is set two cycles after the flip, or three for the output class. An injection
+therefore stays busy until a word of its class is flipped, which needs traffic.
 
 
 Tile ports
@@ -517,14 +534,14 @@ occupied up to and including the release cycle and may write it from the next cy
 Record handshake
 ----------------
 
-The tile writes a record only into a free record slot, one word a cycle, each word once.
-All four slots are free after reset. ``record_valid`` pulses with ``record_slot`` no
-earlier than the cycle after the record's last ``out_wr_en``. The slot is then
-outstanding until a ``record_release`` pulse frees it. Each ``record_release`` frees the
-oldest outstanding slot, and the top pulses it only after the drain's last read of that
-slot has been sampled by the SRAM. The tile may write the slot again from the cycle
-after it captures the pulse. When no slot is free, the record writer waits and nothing
-is lost.
+The tile writes a record only into a free record slot. It writes the record's words in
+order, from word 0 to word R-1, one a cycle in consecutive cycles. All four slots are
+free after reset. ``record_valid`` pulses with ``record_slot`` no earlier than the cycle
+after the record's last ``out_wr_en``. The slot is then outstanding until a
+``record_release`` pulse frees it. Each ``record_release`` frees the oldest outstanding
+slot, and the top pulses it only after the drain's last read of that slot has been
+sampled by the SRAM. The tile may write the slot again from the cycle after it captures
+the pulse. When no slot is free, the record writer waits and nothing is lost.
 
 The tile's latency, from the first element word at its input flop to the last record
 word on ``out_wr``, is at most 88 cycles at every size up to 14 tracks. With regions
@@ -576,9 +593,21 @@ Counter read during increments                         Safe. A read returns the 
                                                        registers, which change only at a
                                                        snapshot or a core reset. The snapshot
                                                        copies all counters at one ``clk`` edge,
-                                                       so they agree with each other. An event
-                                                       in the cycle of the copy appears in this
-                                                       snapshot or the next.
+                                                       so they agree with each other. The copy
+                                                       is taken at the third or fourth ``clk``
+                                                       edge after the ``pclk`` edge that ends
+                                                       access 1 of the SNAPSHOT write. It holds
+                                                       every region, framing error, slot drop
+                                                       and truncation whose beat was sampled at
+                                                       the stream pins six or more ``clk`` edges
+                                                       before the copy. For a truncation this is
+                                                       the region's last beat. It holds every
+                                                       ``cand_last`` and every failing output
+                                                       word whose beat was sampled at the
+                                                       candidate pins three or more edges before
+                                                       the copy. It also holds the element
+                                                       parity error of every region whose first
+                                                       candidate beat has left.
 APB access during a core reset                         Shadow registers, STATUS and PARAMS work
                                                        as usual. A counter read fails with
                                                        ``pslverr`` until the automatic re-apply
@@ -601,27 +630,26 @@ Core reset during an apply                             The core returns to the r
                                                        applied copy again once the reset ends.
                                                        An extra apply of the same values may
                                                        follow.
-Injection pending at a core reset                      The injection acts on the first word of
-                                                       its class written after the reset. If the
-                                                       reset came after the flip but before the
-                                                       handshake ended, a second word of that
-                                                       class can be flipped.
-APB reset during an apply                              The APB side returns to idle. An apply
-                                                       whose ``req`` had risen has already
-                                                       reached the core, which keeps the new
-                                                       configuration. Apply busy stays 1 until
-                                                       ``ack_sync`` falls, so an APPLY just
-                                                       after the reset may fail with
-                                                       ``pslverr``. An APPLY that completes
-                                                       after ``presetn`` falls, before the APB
-                                                       block's own reset has acted, is ignored
-                                                       by the core: the core holds its request
-                                                       synchronizers clear from two ``clk``
-                                                       cycles after ``presetn`` falls.
+Injection pending at a core reset                      The core arms the class again when the
+                                                       reset ends, unless it had already set
+                                                       ``ack``. If the reset came after the flip
+                                                       but before the handshake ended, a second
+                                                       word of that class can be flipped.
+APB reset during an apply                              The APB side returns to idle. Apply busy
+                                                       stays 1 until ``ack_sync`` falls, so an
+                                                       APPLY just after the reset may fail with
+                                                       ``pslverr``. An APPLY, SNAPSHOT or INJECT
+                                                       whose access 1 ended before ``presetn``
+                                                       fell reaches the core, although it
+                                                       completes after the fall. One whose
+                                                       access 1 ends two or more ``clk`` cycles
+                                                       after ``presetn`` falls is ignored,
+                                                       because the core holds its request
+                                                       synchronizers clear from then.
 APB reset with an injection or snapshot pending        An injection whose class the core had
-                                                       armed may still flip one word. A snapshot
-                                                       whose ``req`` had risen has been taken.
-                                                       Neither changes the counters.
+                                                       armed may still flip one word, and a
+                                                       snapshot that reached the core has been
+                                                       taken. Neither changes the counters.
 Two records complete in one cycle at the drain         Both are sent and their beats interleave.
                                                        At each merge point the beat from the
                                                        west goes first, then tile 2c, then tile

@@ -448,9 +448,10 @@ is read.
   as read. Each failing word is counted as one output parity error.
 
 You can test both paths with error injection. A write to the INJECT register flips the
-parity bit of the next word written to a class of buffer (track, calo or output) in any
-tile. Note that a flipped word in a region that is later dropped is not read and has
-no effect.
+parity bit of one word of a class of buffer (track, calo or output). The rules that
+pick the word are given in *PFL Partition Interface*, section "Clock-domain
+handshakes". Note that a flipped word in a region that is later dropped is not read and
+has no effect.
 
 The cand_error flag
 -------------------
