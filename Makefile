@@ -32,6 +32,7 @@ TOP_PLACED ?= build/pfl_top/3_place.def
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include eco/snapshot.mk
 
 .PHONY: help synth-tile synth-top vectors vectors-check bench bench-sizes early-tile early-top early-synth \
         check-floorplan bumps test ci ci-sources ci-flow ci-signoff ci-layout ci-equivalence signoff
