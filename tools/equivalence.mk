@@ -64,3 +64,20 @@ equivalence-eco-unpatched:
 	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO_NETLIST) --budget $(EQUIVALENCE_ECO_BUDGET) \
 	  --stages build/pfl_top/synth/stages --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco_unpatched \
 	  --expect-differences 'prdata\[([0-9]+)\]' --open-as pfl_top_eco_equivalence_unpatched
+
+# The top with the snapshot hold ECO, against its patched RTL
+EQUIVALENCE_ECO2_NETLIST ?= build/pfl_top_eco2/6_final.v
+
+.PHONY: equivalence-eco2 equivalence-eco2-unpatched
+
+equivalence-eco2: build/pfl_top_eco2/synth/1_synth.v
+	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO2_NETLIST) --design eco/pfl_top_eco2.json \
+	  --stages build/pfl_top_eco2/synth/stages --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco2
+
+# Against release 1.3's patched RTL the proof must fail at the APB response, where a counter read while an apply
+# is busy fails only with the ECO. The proof stops at its first differences, which must all be there.
+equivalence-eco2-unpatched: build/pfl_top_eco/synth/1_synth.v
+	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO2_NETLIST) --design eco/pfl_top_eco.json \
+	  --stages build/pfl_top_eco/synth/stages --tile-lib $(TILE_SLOW_VIEW) \
+	  --out $(EQUIVALENCE_DIR)/pfl_top_eco2_unpatched --expect-differences '(prdata|pslverr)(\[[0-9]+\])?' \
+	  --first-difference

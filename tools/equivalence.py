@@ -229,7 +229,7 @@ def verdict(folder, status):
         say(f"hints: {report.get('hints')}")
         say(f"compared {counted.get('outputs_compared')} outputs and {counted.get('box_pins_compared')} "
             f"black-box pins, {counted.get('stores')} stores in reference and netlist")
-        return 0, []
+        return 0, [], True
 
     differences = report.get("comparison", {}).get("differences", [])
     for difference in differences[:8]:
@@ -239,8 +239,8 @@ def verdict(folder, status):
         say(f"why: {report['why']}")
     if status == 1 and reported == "NOT-EQUIVALENT":
         complete = not report.get("comparison", {}).get("differences_truncated")
-        return 1, [str(difference.get("candidate")) for difference in differences] if complete else None
-    return 2, []
+        return 1, [str(difference.get("candidate")) for difference in differences], complete
+    return 2, [], True
 
 
 # Keys of the open items, one a line with its reason
@@ -255,8 +255,6 @@ def pending_keys():
 # Every difference must match the pattern, and its first group must take each expected value.
 def expected_differences(points, pattern, groups):
     rule = re.compile(pattern)
-    if points is None:
-        raise CheckError("the report lists only some of the differences")
     if not points:
         raise CheckError("the report lists no difference")
     strays = [point for point in points if not rule.fullmatch(point)]
@@ -284,6 +282,9 @@ def main():
                         help="pass only if the proof fails, at registers that all match PATTERN")
     parser.add_argument("--expect-groups", default="",
                         help="comma-separated values that PATTERN's first group must each take")
+    parser.add_argument("--first-difference", action="store_true",
+                        help="with --expect-differences: the proof may stop at its first differences, and each that "
+                        "it lists must match PATTERN")
     parser.add_argument("--golden-netlist", help="compare with this netlist of the same flops, register by register, "
                         "in place of the RTL")
     parser.add_argument("--open-as", metavar="KEY",
@@ -327,7 +328,7 @@ def main():
         status = run_logged([EQ, "--config", "job.yaml"], os.path.join(folder, "run.log"), folder,
                             timeout_s=args.budget + 60 + args.budget // 10, echo=True)
         say(f"proof took {time.monotonic() - proof_start:.0f} s")
-        result, points = verdict(folder, status)
+        result, points, complete = verdict(folder, status)
         if args.expect_differences:
             if result == 2 and args.open_as and args.open_as in pending_keys():
                 say(f"OPEN {args.level}: expected differences at {args.expect_differences}, but the proof gave "
@@ -338,12 +339,14 @@ def main():
                 say(f"FAIL {args.level}: expected differences at {args.expect_differences}, "
                     f"but the proof gave {EXIT_MEANING.get(status, status)} ({time.monotonic() - start:.0f} s)")
                 return 1
+            if not complete and not args.first_difference:
+                raise CheckError("the report lists only some of the differences")
             groups = [group for group in args.expect_groups.split(",") if group]
             if not expected_differences(points, args.expect_differences, groups):
                 say(f"FAIL {args.level}: the differences are not those of the change ({time.monotonic() - start:.0f} s)")
                 return 1
-            say(f"PASS {args.level}: {args.netlist} differs from {args.golden_netlist or 'this RTL'} at the changed "
-                f"registers only "
+            where = "the changed registers only" if complete else f"{', '.join(points[:4])}, as expected"
+            say(f"PASS {args.level}: {args.netlist} differs from {args.golden_netlist or 'this RTL'} at {where} "
                 f"({time.monotonic() - start:.0f} s)")
             return 0
     except (CheckError, OSError) as error:

@@ -9,8 +9,8 @@ timeout_s=${XCHECK_TIMEOUT:-1200}
 mkdir -p "$out"
 
 # List the RTL from the design description, with the macro models first
-# XCHECK_REPLACE names files that stand in for the RTL file of the same name.
-python3 - "$out/files.f" "${XCHECK_REPLACE:-}" <<'EOF'
+# XCHECK_REPLACE names files that stand in for the RTL file of the same name, XCHECK_BENCH the bench.
+python3 - "$out/files.f" "${XCHECK_REPLACE:-}" "${XCHECK_BENCH:-tb/xcheck/pfl_xcheck_tb.sv}" <<'EOF'
 import glob, json, os, sys
 design = json.load(open("designs/pfl_top.json"))
 replacements = {os.path.basename(path): path for path in sys.argv[2].split()}
@@ -25,7 +25,7 @@ for pattern in design["files"]:
             files.append(path)
 if replacements:
     sys.exit(f"xcheck: no RTL file to replace by {', '.join(replacements.values())}")
-files.append("tb/xcheck/pfl_xcheck_tb.sv")
+files.append(sys.argv[3])
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
 EOF
 
