@@ -124,9 +124,11 @@ if {$SIGNOFF_MODE eq "func"} {
 }
 
 # Crossings between clk and pclk
-# Each path ends at a synchronizer's first stage or at data held while a synchronized request qualifies it
-# (applied configuration, snapshot registers). One core period bounds every such path, so held data settles
-# before its request leaves the first stage. Hold between the unrelated clocks is not checked. In shift mode
+# Each path ends at a synchronizer's first stage or at data held while a synchronized level qualifies it: the
+# applied configuration, held while the apply request is up, and the snapshot registers, which change only while
+# the APB block refuses counter reads. One core period bounds every such path, so held data settles before its
+# level leaves the first stage. In releases 1.2 and 1.3 a core reset also clears the snapshot registers, and
+# the APB block learns of it only through its synchronizer. Hold between the unrelated clocks is not checked. In shift mode
 # no chain crosses (chain 16 holds only pclk flops), so the same bound stands there.
 set_max_delay 680 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -288,8 +288,8 @@ transfer then changes nothing and returns ``prdata`` = 0.
 * A CONTROL write sets APPLY while an apply is busy, or SNAPSHOT while a snapshot is
   busy. A CONTROL write that fails does neither action, even if only one was busy.
 * An INJECT write sets any bit while an injection is busy.
-* A read of 0x040 to 0x058 happens while a snapshot is busy, the core is in reset or
-  the core uses the reset configuration (STATUS bits 3, 4 or 1).
+* A read of 0x040 to 0x058 happens while a snapshot or an apply is busy, the core is in
+  reset or the core uses the reset configuration (STATUS bits 3, 0, 4 or 1).
 
 While the APB domain is in reset, ``pready`` stays low and no transfer completes.
 ``presetn`` passes a two-stage synchronizer. For a transfer that is under way when the
@@ -364,6 +364,12 @@ core reset only. A read returns the snapshot register in bits [15:0] and zero ab
 counter may rise by more than one in a cycle: PARITY_ELEMENT and PARITY_OUTPUT by up to
 eight and FRAMING_ERRORS by up to three.
 
+The snapshot registers keep their values through a core reset. The apply that restores
+the configuration after it clears them (`Clock-domain handshakes`_), so after a core
+reset every counter reads 0 until the next SNAPSHOT. Releases 1.2 and 1.3 clear the
+snapshot registers at the core reset itself, and there a counter read in the first three
+``pclk`` cycles of a core reset can return a value that is being cleared.
+
 The traffic counters REGIONS_IN and RECORDS_OUT wrap from 0xFFFF to 0. At the full
 region rate of 72 regions every 450 ns they wrap every 0.41 ms, and at the streams' peak
 of one region every eight cycles every 0.36 ms. A rate taken from the difference of two
@@ -416,11 +422,14 @@ change in the same cycle.
 **Automatic re-apply.** ``cfg_lost`` is set by the core reset and cleared only in
 step 3. It is synchronized to ``pclk``. Whenever it reads 1 there and no apply is in
 flight, the APB block starts the apply handshake at step 1 with the applied copy
-unchanged. STATUS bit 0 shows this apply like any other.
+unchanged. STATUS bit 0 shows this apply like any other. An apply whose step 3 finds
+``cfg_lost`` set, automatic or not, also clears the snapshot registers in that step.
 
 **Snapshot.** The same steps, where the core in step 3 copies all seven counters into
 their snapshot registers at one edge. The snapshot registers change only in that step
-and at a core reset, which clears them.
+and in step 3 of an apply that finds ``cfg_lost`` set. A copy and a clear at the same
+edge give the copy. The APB block refuses counter reads from step 1 of either handshake
+until it has ended, so a read never returns a register that is changing.
 
 **Injection.** The same steps for each class, where the core in step 3 arms the class
 and then inverts bit 63 of one word of that class, chosen as follows.
@@ -590,9 +599,11 @@ Apply during traffic                                   Each region uses the conf
                                                        and its header names it by the generation
                                                        bit and reset flag.
 Counter read during increments                         Safe. A read returns the snapshot
-                                                       registers, which change only at a
-                                                       snapshot or a core reset. The snapshot
-                                                       copies all counters at one ``clk`` edge,
+                                                       registers, which change only while the
+                                                       APB block refuses counter reads, in step
+                                                       3 of a snapshot or of the apply that
+                                                       restores the configuration after a core
+                                                       reset. The snapshot copies all counters at one ``clk`` edge,
                                                        so they agree with each other. The copy
                                                        is taken at the third or fourth ``clk``
                                                        edge after the ``pclk`` edge that ends
@@ -618,16 +629,20 @@ APB access during a core reset                         Shadow registers, STATUS 
 Counter read as a core reset begins                    A read within the first three ``pclk``
                                                        cycles of a core reset can still complete
                                                        without ``pslverr`` before STATUS shows
-                                                       the reset. It then returns an undefined
-                                                       value, because the core reset clears the
-                                                       snapshot registers.
+                                                       the reset. It returns the snapshot from
+                                                       before the reset, which the core reset
+                                                       leaves as it is.
+Counter read during an apply                           ``pslverr``, because the apply that
+                                                       follows a core reset clears the snapshot
+                                                       registers in its step 3.
 APPLY while an apply is busy                           ``pslverr``, and neither the applied copy
                                                        nor the core changes. This includes the
                                                        automatic re-apply after a core reset.
 Core reset during an apply                             The core returns to the reset
                                                        configuration and sets ``cfg_lost``. As
                                                        ``req`` is still high, the core loads the
-                                                       applied copy again once the reset ends.
+                                                       applied copy again once the reset ends,
+                                                       and clears the snapshot registers then.
                                                        An extra apply of the same values may
                                                        follow.
 Injection pending at a core reset                      The core arms the class again when the

@@ -527,8 +527,9 @@ reset the feeders accept nothing, and after it ends they begin at the next align
 start. While the APB domain is in reset ``pready`` stays low.
 
 **Core reset alone.** A reset of ``rst_n`` alone clears all region state, the sequence
-number, the counters and their snapshots, and the core's copy of the configuration,
-which returns to the reset configuration. The reset also sets the core's
+number, the counters and the core's copy of the configuration, which returns to the
+reset configuration. The snapshot registers keep their values until the apply that
+restores the configuration clears them. The reset also sets the core's
 reset-configuration flag (``cfg_lost``). The flag is a level that only a completed apply
 clears, and it is synchronized to ``pclk``, so even a reset much shorter than a ``pclk``
 period is seen by the APB block. While the flag is set and no apply is in flight, the
@@ -536,7 +537,9 @@ APB block raises an apply of its applied copy by itself. The core therefore retu
 the last configuration that software applied, not to a half-written set of shadow
 registers. Until that apply completes, each record carries header bit 26 and STATUS
 shows the flag. Counter reads are refused with ``pslverr`` while the core is in reset or
-uses the reset configuration. An extra apply may follow a core reset. It loads the same
+uses the reset configuration, and while any apply is in flight. A counter read as the
+reset begins therefore returns the snapshot from before it, and one after the apply
+returns 0. An extra apply may follow a core reset. It loads the same
 values and only toggles the generation bit once more.
 
 **APB reset alone.** A reset of ``presetn`` alone returns the shadow registers, the

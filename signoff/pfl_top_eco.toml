@@ -131,4 +131,4 @@ reason = "the applied copy stays unchanged while apply_req is up, and the core l
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_counters.snapshot"]
-reason = "the snapshot registers change only on a snapshot request, and the APB block returns them only while its synchronized snapshot, core reset and reset configuration flags are clear"
+reason = "the snapshot registers change on a snapshot request, and the APB block returns them only while its synchronized snapshot, core reset and reset configuration flags are clear; a core reset also clears them, which the APB block sees only two to three pclk cycles later, so a counter read in that window is not qualified in this release (mended in release 1.4, pfl_top_eco2)"
