@@ -67,8 +67,7 @@
       "+test=registers",
       "+test=link",
       "+test=drain",
-      "+test=saturation",
-      "+test=reset_read"
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,18 +11,27 @@
      void'($value$plusargs("cases=%s", case_dir));
      foreach (info_mem[i])
        info_mem[i] = '0;
-@@ -1487,6 +1487,99 @@ module pfl_top_tb;
+@@ -1111,6 +1111,7 @@ module pfl_top_tb;
+     if (config_records[1] == 0)
+       fail("no record after the short core reset used the applied configuration");
+     release_hold();
++    reset_read_rounds(4);
+   endtask
+ 
+   task automatic test_apb_reset();
+@@ -1487,6 +1488,98 @@ module pfl_top_tb;
      release_hold();
    endtask
  
-+  // Counter reads as a core reset begins: REGIONS_IN and RECORDS_OUT read back to back while rst_n falls at
-+  // one of eight phases across a read's three pclk cycles and stays low. Every read that completes without
-+  // pslverr must return the snapshot from before the reset, and the re-apply after it clears the snapshot.
++  // Counter reads as a core reset begins, in rounds from marker first_marker: REGIONS_IN and RECORDS_OUT read
++  // back to back while rst_n falls at one of eight phases across a read's three pclk cycles and stays low.
++  // Every read that completes without pslverr must return the snapshot from before the reset, and the re-apply
++  // after it clears the snapshot.
 +  localparam int RESET_READ_ROUNDS = 8;
 +  localparam int RESET_READS = 12;
 +  localparam int RESET_LOW_PCLK = 40;
 +
-+  task automatic test_reset_read();
++  task automatic reset_read_rounds(int first_marker);
 +    logic [31:0] held_count [0:1];
 +    logic [31:0] data;
 +    logic slverr;
@@ -30,11 +39,9 @@
 +    int passed_low;
 +    int passed_total;
 +    passed_total = 0;
-+    start_up();
-+    release_hold();
 +    for (int round_index = 0; round_index < RESET_READ_ROUNDS; round_index++) begin
-+      wait_marker(2 + round_index);
-+      check_counters(2 + round_index);
++      wait_marker(first_marker + round_index);
++      check_counters(first_marker + round_index);
 +      held_count[0] = counter_value[0];
 +      held_count[1] = counter_value[1];
 +      if (held_count[0] == 0 || held_count[1] == 0)
@@ -103,22 +110,14 @@
 +    apb_read(ADDR_COUNTERS, data, 1'b1);
 +    wait_apply_idle();
 +    apb_expect(ADDR_COUNTERS, 32'd0, "REGIONS_IN after an apply");
-+    wait_marker(2 + RESET_READ_ROUNDS);
-+    check_counters(2 + RESET_READ_ROUNDS);
++    wait_marker(first_marker + RESET_READ_ROUNDS);
++    check_counters(first_marker + RESET_READ_ROUNDS);
 +    release_hold();
 +  endtask
 +
    // Event throughput
    task automatic report_event_cycles();
      int events;
-@@ -1605,6 +1698,7 @@ module pfl_top_tb;
-       "link": test_link();
-       "drain": test_drain();
-       "saturation": test_saturation();
-+      "reset_read": test_reset_read();
-       default: begin
-         $display("BENCH FAIL: unknown test %s", test_name);
-         $fatal(1, "unknown test");
 --- a/tb/xcheck/pfl_xcheck_tb.sv
 +++ b/tb/xcheck/pfl_xcheck_tb.sv
 @@ -168,6 +168,20 @@ module pfl_xcheck_tb;
