@@ -73,17 +73,21 @@ vectors-check:
 	diff -r build/vectors/tests/cases/top tests/cases/top
 	@echo "vectors-check: committed vectors match their generators"
 
-# Benches of the tile, the release 1.2 top and the top with the counter saturation ECO
+# Benches of the tile, the release 1.2 top and the tops with the counter saturation ECO (release 1.3) and
+# the snapshot hold ECO (release 1.4)
 BENCH_CHECKS ?= design,bench
 TILE_BENCH_CHECKS ?= $(BENCH_CHECKS)
 TOP_BENCH_CHECKS ?= $(BENCH_CHECKS)
 ECO_BENCH_CHECKS ?= $(BENCH_CHECKS)
+ECO2_BENCH_CHECKS ?= $(BENCH_CHECKS)
 
-bench: $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-sources
+bench: $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-sources eco2-sources
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --only $(TILE_BENCH_CHECKS) --out build/signoff/pfl_tile.bench
 	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_CORES) --only $(TOP_BENCH_CHECKS) --out build/signoff/pfl_top.bench
 	$(SIGNOFF) run signoff/pfl_top_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_BENCH_CHECKS) \
 	  --out build/signoff/pfl_top_eco.bench
+	$(SIGNOFF) run signoff/pfl_top_eco2.toml -j $(SIGNOFF_CORES) --only $(ECO2_BENCH_CHECKS) \
+	  --out build/signoff/pfl_top_eco2.bench
 
 bench-sizes:
 	bash tb/run_sizes.sh
@@ -141,12 +145,12 @@ ci-sources:
 ci-flow:
 	@$(call run_steps,ci-layout ci-equivalence)
 
-# The release 1.2 top's RTL and bench are frozen, and the release run holds their mutants and coverage.
-# Those of the top run on the ECO's patched RTL and bench.
+# The release 1.2 and 1.3 tops' RTL and benches are frozen, and the release run holds their mutants and
+# coverage. Those of the top run on release 1.4's patched RTL and bench.
 ci-signoff:
 	$(MAKE) --no-print-directory bench TILE_BENCH_CHECKS=lock,design,bench,mutants,coverage \
-	  TOP_BENCH_CHECKS=lock,design,bench ECO_BENCH_CHECKS=lock,design,bench,mutants,coverage \
-	  SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+	  TOP_BENCH_CHECKS=lock,design,bench ECO_BENCH_CHECKS=lock,design,bench \
+	  ECO2_BENCH_CHECKS=lock,design,bench,mutants,coverage SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 # Placement of both levels, then their constraints, routing and the equivalence of the routed netlists,
 # or the constraints on the netlists alone
@@ -163,9 +167,12 @@ ci-layout:
 	$(MAKE) --no-print-directory check-route
 	$(MAKE) --no-print-directory eco-counters
 	$(MAKE) --no-print-directory check-route-eco
+	$(MAKE) --no-print-directory eco-snapshot
+	$(MAKE) --no-print-directory check-route-eco2
 
 ci-equivalence:
-	$(MAKE) --no-print-directory equivalence equivalence-selftest equivalence-eco equivalence-eco-selftest
+	$(MAKE) --no-print-directory equivalence equivalence-selftest equivalence-eco equivalence-eco-selftest \
+	  equivalence-eco2 equivalence-eco2-unpatched
 else
 ci-layout: early-synth
 
@@ -178,23 +185,28 @@ endif
 # holds the whole level in memory.
 SIGNOFF_TOP_CORES ?= 4
 
-# The own checks take the top with the counter saturation ECO, release 1.3's, in place of release 1.2's.
-# The four-state simulation runs the RTL, with the patched counters unit.
-ECO_CHECK_SETTINGS := SCAN_SHIFT_ARGS="--top build/pfl_top_eco/6_final.v --top-design eco/pfl_top_eco.json" \
-  XCHECK_REPLACE=build/pfl_top_eco/src/rtl/pfl_core_counters.sv \
-  FLAT_TIMING_ARGS="--top-netlist build/pfl_top_eco/6_final.v --top-spef build/pfl_top_eco/6_final.spef" \
-  CHECK_TARGETS_ARGS="--top-netlist build/pfl_top_eco/6_final.v \
-    --top-congestion build/pfl_top_eco/reports/7_2_eco_grt.congestion.rpt --top-routed build/pfl_top_eco/7_2_eco_grt.odb" \
-  CLASS_TOP=pfl_top_eco
+# The own checks take release 1.4's top, with the snapshot hold ECO on the counter saturation ECO, in place of
+# release 1.2's. The four-state simulation runs the RTL with the patched units, and its own patched bench.
+ECO2_RTL := build/pfl_top_eco2/src/rtl
+ECO_CHECK_SETTINGS := SCAN_SHIFT_ARGS="--top build/pfl_top_eco2/6_final.v --top-design eco/pfl_top_eco2.json" \
+  XCHECK_REPLACE="$(addprefix $(ECO2_RTL)/,pfl_core_counters.sv pfl_core_config.sv pfl_apb.sv pfl_top.sv)" \
+  XCHECK_BENCH=build/pfl_top_eco2/src/tb/xcheck/pfl_xcheck_tb.sv \
+  FLAT_TIMING_ARGS="--top-netlist build/pfl_top_eco2/6_final.v --top-spef build/pfl_top_eco2/6_final.spef" \
+  CHECK_TARGETS_ARGS="--top-netlist build/pfl_top_eco2/6_final.v \
+    --top-congestion build/pfl_top_eco2/reports/7_2_eco_grt.congestion.rpt --top-routed build/pfl_top_eco2/7_2_eco_grt.odb" \
+  CLASS_TOP=pfl_top_eco2
 
-# Release 1.3's views come from the ECO top, so release 1.2's top GDS is named here for its own sign-off
-signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-counters gds-top
+# Release 1.4's views come from the snapshot hold ECO's top, so the earlier tops' GDS are named here for their
+# own sign-off
+signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-counters eco-snapshot gds-top
 	@status=0; \
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/pfl_top_eco.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
-	for check in equivalence equivalence-eco equivalence-eco-selftest equivalence-eco-unpatched scan-shift xcheck \
-	    flat-timing check-targets loops-tile cell-classes cell-power congestion-images; do \
+	$(SIGNOFF) run signoff/pfl_top_eco2.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
+	for check in equivalence equivalence-eco equivalence-eco-selftest equivalence-eco-unpatched equivalence-eco2 \
+	    equivalence-eco2-unpatched scan-shift xcheck flat-timing check-targets loops-tile cell-classes cell-power \
+	    congestion-images; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) || status=1; \
 	done; \

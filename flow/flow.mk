@@ -7,10 +7,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_VIEWS := build/pfl_tile/views
 TOP_VIEWS := build/pfl_top/views
 ECO_TOP_VIEWS := build/pfl_top_eco/views
+ECO2_TOP_VIEWS := build/pfl_top_eco2/views
 
-# Release whose top the hand-off views are written from: 1.3 is the top with the counter saturation ECO
-VIEWS_RELEASE ?= 1.3
-HANDOFF := build/handoff$(if $(filter 1.2,$(VIEWS_RELEASE)),_1.2)
+# Release whose top the hand-off views are written from: 1.3 is the top with the counter saturation ECO, 1.4
+# the top with the snapshot hold ECO as well. An earlier release's views go to a folder of their own.
+VIEWS_RELEASE ?= 1.4
+HANDOFF := build/handoff$(if $(filter-out 1.4,$(VIEWS_RELEASE)),_$(VIEWS_RELEASE))
 ABSTRACT_STAGE ?= 6_final
 ROUTED_STAGE ?= 5_2_route
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

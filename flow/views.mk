@@ -25,16 +25,24 @@ $(2)/views/$(1)_%.sdc: $(2)/6_final.odb $(2)/6_final.spef constraints/$(1).sdc f
 	$$(call flow_stage,$(1),mode_sdc,PFL_BUILD=$(2) PFL_MODE=$$*,$(3)_$$*)
 endef
 
-# Both for release 1.2's top and for the top with the ECO, from its own build folder
+# For release 1.2's top and for the tops with each ECO, from its own build folder
 $(eval $(call top_views,build/pfl_top,))
 $(eval $(call top_views,build/pfl_top_eco,_eco))
+$(eval $(call top_views,build/pfl_top_eco2,_eco2))
 $(foreach level,$(VIEW_LEVELS),$(eval $(call mode_constraints,$(level),build/$(level))))
 $(eval $(call mode_constraints,pfl_top,build/pfl_top_eco,_eco))
-.NOTINTERMEDIATE: $(foreach level,$(VIEW_LEVELS),build/$(level)/views/$(level)_%.sdc) $(ECO_TOP_VIEWS)/pfl_top_%.sdc
+$(eval $(call mode_constraints,pfl_top,build/pfl_top_eco2,_eco2))
+.NOTINTERMEDIATE: $(foreach level,$(VIEW_LEVELS),build/$(level)/views/$(level)_%.sdc) $(ECO_TOP_VIEWS)/pfl_top_%.sdc \
+  $(ECO2_TOP_VIEWS)/pfl_top_%.sdc
 
-# Build folder of each level's views: release 1.3's top is the ECO's
+# Build folder of each level's views: release 1.3's top is the counter saturation ECO's, release 1.4's the
+# snapshot hold ECO's
 VIEW_BUILD_pfl_tile := build/pfl_tile
-VIEW_BUILD_pfl_top := $(if $(filter 1.2,$(VIEWS_RELEASE)),build/pfl_top,build/pfl_top_eco)
+VIEW_BUILD_pfl_top_1.2 := build/pfl_top
+VIEW_BUILD_pfl_top_1.3 := build/pfl_top_eco
+VIEW_BUILD_pfl_top_1.4 := build/pfl_top_eco2
+VIEW_BUILD_pfl_top := $(VIEW_BUILD_pfl_top_$(VIEWS_RELEASE))
+RELEASE_TOP_VIEWS := $(VIEW_BUILD_pfl_top)/views
 
 # Copies under the hand-off folder. The extraction has one set of rules, so each corner's SPEF is
 # the same file, and the corners differ in the cell views alone.
@@ -56,13 +64,13 @@ HANDOFF_VIEWS := $(foreach level,$(VIEW_LEVELS),$(addprefix $(HANDOFF)/$(level)/
 # The integration guide goes with the views
 $(HANDOFF)/integration.rst: doc/integration.rst ; $(copy_view)
 
-# Release 1.3's top keeps release 1.2's pins in its abstract and timing views
+# A later release's top keeps release 1.2's pins in its abstract and timing views
 .PHONY: view-pins
 
-view-pins: $(TOP_VIEWS)/pfl_top.lef $(ECO_TOP_VIEWS)/pfl_top.lef scripts/view_pins.py \
-    $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pfl_top_$(corner).lib $(ECO_TOP_VIEWS)/pfl_top_$(corner).lib)
-	$(PYTHON) scripts/view_pins.py pfl_top --lef $(TOP_VIEWS)/pfl_top.lef $(ECO_TOP_VIEWS)/pfl_top.lef \
-	  $(foreach corner,$(VIEW_CORNERS),--liberty $(TOP_VIEWS)/pfl_top_$(corner).lib $(ECO_TOP_VIEWS)/pfl_top_$(corner).lib)
+view-pins: $(TOP_VIEWS)/pfl_top.lef $(RELEASE_TOP_VIEWS)/pfl_top.lef scripts/view_pins.py \
+    $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pfl_top_$(corner).lib $(RELEASE_TOP_VIEWS)/pfl_top_$(corner).lib)
+	$(PYTHON) scripts/view_pins.py pfl_top --lef $(TOP_VIEWS)/pfl_top.lef $(RELEASE_TOP_VIEWS)/pfl_top.lef \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(TOP_VIEWS)/pfl_top_$(corner).lib $(RELEASE_TOP_VIEWS)/pfl_top_$(corner).lib)
 
 # Read every view back in the tool that takes it, and fail on any that does not read
 views: $(HANDOFF_VIEWS) $(HANDOFF)/integration.rst scripts/check_views.py scripts/check_views.tcl scripts/annotation.tcl scripts/inputs.tcl \
