@@ -328,7 +328,8 @@ if {$step eq "place"} {
     $inst setPlacementStatus LOCKED
   }
 
-  # Add a cell at the mean of the pins it joins, with its pins on the given nets
+  # Add a cell at the mean of the pins it joins, with its pins on the given nets. A cell and the net it drives
+  # must not share a name, or the netlist does not read back.
   set new_cells {}
   proc add_cell {name master_name connections near} {
     upvar #0 block block eco_prefix eco_prefix new_cells new_cells
@@ -336,7 +337,7 @@ if {$step eq "place"} {
     if {$master eq "NULL"} {
       error "eco: no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master ${eco_prefix}$name]
+    set inst [odb::dbInst_create $block $master ${eco_prefix}u_$name]
     foreach {pin net} $connections {
       [$inst findITerm $pin] connect $net
     }
