@@ -196,13 +196,11 @@ ECO_CHECK_SETTINGS := SCAN_SHIFT_ARGS="--top build/pfl_top_eco2/6_final.v --top-
     --top-congestion build/pfl_top_eco2/reports/7_2_eco_grt.congestion.rpt --top-routed build/pfl_top_eco2/7_2_eco_grt.odb" \
   CLASS_TOP=pfl_top_eco2
 
-# Release 1.4's views come from the snapshot hold ECO's top, so the earlier tops' GDS are named here for their
-# own sign-off
-signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-counters eco-snapshot gds-top
+# The sign-off of the current release, 1.4: the tile and the top with both ECOs, each whole with its record, then
+# the own checks and reports. Every part runs even after another fails.
+signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-snapshot
 	@status=0; \
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
-	$(SIGNOFF) run signoff/pfl_top_eco.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/pfl_top_eco2.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
 	for check in equivalence equivalence-eco equivalence-eco-selftest equivalence-eco-unpatched equivalence-eco2 \
 	    equivalence-eco2-unpatched scan-shift xcheck flat-timing check-targets loops-tile cell-classes cell-power \
@@ -210,4 +208,13 @@ signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-counters eco-snapshot g
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) || status=1; \
 	done; \
+	exit $$status
+
+# The whole sign-off of the earlier releases' tops, release 1.2's and release 1.3's, each with its record
+.PHONY: signoff-earlier
+
+signoff-earlier: $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-counters gds-top
+	@status=0; \
+	$(SIGNOFF) run signoff/pfl_top.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
+	$(SIGNOFF) run signoff/pfl_top_eco.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
 	exit $$status
