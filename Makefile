@@ -198,7 +198,7 @@ ECO_CHECK_SETTINGS := SCAN_SHIFT_ARGS="--top build/pfl_top_eco2/6_final.v --top-
 
 # The sign-off of the current release, 1.4: the tile and the top with both ECOs, each whole with its record, then
 # the own checks and reports. Every part runs even after another fails.
-signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-snapshot
+signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-snapshot synth-eco2
 	@status=0; \
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/pfl_top_eco2.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
