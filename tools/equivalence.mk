@@ -50,13 +50,18 @@ equivalence-eco: build/pfl_top_eco/synth/1_synth.v
 
 # The ECO top against the frozen design must differ, and at the changed registers of the five error counters only.
 # Against release 1.2's routed netlist, which equivalence-top proves equal to the frozen RTL, the registers pair
-# by name and the differences show in one clock.
+# by name. With the changed registers' data cut to free inputs in both, the two must be equal; uncut, they must
+# differ, at those registers. The tool lists the differences that its random cycles happen to show, a different
+# share in each run, so the uncut run takes its first differences.
+ECO_CUT := u_core_counters\.gen_counter\[[2-6]\]\.(low_q\[[0-3]\]|carry_q)\$$_DFF_P_
 ECO_CHANGED_REGISTERS := u_core_counters\.gen_counter\[([2-6])\]\.(low_q\[[0-3]\]|carry_q)\$$_DFF_P_:data
 
 equivalence-eco-selftest: build/pfl_top/6_final.v
 	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO_NETLIST) --golden-netlist build/pfl_top/6_final.v \
+	  --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco_release_1_2_cut --cut '$(ECO_CUT)'
+	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO_NETLIST) --golden-netlist build/pfl_top/6_final.v \
 	  --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco_release_1_2 \
-	  --expect-differences '$(ECO_CHANGED_REGISTERS)' --expect-groups 2,3,4,5,6
+	  --expect-differences '$(ECO_CHANGED_REGISTERS)' --first-difference
 
 # The proof against the frozen RTL itself, which must fail at the APB read data. A difference shows there only
 # after 65,535 counted events, and the proof has not found one within its budget, so the run stays open.
@@ -68,11 +73,23 @@ equivalence-eco-unpatched:
 # The top with the snapshot hold ECO, against its patched RTL
 EQUIVALENCE_ECO2_NETLIST ?= build/pfl_top_eco2/6_final.v
 
-.PHONY: equivalence-eco2 equivalence-eco2-unpatched
+.PHONY: equivalence-eco2 equivalence-eco2-selftest equivalence-eco2-unpatched
 
 equivalence-eco2: build/pfl_top_eco2/synth/1_synth.v
 	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO2_NETLIST) --design eco/pfl_top_eco2.json \
 	  --stages build/pfl_top_eco2/synth/stages --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco2
+
+# Against release 1.3's routed netlist, register by register, the ECO top must be equal with the data of the
+# snapshot registers, their clock gate and the APB response registers cut to free inputs, and differ uncut, there
+ECO2_CUT := u_core_counters\.snapshot\[[0-9]+\]\$$_DFF_P_|u_core_counters\.u_snapshot_gate\.u_icg|u_apb\.(prdata\[[0-9]+\]|pslverr)\$$_SDFF_PP0_
+ECO2_CHANGED := (u_core_counters\.snapshot\[[0-9]+\]\$$_DFF_P_|u_core_counters\.u_snapshot_gate\.u_icg|u_apb\.(prdata\[[0-9]+\]|pslverr)\$$_SDFF_PP0_):(data|input)
+
+equivalence-eco2-selftest: build/pfl_top_eco/6_final.v
+	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO2_NETLIST) --golden-netlist build/pfl_top_eco/6_final.v \
+	  --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco2_release_1_3_cut --cut '$(ECO2_CUT)'
+	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO2_NETLIST) --golden-netlist build/pfl_top_eco/6_final.v \
+	  --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco2_release_1_3 \
+	  --expect-differences '$(ECO2_CHANGED)' --first-difference
 
 # Against release 1.3's patched RTL the proof must fail at the APB response, where a counter read while an apply
 # is busy fails only with the ECO. The proof stops at its first differences, which must all be there.

@@ -18,6 +18,9 @@ LIBERTY_GROUPS = [("SEQ", "220123", ""), ("INVBUF", "220122", ".gz"), ("SIMPLE",
                   ("AO", "211120", ".gz"), ("OA", "211120", ".gz")]
 SCAN_ENABLE = "scan_en"
 SCAN_OUTPUT = "scan_out"
+CUT_PREFIX = "cut_point_"
+CUT_PINS = ("D", "ENA")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PHYSICAL = re.compile(r"^\s*(?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);\s*$", re.M | re.S)
 FINDINGS_TO_SHOW = ("x", "z", "undriven", "init", "latch", "async", "full_case", "parallel_case",
                     "case_equality", "timing", "checks", "library", "warning", "stop")
@@ -127,8 +130,38 @@ def write_reference(level, design, libraries, folder, threads, tile_lib):
         say("reference written")
 
 
-# Copy the netlist without its scan outputs and its fill, tap and decap cells
-def copy_netlist(level, source, target):
+# Drive the data pin (D, or ENA of a clock gate) of every instance whose name matches the pattern from an input
+# of its own, named by the instance's place in name order, so that two netlists of the same flops get the same
+# inputs. Returns the text and the cut instances' names.
+def cut_points(text, pattern, source):
+    rule = re.compile(pattern)
+    found = []
+    for match in INSTANCE.finditer(text):
+        name = match.group(2).lstrip("\\")
+        if rule.fullmatch(name):
+            found.append((name, match))
+    if not found:
+        raise CheckError(f"no instance in {source} matches the cut pattern {pattern}")
+    names = sorted(name for name, _ in found)
+    inputs = {name: f"{CUT_PREFIX}{index}" for index, name in enumerate(names)}
+    pieces = []
+    last = 0
+    for name, match in sorted(found, key=lambda item: item[1].start()):
+        body = match.group(3)
+        for pin in CUT_PINS:
+            body, count = re.subn(rf"\.{pin}\s*\([^()]*\)", f".{pin}({inputs[name]})", body)
+            if count:
+                break
+        else:
+            raise CheckError(f"{name} in {source} has no pin {' or '.join(CUT_PINS)} to cut")
+        pieces.append(text[last:match.start(3)] + body)
+        last = match.end(3)
+    pieces.append(text[last:])
+    return "".join(pieces), names
+
+
+# Copy the netlist without its scan outputs and its fill, tap and decap cells, with any cut points
+def copy_netlist(level, source, target, cut=None):
     with open(source) as stream:
         text = stream.read()
 
@@ -139,7 +172,13 @@ def copy_netlist(level, source, target):
     kept = [port for port in ports if port != SCAN_OUTPUT]
     if len(kept) != len(ports) - 1:
         raise CheckError(f"the module {level} in {source} has no port {SCAN_OUTPUT}")
-    text = text[:header.start()] + f"module {level}({', '.join(kept)});" + text[header.end():]
+    cut_names = []
+    if cut:
+        text, cut_names = cut_points(text, cut, source)
+        header = re.search(rf"\bmodule\s+{level}\s*\((.*?)\)\s*;", text, re.S)
+        kept += [f"{CUT_PREFIX}{index}" for index in range(len(cut_names))]
+    declarations = "".join(f"\n  input {CUT_PREFIX}{index};" for index in range(len(cut_names)))
+    text = text[:header.start()] + f"module {level}({', '.join(kept)});" + declarations + text[header.end():]
 
     # Keep the scan output as an inner net, so that the cells that drive it stay connected
     text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?{SCAN_OUTPUT}\s*;)", r"\1wire\2", text, flags=re.M)
@@ -153,7 +192,9 @@ def copy_netlist(level, source, target):
 
     with open(target, "w") as stream:
         stream.write(text)
-    say(f"netlist copied without {SCAN_OUTPUT} and {physical} fill, tap and decap cells")
+    say(f"netlist copied without {SCAN_OUTPUT} and {physical} fill, tap and decap cells"
+        + (f", with the data pins of {len(cut_names)} instances cut to inputs" if cut else ""))
+    return cut_names
 
 
 def quoted(names):
@@ -287,6 +328,9 @@ def main():
                         "it lists must match PATTERN")
     parser.add_argument("--golden-netlist", help="compare with this netlist of the same flops, register by register, "
                         "in place of the RTL")
+    parser.add_argument("--cut", metavar="PATTERN",
+                        help="with --golden-netlist: drive the data pin of each instance whose name matches PATTERN "
+                        "from a free input in both netlists, so that the proof covers all logic but theirs")
     parser.add_argument("--open-as", metavar="KEY",
                         help="with --expect-differences: a proof without an answer is open, not failed, while "
                         "signoff/pending lists KEY")
@@ -316,9 +360,16 @@ def main():
 
         # The reference also gives the black boxes' ports, which a netlist comparison needs too
         write_reference(args.level, design, libraries, folder, args.threads, tile_lib)
-        copy_netlist(args.level, netlist, os.path.join(inputs, "netlist.v"))
+        if args.cut and not golden:
+            raise CheckError("--cut needs --golden-netlist")
+        cut_names = copy_netlist(args.level, netlist, os.path.join(inputs, "netlist.v"), args.cut)
         if golden:
-            copy_netlist(args.level, golden, os.path.join(inputs, "golden.v"))
+            golden_cut = copy_netlist(args.level, golden, os.path.join(inputs, "golden.v"), args.cut)
+            if golden_cut != cut_names:
+                raise CheckError(f"the cut pattern matches {len(golden_cut)} instances in {args.golden_netlist} and "
+                                 f"{len(cut_names)} in {args.netlist}, not the same ones")
+            for name in cut_names[:4]:
+                say(f"cut: {name}")
         else:
             shutil.copytree(stages, os.path.join(inputs, "stages"))
         write_job(os.path.join(folder, "job.yaml"), args.level, design, libraries, args.threads, args.budget,
@@ -354,10 +405,13 @@ def main():
         say(f"FAIL {args.level}: no proof ({time.monotonic() - start:.0f} s)")
         return 2
 
+    against = args.golden_netlist or "the RTL"
+    if args.cut:
+        against += f" but for the data of {len(cut_names)} cut instances"
     if result == 0:
-        say(f"PASS {args.level}: {args.netlist} equals the RTL ({time.monotonic() - start:.0f} s)")
+        say(f"PASS {args.level}: {args.netlist} equals {against} ({time.monotonic() - start:.0f} s)")
     elif result == 1:
-        say(f"FAIL {args.level}: {args.netlist} differs from the RTL ({time.monotonic() - start:.0f} s)")
+        say(f"FAIL {args.level}: {args.netlist} differs from {against} ({time.monotonic() - start:.0f} s)")
     else:
         say(f"FAIL {args.level}: no proof, exit {status} ({time.monotonic() - start:.0f} s)")
     return result
