@@ -172,7 +172,7 @@ ci-layout:
 
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence equivalence-selftest equivalence-eco equivalence-eco-selftest \
-	  equivalence-eco2 equivalence-eco2-unpatched
+	  equivalence-eco2 equivalence-eco2-selftest equivalence-eco2-unpatched
 else
 ci-layout: early-synth
 
@@ -203,7 +203,7 @@ signoff: views $(MACRO_VIEWS)/fakeregfile_128x64.lib eco-snapshot synth-eco2
 	$(SIGNOFF) run signoff/pfl_tile.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/pfl_top_eco2.toml -j $(SIGNOFF_TOP_CORES) --record || status=1; \
 	for check in equivalence equivalence-eco equivalence-eco-selftest equivalence-eco-unpatched equivalence-eco2 \
-	    equivalence-eco2-unpatched scan-shift xcheck flat-timing check-targets loops-tile cell-classes cell-power \
+	    equivalence-eco2-selftest equivalence-eco2-unpatched scan-shift xcheck flat-timing check-targets loops-tile cell-classes cell-power \
 	    congestion-images; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) || status=1; \
