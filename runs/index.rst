@@ -1516,3 +1516,113 @@ Each run that decided something has its run record, named by its title in the la
      - 
      - 
      - Counter saturation ECO
+   * - 80: snapshot hold ECO stage, trial on release 1.3's top
+     - d44d001
+     - pfl_top_eco2
+     - ECO detailed route
+     - +40.6 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0 (ECO's route)
+     - 0
+     - 138,030
+     - Snapshot hold ECO
+   * - 81: release 1.2's top, the counter saturation ECO and the snapshot hold ECO rebuilt after the SDC comment change, DEFs equal to run 80's
+     - 9249c57
+     - pfl_top_eco2
+     - ECO detailed route
+     - +40.6 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0 (ECO's route)
+     - 0
+     - 138,030
+     - Snapshot hold ECO
+   * - 82: whole sign-off of run 81: FAIL, the ten checks that read the final netlist (a cell and net of one name), the rest pass
+     - working tree at 9249c57
+     - pfl_top_eco2
+     - sign-off
+     - +45.85
+     - 0
+     - +8.08
+     - 0 (ECO's route)
+     - DRC pass
+     - 138,030
+     - Snapshot hold ECO
+   * - 83: the ten checks of run 82 on the mended stage (--only): all pass but the goals left without figures
+     - 48e1624
+     - pfl_top_eco2
+     - sign-off (ten checks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 138,030
+     - Snapshot hold ECO
+   * - release 1.4 attempt from 8cc2442: pfl_tile PASS (27 checks), pfl_top_eco2 without its patched sources; stopped, fixed in 43bb6c7
+     - 8cc2442
+     - both
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Snapshot hold ECO
+   * - release 1.4 attempt from 43bb6c7: stopped in the flow, once CI of 8cc2442 had failed on a random equivalence check; fixed in 38f0bee
+     - 43bb6c7
+     - both
+     - flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Snapshot hold ECO
+   * - release 1.4 clean make signoff, flow and both ECO stages; DEFs equal to runs 80 and 81
+     - e6bd9fb
+     - pfl_top_eco2
+     - ECO detailed route
+     - +40.6 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0 (ECO's route)
+     - 0
+     - 138,030
+     - Snapshot hold ECO
+   * - release 1.4 clean make signoff, whole sign-off, PASS (27 checks)
+     - e6bd9fb
+     - pfl_tile
+     - sign-off
+     - +24.5
+     - 0
+     - +9.9
+     - 0
+     - DRC pass
+     - 51,158
+     - Snapshot hold ECO
+   * - release 1.4 clean make signoff, whole sign-off, PASS (31 checks); own checks pass
+     - e6bd9fb
+     - pfl_top_eco2
+     - sign-off
+     - +45.85
+     - 0
+     - +8.08
+     - 0 (ECO's route)
+     - DRC pass
+     - 138,030
+     - Snapshot hold ECO
+   * - release 1.4: the layout of the clean make signoff run; signoff run --release PASS, pfl_top_eco2 (32 checks) and pfl_tile (28 checks)
+     - e6bd9fb
+     - both
+     - release
+     - see above
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Snapshot hold ECO

@@ -373,3 +373,16 @@ in the saturation logic. A mutant there in a counter that no run fills (SLOT_DRO
 TRUNCATIONS, PARITY_ELEMENT, PARITY_OUTPUT) could only survive the bench, and the proof of
 the counters unit covers that logic (``make prove-counters``, run record *Counter
 saturation ECO*); it is not counted as caught.
+
+Mutants of the snapshot hold ECO
+--------------------------------
+
+From release 1.4 the top's mutants and coverage run on the configuration of the snapshot
+hold ECO (``signoff/pfl_top_eco2.toml``), whose design is the RTL with both ECOs' patches
+under the patched top bench. Its whole sign-off in the release run of e6bd9fb caught 28 of
+30 mutants over all modules and 20 of 20 in control, with the same two survivors as
+releases 1.2 and 1.3. No mutant of the draw fell in the snapshot's take, restore or
+counter read check. The whole change was seen to fail the bench instead: release 1.3's
+RTL, which is the patched design without the change, fails the new rounds of
+``short_core_reset`` with 6 errors, and the patched unit without the restore fails the
+four-state bench at power-up (run record *Snapshot hold ECO*).

@@ -146,12 +146,44 @@ no answer and stands in ``signoff/pending``, with a comparison against release 1
 netlist in its place; and only FRAMING_ERRORS is taken to saturation in simulation, so
 the other counters' saturation rests on the proof of the counters unit.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the snapshot hold ECO: the seven counter snapshot registers
+keep their values through a core reset, and change only in step 3 of a snapshot or of the
+apply that restores the configuration after a core reset, while the APB block refuses
+counter reads (*PFL Partition Interface*, section "Clock-domain handshakes"). Releases 1.2
+and 1.3 clear them at the core reset itself, two to three ``pclk`` cycles before the APB
+block refuses counter reads, so there a read in that window can return bits that are being
+cleared. It is the layout of commit e6bd9fb, as built and signed off by one ``make
+signoff`` from a fresh clone of that commit with an empty ``build/`` (run record *Snapshot
+hold ECO*, section "Release run"), with the hand-off views that the same run wrote.
+
+That run gives SIGNOFF PASS for ``pfl_tile`` (27 checks) and ``pfl_top_eco2`` (release
+1.4's top, 31 checks), and the project's own checks pass on release 1.4's top.
+``signoff run --release`` on that build gives SIGNOFF PASS for ``pfl_top_eco2`` (32
+checks) and ``pfl_tile`` (28 checks). The run built the tile, release 1.2's top and release 1.3's top again with
+final DEFs equal to those of the working build, byte for byte, before the ECO stage edited
+release 1.3's routed top. The tile, its views, the SRAMs, the ports, the outline, the
+placement of every earlier cell, the power grid and the clock tree are those of release
+1.3. The top gains 120 cells and loses 1, and 259 nets are routed again.
+
+The top's sign-off figures equal release 1.3's: setup at SS +45.85 ps, hold at FF
++8.08 ps, shift setup +0.375 ns, port skew 16.5 ps, drop 1.71%, workload power 122.2 mW,
+and 28 of 30 mutants caught with the same two survivors. ``make signoff`` now signs off
+the current release only; ``make signoff-earlier`` signs off release 1.2's and release
+1.3's tops, and the release run of 1.4 did not run it.
+
+Open at release 1.4, besides what stays open from releases 1.2 and 1.3: the bench takes
+the snapshot's clear through the automatic re-apply only, and the proof of the counters
+unit covers release 1.3's unit, not release 1.4's.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit c5a5a14 and changed once after that, at 9174bdc, because the top's
 worst sign-off path ran from ``trk_data`` through the chunk parity trees at +7.0 ps (design review F1). Every
 element-stream pin now goes straight into a register and the chunk parity is computed a stage later, so the
-streams take one more cycle to reach the feeders. The RTL has been frozen at 9174bdc since. Release 1.3 changes the function of the
-counters unit as an ECO: its RTL change stands as a patch in ``eco/``, which make applies
-to a copy, so the frozen RTL is still that of 9174bdc.
+streams take one more cycle to reach the feeders. The RTL has been frozen at 9174bdc since. Releases 1.3 and 1.4 change the function of the
+counters unit, the core configuration and the APB block as ECOs: their RTL changes stand as
+patches in ``eco/``, which make applies to copies, so the frozen RTL is still that of 9174bdc.

@@ -41,3 +41,17 @@ pfl_top_eco,setup_slack_ns,0.04585
 pfl_top_eco,synth_cells,38109
 pfl_top_eco,timed_endpoints,85792
 pfl_top_eco,wire_length_um,783893
+pfl_top_eco2,bench_event_cycles,578
+pfl_top_eco2,cell_area_um2,10089.4
+pfl_top_eco2,core_area_um2,32075.1
+pfl_top_eco2,die_area_um2,95753
+pfl_top_eco2,excepted_endpoints,457
+pfl_top_eco2,exceptions,13
+pfl_top_eco2,hold_slack_ns,0.008083
+pfl_top_eco2,max_delays_ns,10.68
+pfl_top_eco2,period_ns,0.68
+pfl_top_eco2,power_mw,122.213
+pfl_top_eco2,setup_slack_ns,0.04585
+pfl_top_eco2,synth_cells,37544
+pfl_top_eco2,timed_endpoints,85792
+pfl_top_eco2,wire_length_um,784261
