@@ -10,50 +10,70 @@ the views contain, where the pins and supplies are, how the block is clocked, re
 tested, and which figures are still estimates. The ports and registers are specified in
 *PFL Partition Interface*, and the design in *PFL Partition Specification*.
 
-Release 1.3 makes the five error counters saturate at 0xFFFF instead of wrapping
-(*PFL Partition Interface*, section "Register map"). It is an ECO on the routed top of
-release 1.2, commit c4dd4d2. The tile and its views are those of release 1.2. The top
-gains the cells of the changed counters, placed near the counters unit, and their nets
-are routed into the finished layout, which can move some neighbouring wires. No cell of
-release 1.2 may move, and the sign-off of release 1.3 checks that the outline, pins,
-placement and clock tree are those of release 1.2. The LEF and Liberty views of release
-1.3 keep the pins of release 1.2, so you connect release 1.3 as you connect release 1.2,
-but its netlist, parasitics and timing arcs are its own.
+Release 1.4 is release 1.3 with the snapshot hold ECO. In release 1.4 the seven
+counter snapshot registers of the top keep their values through a core reset. They
+change only in step 3 of a snapshot handshake, or of the apply that restores the
+configuration after a core reset (an apply whose step 3 finds ``cfg_lost`` set), while
+the APB block refuses counter reads. The APB block also refuses counter reads while any
+apply is busy (*PFL Partition Interface*, sections "Register map" and "Clock-domain
+handshakes"). Release 1.3 makes the five error counters saturate at 0xFFFF instead of
+wrapping, as an ECO on the routed top of release 1.2, and release 1.4 keeps that change.
 
-Every figure below comes from the clean ``make signoff`` run of release 1.3, commit
-36c22e4 (run record *Counter saturation ECO*, section "Release run"). The run started from a fresh clone of commit 36c22e4 with an empty
-``build/``. It built the tile and release 1.2's top, took the ECO into that top under
-``build/pfl_top_eco/``, wrote and read back the views of release 1.3, signed off the
-tile, release 1.2's top and the ECO top, each whole, and then ran the project's own
-checks on the ECO top, all as one command. The tile and release 1.2's top came out with
-final DEFs equal to those of release 1.2, line for line, so every figure of the tile is
-the same as in release 1.2.
+The snapshot hold ECO is made on the routed top of release 1.3
+(``build/pfl_top_eco/6_final.odb``) by ``flow/eco_snapshot.tcl`` (``make eco-snapshot``),
+which writes the top of release 1.4 under ``build/pfl_top_eco2/``. It adds 120 cells, of
+which 118 are logic cells of the edit (an AND2 on the data of each of the 112 snapshot
+registers, the take, restore and enable gates of the snapshot clock gate, and an AND3 in
+the APB block) and 2 are buffers. It removes 1 cell, the old enable gate of that clock
+gate (``build/pfl_top_eco2/reports/6_final.figures.txt``). No earlier cell moves or
+changes size, no flop is added, and no scan or clock pin is rewired. The new nets are
+routed into the finished layout, which can move some neighbouring wires. The ports,
+pins, outline, placement of earlier cells, power grid and clock tree are those of
+release 1.3, which keeps them from release 1.2, and the sign-off of release 1.4
+(``signoff/pfl_top_eco2.toml``) checks the outline, pins, placement and clock tree
+against release 1.3's final top DEF. The tile and its views are those of release 1.2.
+The LEF and Liberty views of release 1.4 keep the pins of release 1.2, so you connect
+release 1.4 as you connect releases 1.2 and 1.3, but its netlist, parasitics and timing
+arcs are its own.
+
+Releases 1.2 and 1.3 clear the snapshot registers at the core reset itself, two to three
+``pclk`` cycles before the APB block refuses counter reads, so in those releases a
+counter read in that window can return bits that are being cleared (*PFL Partition
+Interface*, section "Register map").
+
+Every figure below comes from the ``make signoff`` run of release 1.4, commit e6bd9fb
+(run record *Snapshot hold ECO*, section "Release run"). The run started from a fresh
+clone of commit e6bd9fb with an empty ``build/``. It built the tile, release 1.2's top
+under ``build/pfl_top/``, release 1.3's top under ``build/pfl_top_eco/`` and release
+1.4's top under ``build/pfl_top_eco2/``, wrote and read back the views of release 1.4,
+signed off the tile and release 1.4's top, each whole with its record, and then ran the
+project's own checks (see `Open items`_), all as one command.
 
 Each figure names the report it was read from, so you can renew it from a later build by
-reading the same files. The layout reports of the top are under ``build/pfl_top_eco/`` in
-place of ``build/pfl_top/``. The ECO stage keeps the floorplan, power grid, clock tree and
-scan chains of release 1.2's top and writes no report of them, so those figures are read
-from ``build/pfl_top/`` of the same run. The run's sign-off report of the ECO top was
-replaced before it was read (see `Open items`_), so the top's power, drop and clock
-figures come from ``signoff run --release`` of the ECO top on the same build, in
-``build/signoff_release/pfl_top_eco/report.json``. If you are still on release 1.2, the
-top figures that differ are listed in `Release 1.2`_.
+reading the same files. The layout reports of the top are under ``build/pfl_top_eco2/``
+in place of ``build/pfl_top/``, and its sign-off figures are read from
+``build/signoff/pfl_top_eco2/report.json``. The ECO stages keep the floorplan, power
+grid, clock tree and scan chains of release 1.2's top and write no report of them, so
+those figures are read from ``build/pfl_top/`` of the same run. If you are still on
+release 1.2 or 1.3, see `Releases 1.2 and 1.3`_.
 
 
 Views
 =====
 
-``make views`` writes the views of release 1.3 under ``build/handoff/LEVEL/`` for both
-levels, with the top's views taken from the ECO's layout in ``build/pfl_top_eco/``.
-``make views VIEWS_RELEASE=1.2`` writes those of release 1.2 under
-``build/handoff_1.2/LEVEL/``, from ``build/pfl_top/``. The tile's views are the same in
-both. For release 1.3 the step first compares the pins of the top's LEF and Liberty
-views with those of release 1.2 (``make view-pins``) and fails on any difference. It then
-reads each view back in the tool that takes it (``scripts/check_views.py``) and fails if
-a view is missing or does not read. Its report is ``check_views.log`` in the hand-off
-folder, and this guide is copied beside it. In the release run of 1.3 the pin comparison
-passed, with 669 LEF pins (the supplies included) and 680 Liberty pins and buses at each
-corner, the same count as release 1.2's top.
+``make views`` writes the views of release 1.4 under ``build/handoff/LEVEL/`` for both
+levels, with the top's views taken from the layout of release 1.4 in
+``build/pfl_top_eco2/``. ``make views VIEWS_RELEASE=1.3`` writes those of release 1.3
+under ``build/handoff_1.3/LEVEL/``, from ``build/pfl_top_eco/``, and ``make views
+VIEWS_RELEASE=1.2`` those of release 1.2 under ``build/handoff_1.2/LEVEL/``, from
+``build/pfl_top/``. The tile's views are the same in all three. For releases 1.3 and 1.4
+the step first compares the pins of the top's LEF and Liberty views with those of
+release 1.2 (``make view-pins``) and fails on any difference. It then reads each view
+back in the tool that takes it (``scripts/check_views.py``) and fails if a view is
+missing or does not read. Its report is ``check_views.log`` in the hand-off folder, and
+this guide is copied beside it. In the release run of 1.4 the pin comparison passed,
+with 669 LEF pins (the supplies included) and 680 Liberty pins and buses at each corner,
+the same count as release 1.2's top.
 
 .. list-table:: Hand-off views of each level
    :header-rows: 1
@@ -77,10 +97,10 @@ corner, the same count as release 1.2's top.
      - The gate-level netlist of the routed level, with taps, fill and decap cells. The
        top refers to ``pfl_tile`` and ``fakeregfile_128x64`` as modules without defining
        them.
-     - the finishing stage, or the ECO stage for the top of release 1.3
+     - the finishing stage, or the ECO stage for the top of releases 1.3 and 1.4
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - Extracted wires of the level, without the tile's inner wires at the top.
-     - the finishing stage, or the ECO stage for the top of release 1.3
+     - the finishing stage, or the ECO stage for the top of releases 1.3 and 1.4
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The constraints of each mode, with every port delay written out against a
        register clock pin near the mean clock arrival.
@@ -97,7 +117,7 @@ without a driving cell, so that no arc counts a driver's delay. Every other inpu
 the ``BUFx4_ASAP7_75t_L`` driver and every output a 5 fF load, as in the sign-off. The
 views are written after the extracted wires are read. The timer leaves exceptions with
 ``-through`` or ``-to`` out of a view, and warns so in
-``build/pfl_top/logs/abstract_eco_SS.log`` for the top of release 1.3. At the top these
+``build/pfl_top/logs/abstract_eco2_SS.log`` for the top of release 1.4. At the top these
 are the bounds and hold exclusions between ``clk`` and ``pclk``, so an arc of the top's
 view that crosses the two clocks can be tighter than the level's constraints.
 
@@ -122,11 +142,10 @@ These figures rest on views that are not the real ones:
   only.
 * The top's power and IR drop count each SRAM at the 3 mW that the specification gives,
   and each tile at the power of the top's workload, because neither view carries power
-  of its own at the top. The top of release 1.3 reads 122.2 mW, of which 104.3 mW are
+  of its own at the top. The top of release 1.4 reads 122.2 mW, of which 104.3 mW are
   the SRAMs and tiles (72.1 and 32.2 mW), and a static drop of 1.71% (12.0 mV)
-  (``build/signoff_release/pfl_top_eco/report.json``), as release 1.2's top does. The
-  tile alone reads 4.02 mW and a drop of 0.28% in the release run, as in release 1.2
-  (``build/signoff/pfl_tile/report.json``).
+  (``build/signoff/pfl_top_eco2/report.json``). The tile alone reads 4.02 mW and a drop
+  of 0.28% (``build/signoff/pfl_tile/report.json``).
 
 Read-back
 ---------
@@ -136,9 +155,9 @@ against the DIEAREA of ``build/LEVEL/6_final.def``. It links each LEF and Libert
 under a wrapper module in the router's timer, at each corner, and compares their pins.
 It links each netlist with the cell, SRAM and tile views of the corner, reads the SPEF
 and fails on any net with loads and no parasitics, and reads the SDC of each mode. The
-clean ``make signoff`` run of release 1.3 (36c22e4) gave:
+``make signoff`` run of release 1.4 (e6bd9fb) gave:
 
-.. list-table:: Read-back of the clean make signoff run of release 1.3 (``build/handoff/check_views.log``)
+.. list-table:: Read-back of the make signoff run of release 1.4, commit e6bd9fb (``build/handoff/check_views.log``)
    :header-rows: 1
 
    * - Figure
@@ -152,17 +171,17 @@ clean ``make signoff`` run of release 1.3 (36c22e4) gave:
      - 667, 667
    * - Clock to output at SS / TT / FF (ps)
      - 127.0 to 219.6 / 82.2 to 157.4 / 58.3 to 122.0
-     - 122.5 to 263.8 / 86.2 to 172.8 / 64.6 to 121.1
+     - 122.6 to 263.8 / 86.2 to 172.8 / 64.6 to 121.1
    * - Netlist instances, unlinked modules, nets without parasitics
      - 51,158, 0, 0
-     - 137,932, 0, 0
+     - 138,030, 0, 0
    * - Setup at SS / hold at FF under the func SDC (ps)
      - +18.1 / +10.0
      - +40.6 / +8.1
 
-The tile's column is the same as in release 1.2. The slack is that of the handed-off SDC
-in the router's timer, not the sign-off's. The check was seen to fail on a tile GDS whose
-top cell was renamed and on a SPEF with one net taken out.
+The tile's column is the same as in releases 1.2 and 1.3. The slack is that of the
+handed-off SDC in the router's timer, not the sign-off's. The check was seen to fail on a
+tile GDS whose top cell was renamed and on a SPEF with one net taken out.
 
 The top's LEF read back with 11 supply pins of each net on M9 and one obstruction on
 each of M1 to M8 (see `Power`_ and `Blockages`_), and the tile's with 12 supply pins of
@@ -173,11 +192,12 @@ Pins
 ====
 
 The tables give each port group's edge, layers and span along the edge, from
-``scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL`` on the clean ``make signoff``
-run of release 1.3 (36c22e4). Positions are in um from the lower-left corner of the block
-in R0, along x for the north and south edges and along y for the west and east edges. The
-LEF of each level in that run is the same file as in release 1.2, so the pins are those
-of release 1.2.
+``scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL`` on the ``make signoff`` run
+of release 1.4 (e6bd9fb). Positions are in um from the lower-left corner of the block in
+R0, along x for the north and south edges and along y for the west and east edges. In
+that run the top's LEF is the same file as release 1.2's
+(``build/pfl_top/views/pfl_top.lef``), and the tile's LEF is that of release 1.2, so the
+pins are those of release 1.2.
 
 Tile
 ----
@@ -284,7 +304,7 @@ layers of their edge.
      - 329.360
 
 The west and east groups face the spine, which is 73.44 um high and lies between
-y = 73.44 and 146.88 um (``build/pfl_top/logs/1_floorplan.log``, kept by the ECO).
+y = 73.44 and 146.88 um (``build/pfl_top/logs/1_floorplan.log``, kept by both ECOs).
 The north group comes down the channel between tile columns 1 and 2, and each south
 group lies in the gap west of the tile column whose chains it carries.
 
@@ -301,8 +321,8 @@ V6 vias at a cut pitch of 0.078 um (``flow/pdn/pfl_top.tcl``).
 
 The top's mesh covers the whole die (``flow/pdn/pfl_top.tcl``, sizes in
 ``flow/settings/pfl_top.tcl``). The first strap of each net below is read from the
-final DEF's special wires, which are the same in ``build/pfl_top_eco/6_final.def`` as in
-release 1.2's top.
+final DEF's special wires, which are the same in ``build/pfl_top_eco2/6_final.def`` as in
+release 1.2's top (``build/pfl_top/6_final.def``).
 
 .. list-table:: Supply straps of ``pfl_top``
    :header-rows: 1
@@ -338,8 +358,8 @@ the straps centred at x = 31.08 + 40k um in rows at y = 19.08, 59.08, 99.08, 139
 179.08 um, and VSS on the straps centred at x = 11.08 + 40k um in the rows halfway
 between. The feed points are listed in ``signoff/pfl_top.bumps.toml``, which is rebuilt
 from the power grid stage and equals the release run's ``build/pfl_top/bumps.toml``. The
-sign-off of the ECO top uses the same feed points. The pitch must stay at 40 um or less,
-which the specification derives from the top's 2.5% share of the drop.
+sign-off of release 1.4's top uses the same feed points. The pitch must stay at 40 um or
+less, which the specification derives from the top's 2.5% share of the drop.
 
 The top's LEF gives as ``VDD`` and ``VSS`` pin shapes the whole M9 straps, 11 of each
 net, 4.0 um wide and running the height of the die (``flow/abstract.tcl``). You land the
@@ -371,19 +391,18 @@ own, hung on the leaf net nearest it or on one of the three nets above that leaf
 sized and placed to arrive at the mean arrival of the top's registers, shifted by its own
 tile's clock-pin lead or lag and led by 16 ps, so that it is clocked with the port
 registers of the tile that reads and writes it (*PFL Partition Specification*, section
-"Clocks"). The ECO keeps this tree. With the estimated wires of the clock tree stage,
+"Clocks"). Both ECOs keep this tree. With the estimated wires of the clock tree stage,
 the 24 SRAMs arrive between 8.2 ps before and 10.5 ps after their aims
-(``build/pfl_top/reports/4_cts.macro_clocks.txt`` of the release run, the same as in
-release 1.2). The targets check measures the routed result, which must keep at most 30 ps
-between a tile's port registers and its SRAMs' clock pins.
+(``build/pfl_top/reports/4_cts.macro_clocks.txt`` of the release run). The targets check
+measures the routed result, which must keep at most 30 ps between a tile's port
+registers and its SRAMs' clock pins.
 
 The insertion delay that the port budgets count from is the mean clock arrival at the
-level's own registers. The whole sign-off of each level gives it, for the tile in
-``build/signoff/pfl_tile/report.json`` of the release run and for the top of release 1.3
-in ``build/signoff_release/pfl_top_eco/report.json`` of the release sign-off on the same
-build:
+level's own registers. The whole sign-off of each level in the release run gives it,
+for the tile in ``build/signoff/pfl_tile/report.json`` and for the top of release 1.4 in
+``build/signoff/pfl_top_eco2/report.json``:
 
-.. list-table:: Clock arrival and skew of release 1.3, commit 36c22e4 (sign-off)
+.. list-table:: Clock arrival and skew of release 1.4, commit e6bd9fb (sign-off)
    :header-rows: 1
 
    * - Level
@@ -406,7 +425,7 @@ build:
      - 25.9 (both clocks)
    * - ``pfl_top``
      - ``pclk``
-     - 172.4 / 126.6 / 101.0
+     - 172.7 / 126.7 / 101.1
      -
      -
      -
@@ -416,9 +435,9 @@ mean. The flow's own report (``build/LEVEL/reports/6_final.skew.txt``) gives the
 of the rising edge from the port. In the tile it is 128.5 to 169.7 ps at SS and 78.1 to
 106.3 ps at FF, and for ``pclk`` at the top 155.2 to 188.5 ps and 90.1 to 110.2 ps. The
 top's ``clk`` reaches the tile clock pins from 184.2 ps at SS, ahead of its own
-registers, because the tile's insertion delay follows behind the pin. The ECO stage
-writes no such report, so the top's figures are those of release 1.2's top in the
-release run, whose clock tree the ECO keeps. The top's trees are built of LVT buffers
+registers, because the tile's insertion delay follows behind the pin. The ECO stages
+write no such report, so the top's figures are those of release 1.2's top in the
+release run, whose clock tree both ECOs keep. The top's trees are built of LVT buffers
 and the tile's of SLVT ones.
 
 The timing views hold the insertion delay in their clock-to-output and setup arcs, so
@@ -497,7 +516,7 @@ itself, so the core returns to the last configuration that software applied. A r
 of ``presetn`` alone returns the shadow registers, the applied copy and the APB side of
 every handshake to their reset values, while the core keeps its configuration. Counter
 reads fail with ``pslverr`` while the core is in reset or runs with the reset
-configuration.
+configuration, and while a snapshot or an apply is busy.
 
 After power-up you start both clocks and hold both resets low, ``presetn`` for at least
 three ``pclk`` periods and ``rst_n`` for at least two ``clk`` periods. They may rise in
@@ -527,10 +546,9 @@ the ``pclk`` flops. The kit's scan flop has only an inverting output, so each fl
 inverts the data shifted through it. Once the clock tree is built, the flow stitches
 each top segment and each tile chain again so that the flops on one leaf of the tree
 follow each other, and the order of the flops within a chain changes with each layout. The
-counts come from ``build/LEVEL/reports/scan_chains.txt`` of the clean ``make signoff`` run
-of release 1.3 (36c22e4). The ECO adds no flop and rewires no scan pin, so the chains of
-release 1.3's top are those of release 1.2's top in ``build/pfl_top/``, and both reports
-are the same as in release 1.2.
+counts come from ``build/LEVEL/reports/scan_chains.txt`` of the ``make signoff`` run of
+release 1.4 (e6bd9fb). Neither ECO adds a flop or rewires a scan pin, so the chains of
+release 1.4's top are those of release 1.2's top in ``build/pfl_top/``.
 
 .. list-table:: Scan chains of ``pfl_top``
    :header-rows: 1
@@ -565,7 +583,7 @@ Both are buffered straight to every scan flop and clock gate, without a register
 constraints of both modes hold them constant by case analysis, so no timing path from
 them is checked. At SS, ``scan_en`` reaches the farthest pin of the top 703.1 ps after
 its port, and the farthest pin inside a tile 690.4 ps after the tile's own pin, so the
-whole tree settles within 1.5 ns. ``test_mode`` reaches its farthest pin after 882.3 ps,
+whole tree settles within 1.5 ns. ``test_mode`` reaches its farthest pin after 884.6 ps,
 and nothing inside the tile (``build/handoff/check_views.log``). You must therefore set
 both at least one shift period before the first clock edge that uses them.
 
@@ -577,46 +595,52 @@ Open items
   repair and after the rail feed relief, leaves 1 gcell edge over the adjusted capacity,
   by one track, in the lower logic band at the west end of column 2
   (``build/pfl_top/reports/5_1_grt.congestion.rpt``; 26 in release 1.0, 1 in releases 1.1
-  and 1.2). Release 1.3 keeps the detailed wires of that layout, which have no violation
-  and no unrouted net. The ECO stage routed its 380 changed nets again on gcells around
-  them and left no edge over capacity (``build/pfl_top_eco/logs/eco_counters_grt.log`` and
-  ``build/pfl_top_eco/reports/7_2_eco_grt.congestion.rpt``), and its detailed routing has
-  no violation and no unrouted net (``build/pfl_top_eco/reports/7_3_eco_route.route.txt``).
-  The cause and the changes tried are in *Global-route overflow of pfl_top* and *Power and
-  area recovery*.
-* ``signoff/pending``: the proof of the ECO top against the frozen RTL, which must find
-  the changed counters, ends with no answer (``make equivalence-eco-unpatched``, 502 s in
-  the release run). In its place the ECO netlist is compared register by register with
-  release 1.2's routed netlist and differs at exactly the 25 changed registers
-  (``make equivalence-eco-selftest``), as the run record *Counter saturation ECO*
-  describes in section "What failed or went unchecked".
+  and 1.2). Releases 1.3 and 1.4 keep the detailed wires of that layout, which have no
+  violation and no unrouted net. The snapshot hold ECO routed 243 nets again on the
+  gcells around its edits and left no edge over capacity
+  (``build/pfl_top_eco2/logs/eco_snapshot_grt.log`` and
+  ``build/pfl_top_eco2/reports/7_2_eco_grt.congestion.rpt``), and its detailed routing
+  has no violation and no unrouted net
+  (``build/pfl_top_eco2/reports/7_3_eco_route.route.txt``). The cause and the changes
+  tried are in *Global-route overflow of pfl_top* and *Power and area recovery*.
+* ``signoff/pending``: the proof of release 1.3's top against the frozen RTL, which must
+  find the changed counters, ends with no answer (``make equivalence-eco-unpatched``,
+  524 s in the release run). In its place that netlist is compared register by register
+  with release 1.2's routed netlist (``make equivalence-eco-selftest``). With the data
+  of the 25 changed registers cut to free inputs the two are proved equal, and uncut
+  they differ at those registers alone. Release 1.4's top carries that change, and its
+  own proof against its patched RTL passes (see below).
 * The SRAM's layout, power and corner timing are missing (see `Estimates`_).
-* The clean ``make signoff`` run of release 1.3 (36c22e4) gave SIGNOFF PASS for the tile
-  (27 checks passed), for release 1.2's top built again (30) and for the ECO top (31,
-  the frozen check among them). Of the project's own checks that follow, the equivalence
-  of both levels with the RTL and of the ECO top with the patched RTL, the comparison of
-  the ECO top with release 1.2's top, scan shift, four-state reset, flat timing and the
-  targets check passed, and the proof against the frozen RTL gave no answer, as above.
-  The cell power report of the ECO top failed (``lacks one of the columns``), because it
-  read ``build/signoff/pfl_top_eco/power/instances.tsv`` while a power-only sign-off was
-  still writing it, so the run ended with rc=2. Sign-offs started in
-  ``build/signoff/pfl_tile/`` and ``build/signoff/pfl_top_eco/`` while the own checks ran
-  had emptied both folders, and the run's reports with them. The tile's sign-off was run
-  again into its folder and gave the same figures.
-* ``signoff run --release`` on the same build gave SIGNOFF PASS for the tile (28 checks
-  passed, the record check among them) and for the ECO top (32 passed), in
-  ``build/signoff_release/pfl_tile/`` and ``build/signoff_release/pfl_top_eco/``.
+* The ``make signoff`` run of release 1.4 (e6bd9fb) ended with exit status 0. It gave
+  SIGNOFF PASS for the tile (27 checks passed) and for release 1.4's top (31 passed, the
+  frozen check among them), in ``build/signoff/pfl_tile/report.json`` and
+  ``build/signoff/pfl_top_eco2/report.json``. Of the project's own checks that follow,
+  these passed: the equivalence of the tile and of release 1.2's top with the RTL, of
+  release 1.3's top with its patched RTL and of release 1.4's top with its own, the
+  comparisons of release 1.3's top with release 1.2's and of release 1.4's top with
+  release 1.3's, the proof that release 1.4's top differs from release 1.3's patched
+  RTL (at ``pslverr``), scan shift, four-state reset, flat timing and the targets check.
+  The proof against the frozen RTL gave no answer, as above. The targets check keeps the
+  tile port registers within 19.4 ps of their SRAM's clock pin at SS and 19.7 ps at FF.
 
 
-Release 1.2
-===========
+Releases 1.2 and 1.3
+====================
 
-If you still integrate release 1.2, ``make views VIEWS_RELEASE=1.2`` writes its views (see
-`Views`_). Its tile, pins, supplies, clock tree, scan chains and budgets are those given
-above, and its error counters wrap. Release 1.2 was signed off by the clean ``make
-signoff`` run of release 1.2, commit c4dd4d2, and by ``signoff run --release`` on that
-build, all with SIGNOFF PASS (run record *Release 1.2 clean make signoff run*). The
-figures of its top that differ from release 1.3's are these:
+If you still integrate release 1.2 or 1.3, ``make views VIEWS_RELEASE=1.2`` or ``make
+views VIEWS_RELEASE=1.3`` writes its views (see `Views`_). Their tile, pins, supplies,
+clock tree, scan chains and budgets are those given above. The error counters of release
+1.2 wrap, and those of release 1.3 saturate as in release 1.4. Both releases have the
+counter-read defect given at the start of this guide.
+
+Release 1.2 was signed off by the clean ``make signoff`` run of commit c4dd4d2 and by
+``signoff run --release`` on that build (run record *Release 1.2 clean make signoff
+run*), and release 1.3 by the ``make signoff`` run of commit 36c22e4 and by ``signoff run
+--release`` on that build (run record *Counter saturation ECO*, section "Release run"),
+all with SIGNOFF PASS. ``make signoff-earlier`` signs off both tops again, each whole
+with its record, and was not part of the release run of 1.4. The table gives the top
+figures in which release 1.2 or 1.3 differs from release 1.4, each read from a report of
+its own release run.
 
 .. list-table:: Top figures of the release 1.2 run (c4dd4d2) and the release 1.3 runs (36c22e4)
    :header-rows: 1
@@ -624,7 +648,7 @@ figures of its top that differ from release 1.3's are these:
    * - Figure
      - Release 1.2
      - Release 1.3
-     - Report
+     - Report of that run
    * - Clock to output of the top's views at SS / TT (ps)
      - 122.4 to 263.7 / 86.1 to 172.8
      - 122.5 to 263.8 / 86.2 to 172.8
@@ -647,6 +671,10 @@ figures of its top that differ from release 1.3's are these:
      - 355.7 / 218.3
      - ``build/signoff/pfl_top/report.json``,
        ``build/signoff_release/pfl_top_eco/report.json``
+   * - Mean arrival of ``pclk`` at SS / TT / FF (ps)
+     - 172.4 / 126.6 / 101.0
+     - 172.4 / 126.6 / 101.0
+     - the same
    * - Skew at the ports (ps)
      - 16.2
      - 16.5
