@@ -54,14 +54,19 @@ equivalence-eco: build/pfl_top_eco/synth/1_synth.v
 # differ, at those registers. The tool lists the differences that its random cycles happen to show, a different
 # share in each run, so the uncut run takes its first differences.
 ECO_CUT := u_core_counters\.gen_counter\[[2-6]\]\.(low_q\[[0-3]\]|carry_q)\$$_DFF_P_
-ECO_CHANGED_REGISTERS := u_core_counters\.gen_counter\[([2-6])\]\.(low_q\[[0-3]\]|carry_q)\$$_DFF_P_:data
+
+# Compare netlist $(1) with the earlier release's netlist $(2), register by register, in folder $(3): equal with
+# the data of the instances that $(4) matches cut to free inputs, and uncut differing only at their compare points
+# $(5)
+define release_comparison
+$(EQUIVALENCE_RUN) pfl_top $(1) --golden-netlist $(2) --tile-lib $(TILE_SLOW_VIEW) \
+  --out $(EQUIVALENCE_DIR)/$(3)_cut --cut '$(4)'
+$(EQUIVALENCE_RUN) pfl_top $(1) --golden-netlist $(2) --tile-lib $(TILE_SLOW_VIEW) \
+  --out $(EQUIVALENCE_DIR)/$(3) --expect-differences '($(4)):$(5)' --first-difference
+endef
 
 equivalence-eco-selftest: build/pfl_top/6_final.v
-	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO_NETLIST) --golden-netlist build/pfl_top/6_final.v \
-	  --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco_release_1_2_cut --cut '$(ECO_CUT)'
-	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO_NETLIST) --golden-netlist build/pfl_top/6_final.v \
-	  --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco_release_1_2 \
-	  --expect-differences '$(ECO_CHANGED_REGISTERS)' --first-difference
+	$(call release_comparison,$(EQUIVALENCE_ECO_NETLIST),build/pfl_top/6_final.v,pfl_top_eco_release_1_2,$(ECO_CUT),data)
 
 # The proof against the frozen RTL itself, which must fail at the APB read data. A difference shows there only
 # after 65,535 counted events, and the proof has not found one within its budget, so the run stays open.
@@ -82,14 +87,9 @@ equivalence-eco2: build/pfl_top_eco2/synth/1_synth.v
 # Against release 1.3's routed netlist, register by register, the ECO top must be equal with the data of the
 # snapshot registers, their clock gate and the APB response registers cut to free inputs, and differ uncut, there
 ECO2_CUT := u_core_counters\.snapshot\[[0-9]+\]\$$_DFF_P_|u_core_counters\.u_snapshot_gate\.u_icg|u_apb\.(prdata\[[0-9]+\]|pslverr)\$$_SDFF_PP0_
-ECO2_CHANGED := (u_core_counters\.snapshot\[[0-9]+\]\$$_DFF_P_|u_core_counters\.u_snapshot_gate\.u_icg|u_apb\.(prdata\[[0-9]+\]|pslverr)\$$_SDFF_PP0_):(data|input)
 
 equivalence-eco2-selftest: build/pfl_top_eco/6_final.v
-	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO2_NETLIST) --golden-netlist build/pfl_top_eco/6_final.v \
-	  --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco2_release_1_3_cut --cut '$(ECO2_CUT)'
-	$(EQUIVALENCE_RUN) pfl_top $(EQUIVALENCE_ECO2_NETLIST) --golden-netlist build/pfl_top_eco/6_final.v \
-	  --tile-lib $(TILE_SLOW_VIEW) --out $(EQUIVALENCE_DIR)/pfl_top_eco2_release_1_3 \
-	  --expect-differences '$(ECO2_CHANGED)' --first-difference
+	$(call release_comparison,$(EQUIVALENCE_ECO2_NETLIST),build/pfl_top_eco/6_final.v,pfl_top_eco2_release_1_3,$(ECO2_CUT),(data|input))
 
 # Against release 1.3's patched RTL the proof must fail at the APB response, where a counter read while an apply
 # is busy fails only with the ECO. The proof stops at its first differences, which must all be there.
