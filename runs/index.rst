@@ -1538,6 +1538,17 @@ Each run that decided something has its run record, named by its title in the la
      - 0
      - 138,030
      - Snapshot hold ECO
+   * - sign-off of run 80 with a thirteenth bench run: design FAIL (13 runs, at most 12); stopped, the rounds moved into short_core_reset in a0f101d
+     - working tree at 8318683
+     - pfl_top_eco2
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 138,030
+     - Snapshot hold ECO
    * - 82: whole sign-off of run 81: FAIL, the ten checks that read the final netlist (a cell and net of one name), the rest pass
      - working tree at 9249c57
      - pfl_top_eco2
