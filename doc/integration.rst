@@ -38,8 +38,7 @@ arcs are its own.
 
 Releases 1.2 and 1.3 clear the snapshot registers at the core reset itself, two to three
 ``pclk`` cycles before the APB block refuses counter reads, so in those releases a
-counter read in that window can return bits that are being cleared (*PFL Partition
-Interface*, section "Register map").
+counter read in that window can return bits that are being cleared.
 
 Every figure below comes from the ``make signoff`` run of release 1.4, commit e6bd9fb
 (run record *Snapshot hold ECO*, section "Release run"). The run started from a fresh

@@ -11,8 +11,7 @@ top. This document gives what is seen at every port of both levels, so that you 
 verify each level from it. The word formats, the record and the algorithm are given in
 *PFL Partition Specification*, sections "Data formats" and "Algorithm".
 
-The document describes release 1.3. Release 1.2 differs from it only in its error
-counters, which wrap (see `Register map`_).
+The document describes release 1.4.
 
 Signals are active high unless the name ends in ``n``. A cycle is one period of the
 port's clock, and "the edge ending cycle k" is the rising edge at which the values of
@@ -366,9 +365,7 @@ eight and FRAMING_ERRORS by up to three.
 
 The snapshot registers keep their values through a core reset. The apply that restores
 the configuration after it clears them (`Clock-domain handshakes`_), so after a core
-reset every counter reads 0 until the next SNAPSHOT. Releases 1.2 and 1.3 clear the
-snapshot registers at the core reset itself, and there a counter read in the first three
-``pclk`` cycles of a core reset can return a value that is being cleared.
+reset every counter reads 0 until the next SNAPSHOT.
 
 The traffic counters REGIONS_IN and RECORDS_OUT wrap from 0xFFFF to 0. At the full
 region rate of 72 regions every 450 ns they wrap every 0.41 ms, and at the streams' peak
@@ -385,9 +382,6 @@ PARITY_OUTPUT) saturate at 0xFFFF, so that a large count never reads as a small 
 * Between two core resets, the value that a snapshot copies never exceeds 0xFFFF and is
   never lower than the value of the previous snapshot. This holds for every pattern of
   increments, including increments in consecutive cycles.
-
-Release 1.2 wraps all seven counters, so an error counter of release 1.2 that has seen
-65,536 events or more reads as the number of events modulo 65,536.
 
 
 Clock-domain handshakes
@@ -434,8 +428,9 @@ until it has ended, so a read never returns a register that is changing.
 **Injection.** The same steps for each class, where the core in step 3 arms the class
 and then inverts bit 63 of one word of that class, chosen as follows.
 
-* **Track and calo.** The feeders invert word 0 of the next beat that they take for that
-  class after it is armed, as the word enters a tile's rate-matching store. Words of an
+* **Track and calo.** The feeders invert word 0 of the next beat of that class that they
+  write into a tile's rate-matching store after it is armed. A beat that no store keeps,
+  such as a stray beat or one past the truncation limit, is passed over. Words of an
   earlier region that are still in a store reach their buffer after that, without a
   flip.
 * **Output.** The core passes a token round the tiles, from tile 0 to tile 7 and back to
@@ -654,13 +649,14 @@ APB reset during an apply                              The APB side returns to i
                                                        stays 1 until ``ack_sync`` falls, so an
                                                        APPLY just after the reset may fail with
                                                        ``pslverr``. An APPLY, SNAPSHOT or INJECT
-                                                       whose access 1 ended before ``presetn``
-                                                       fell reaches the core, although it
-                                                       completes after the fall. One whose
-                                                       access 1 ends two or more ``clk`` cycles
-                                                       after ``presetn`` falls is ignored,
-                                                       because the core holds its request
-                                                       synchronizers clear from then.
+                                                       whose access 1 ended one ``clk`` cycle or
+                                                       more before ``presetn`` fell reaches the
+                                                       core, although it completes after the
+                                                       fall. One whose access 1 ends two or more
+                                                       ``clk`` cycles after ``presetn`` falls is
+                                                       ignored, because the core holds its
+                                                       request synchronizers clear from then. In
+                                                       between, either can happen.
 APB reset with an injection or snapshot pending        An injection whose class the core had
                                                        armed may still flip one word, and a
                                                        snapshot that reached the core has been
