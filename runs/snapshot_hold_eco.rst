@@ -205,6 +205,10 @@ CI (``.ci/run`` from a clean checkout of e6bd9fb with an empty ``HOME``) passed 
 of release 1.3 took 1,111 s with nothing beside it. It ran the lock, design and bench of
 all four configurations, with mutants and coverage of ``pfl_tile`` and ``pfl_top_eco2``,
 both ECO stages with their route checks and every equivalence run but the open one.
+With nothing beside it, CI of the later commits 8b9149d, c9a947d and 35352e2 (documents
+and make rules only) passed in 2,031 s, 2,006 s and 1,886 s: still over the 30-minute
+aim, from the bench of ``pfl_top_eco2`` with mutants, the second ECO stage and its
+equivalence runs. CI has not been trimmed back to its aim.
 
 What failed or went unchecked
 -----------------------------

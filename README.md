@@ -116,6 +116,9 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_
 - The bench takes the snapshot's clear through the automatic re-apply only. An apply of software in flight
   as a short core reset ends also clears it, and that case rests on the equivalence proof of the ECO top
   with its patched RTL (run record *Snapshot hold ECO*).
+- CI (`.ci/run`) aims at 30 minutes and took 1,886 s (31.4 minutes) on commit 35352e2 with nothing beside
+  it, since release 1.4 added the bench of `pfl_top_eco2` with mutants, the second ECO stage and its
+  equivalence runs (run record *Snapshot hold ECO*, section "Release run").
 - The tile's workload power, 4.022 mW against 4.010 mW, misses a target of release 1.2.
 - Two mutants survive at the top: a bit that no input reaches, and the sort start held high (run record
   *Mutant runs and the tests they called for*).
